@@ -1,0 +1,42 @@
+{
+  "top": "alofi_tie",
+  "files": [
+    "rtl/alofi_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/rec_ingress.sv",
+    "rtl/replay.sv",
+    "rtl/interval.sv",
+    "rtl/pattern.sv",
+    "rtl/clock_model.sv",
+    "rtl/lsq_accum.sv",
+    "rtl/stats.sv",
+    "rtl/res_egress.sv",
+    "rtl/ring_domain.sv",
+    "rtl/alofi_tie.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "alofi_tie_tb",
+    "files": ["tb/alofi_tie_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/alofi_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_edges_per_kcycle_per_channel", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
