@@ -1,0 +1,113 @@
+// Result output
+
+module res_egress
+  import alofi_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             rst_early,
+  input  logic             scan_en,
+
+  input  logic             cm_valid,
+  input  logic [1:0]       cm_channel,
+  input  logic             cm_seg_last,
+  input  logic [TIE_W-1:0] cm_tie,
+  input  logic [31:0]      cm_period,
+  output logic             fifo_pop,
+
+  output logic             res_tvalid,
+  input  logic             res_tready,
+  output logic             res_tlast,
+  output logic [1:0]       res_tid,
+  output logic [63:0]      res_tdata
+);
+
+  localparam int DEPTH = RESULT_CREDITS;
+  localparam int POINTER_W = 4;
+  localparam int ENTRY_W = 3 + 32 + TIE_W;
+
+  logic [POINTER_W:0]   write_pointer_q;
+  logic [POINTER_W:0]   read_pointer_q;
+  logic [DEPTH-1:0]     entry_load;
+  logic [ENTRY_W-1:0]   entry [DEPTH];
+  logic [ENTRY_W-1:0]   head;
+  logic                 empty;
+  logic                 load;
+  logic                 pop;
+  logic                 fifo_pop_q;
+  logic                 res_tvalid_q;
+  logic                 res_tlast_q;
+  logic [1:0]           res_tid_q;
+  logic [63:0]          res_tdata_q;
+
+  // Write results into gated entries
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_load[i] = cm_valid && write_pointer_q[POINTER_W-1:0] == POINTER_W'(i);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] word_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (entry_load[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= {cm_channel, cm_seg_last, cm_period, cm_tie};
+    end
+
+    assign entry[i] = word_q;
+  end
+
+  // Pop into the output register
+  // res_tready is not registered: it enables the output register and the pop
+  // directly, because a registered ready cannot tell whether the beat on the
+  // pins was just taken.
+  assign head = entry[read_pointer_q[POINTER_W-1:0]];
+  assign empty = write_pointer_q == read_pointer_q;
+  assign load = !res_tvalid_q || res_tready;
+  assign pop = load && !empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      fifo_pop_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q + (POINTER_W + 1)'(cm_valid);
+      read_pointer_q <= read_pointer_q + (POINTER_W + 1)'(pop);
+      fifo_pop_q <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      res_tvalid_q <= 1'b0;
+    end else if (load) begin
+      res_tvalid_q <= !empty;
+    end
+  end
+
+  // Load the head whenever the register is free, so that ready alone selects
+  // the load. A head taken while the FIFO is empty is never marked valid.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      res_tid_q <= head[ENTRY_W-1 -: 2];
+      res_tlast_q <= head[ENTRY_W-3];
+      res_tdata_q <= head[ENTRY_W-4:0];
+    end
+  end
+
+  assign fifo_pop = fifo_pop_q;
+  assign res_tvalid = res_tvalid_q;
+  assign res_tlast = res_tlast_q;
+  assign res_tid = res_tid_q;
+  assign res_tdata = res_tdata_q;
+
+endmodule
