@@ -1,0 +1,212 @@
+=======================
+Alofi-TIE design review
+=======================
+
+The plan of Alofi-TIE was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets. Each
+fault below was shown with a failing case, and the specification now carries
+its fix. Rows 12 to 19 came up while the specification and the interface
+specification were written. A fault is serious when it gives wrong results,
+loses data, stops the block or misses a target, and minor otherwise.
+
+The "covered by" column names the testbench run (by its ``test=`` plusarg) or
+the flow check that shows the fix. Pending means that the run does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 37 32 18
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - Backward pass at a UI of 100 ps, with *T* starting at 100.5 ps and
+       *ki* = 6. Each edge arrives 0.5 ps after the backward prediction
+       *phi* - *n* x *T*, and adding the period term makes *T* grow. It passes
+       113 ps after 64 edges and diverges, and every forward TIE then
+       saturates.
+     - The backward pass subtracts the period term, *T* := *T* - *iterm*.
+       The phase update is unchanged.
+     - ``test=pll_offset``
+   * - 2
+     - serious
+     - Read order F(*s*, 255), B(*s* + 1, 255) down to B(*s* + 1, 0), then
+       F(*s* + 1, 0). The first backward edge takes a 514 UI interval and
+       saturates, and F(*s* + 1, 0) takes its interval from itself. In the
+       reference mode every TIE of segment *s* + 1 is off by the gap (200 ps
+       at 2 UI) and the error grows with each segment. *N* loses 2 UI in every
+       512, so the fitted period comes out 0.39% long.
+     - The first edge of each pass has a UI count of 0. Each channel keeps
+       its last forward timestamp, *N* and bit history across the backward
+       pass. The first forward edge takes its gap count from them, which
+       advances *N*, the pattern and, in the reference mode, the prediction.
+     - ``test=reference``
+   * - 3
+     - serious
+     - ``res_tready`` behind a pin register. Ready is low in cycle *k* - 1 and
+       high in cycle *k* with result A valid. A is taken at edge *k* + 1 and
+       sent again. Avoiding that needs valid every other cycle, which gives
+       167 edges per 1,000 cycles per channel against 250.
+     - ``res_tready`` is the one unregistered ``clk`` port. It drives the
+       output register's load enable and the FIFO pop directly, with 462 ps
+       available against about 190 ps needed.
+     - ``test=workload``, ``test=backpressure``
+   * - 4
+     - serious
+     - Toggle handshakes with one reset. After six transfers request and
+       acknowledge are both 0, ``rst_n`` pulses, and nothing reloads the
+       configuration, so ``rec_tready`` stays low. After an odd count,
+       ``ring_rst_n`` flips the request and the running ``clk`` domain
+       applies reset values, a reciprocal of 0 among them.
+     - Four-phase handshakes whose idle state is the reset state of both
+       sides. Each domain's reset state crosses as an alive flag. After
+       ``rst_n`` the ``clk`` domain reports that it is unconfigured and the
+       ring node sends the whole configuration again. Commands are never
+       replayed.
+     - ``test=reset_clk``, ``test=reset_ring``
+   * - 5
+     - serious
+     - ``rst_n`` falls after edge 0. The synchronized reset acts at edge 3,
+       but the ``rec_tready`` register also falls only at edge 3, so a record
+       is accepted at edge 3 while the ingress flops take their reset values.
+     - ``rec_tready`` and ``res_tvalid`` are cleared from the synchronizer
+       output one edge ahead of the rest of the domain, so they are low at the
+       first edge of reset. Transfers completed before that edge are
+       discarded by it.
+     - ``test=reset_clk``
+   * - 6
+     - serious
+     - With ``NUM_CHANNELS`` = 2, a record with ``rec_tid`` = 3 waits for a
+       bank that never exists, and the stream stops for every channel. A
+       disabled channel does the same once both its banks are full.
+     - Such records are accepted, dropped and counted in a status counter.
+     - ``test=drop``
+   * - 7
+     - minor
+     - ``fakeram_256x64`` has all its pins on its left edge, with read data in
+       the lower 18 um. With MY and R0 in the south row, the read pins lie
+       against the south edge, 24 um from the read mux.
+     - South row R180 and MX, north row MY and R0, so that all read pins
+       face the central channel.
+     - pending (floorplan check in CI, per row)
+   * - 8
+     - minor
+     - The bank column needs 42 + 28 + 42 = 112 um, exactly the estimated core
+       height, so a smaller cell area leaves no room for it.
+     - The central channel is the core height less 84 um and at least 20 um,
+       so the core is at least 104 um tall.
+     - pending (floorplan check in CI)
+   * - 9
+     - minor
+     - A 48-bit DDJ sum of saturated 32-bit TIE values wraps after 65,536
+       edges, while its 32-bit count runs to 2^32.
+     - 64-bit DDJ sums, which cannot wrap before the count stops at
+       2^32 - 1.
+     - ``test=saturation``
+   * - 10
+     - minor
+     - Channel 0 reads histogram word *w* in cycle 0, a clear writes *w* in
+       cycle 1, and channel 0 writes the old count plus one in cycle 3, so the
+       clear is lost.
+     - A clear stops updates, waits until none is in flight, clears both
+       SRAMs and then resumes.
+     - ``test=histogram``
+   * - 11
+     - minor
+     - Clock-model stage 9 held a 64-bit subtract and a six-level shift in
+       series, about 862 ps with the late derate against 862 ps available,
+       while stage 8 had 280 ps to spare.
+     - Stage 8 forms *e* = *t* - *p* beside *p* through a carry-save level.
+       Stage 9 only saturates and shifts.
+     - pending (placed timing at the slow corner, with the clock model's
+       worst path in the run record)
+   * - 12
+     - serious
+     - A ``clk`` reset is invisible to firmware. ``rst_n`` pulses for 100 ns
+       in mid-acquisition, and the ring node reloads the configuration within
+       a few hundred nanoseconds, so CONFIGURED reads 1 at every poll. A CLEAR
+       in the abandoned transfer is lost, the least-squares and DDJ sums
+       restart from zero, and the histograms hold undefined counts.
+     - STATUS bit 5 (CLK_RESET) is set whenever the ring node sees the
+       ``clk`` domain in reset, and stays set until written with 1.
+     - pending
+   * - 13
+     - serious
+     - A register with a reset value sits behind a clock gate that only its
+       update strobe enables, such as a bank-state register. ``rst_n`` arrives
+       while the bank is in FORWARD and no read is issued. The strobe stays 0
+       through the reset, the register never sees an edge, and replay resumes
+       the stale segment afterwards.
+     - A clock gate in front of flops with a reset value is enabled while
+       ``rst_q`` is asserted, and ``rst_q`` lasts at least two edges. Flops
+       that START clears may be cleared through their gate's enable instead.
+     - ``test=reset_clk``, ``test=reset_both``. The four-state simulation
+       after reset is pending.
+   * - 14
+     - serious
+     - Records arrive at one per cycle. START reaches the ``clk`` domain at
+       edge *k* and ``rec_tready`` falls after edge *k* + 1. The drain closes
+       channel 2's filling segment at edge *k* + 2, and the record accepted at
+       edge *k* + 1 opens channel 2's other bank at edge *k* + 3. If segments
+       close only when the drain begins, this one-record segment stays
+       open, no bank returns to EMPTY, and START does not complete.
+     - Draining is a level. A segment that fills while the block drains
+       closes at once, and the channel state is cleared only after all
+       accepted records have been replayed.
+     - ``test=commands``. A START in mid-stream is pending.
+   * - 15
+     - minor
+     - You write CLEAR, wait until PENDING is 0, and read histogram word 127
+       of channel 0. The readback reaches the ``clk`` domain 30 cycles into
+       the clear, before word 127 of SRAM A is written, and returns the count
+       from before the clear.
+     - A histogram readback that arrives during a clear is answered after the
+       clear ends.
+     - pending
+   * - 16
+     - minor
+     - After ``rst_n`` you write RB_SEL for S1 of channel 0 while CONFIGURED
+       still reads 0. The ``clk`` domain takes the request as the first
+       snapshot arrives. If the state clear that the snapshot triggers waits
+       for replay to show idle (32 quiet cycles), the answer carries the sums
+       from before the reset, or X in simulation.
+     - After ``rst_n`` no readback is answered until the state clear that
+       follows the first snapshot has taken effect.
+     - pending
+   * - 17
+     - minor
+     - You write CLEAR while ``rst_n`` is low. If the ring node starts the
+       transfer, it sees ``clk_alive`` low, abandons it at once, and the CLEAR
+       is lost although it never reached the ``clk`` domain.
+     - No transfer starts while the other domain is seen in reset. Commands
+       written meanwhile ride in the first snapshot after it.
+     - pending
+   * - 18
+     - minor
+     - With ``NUM_CHANNELS`` = 2, RB_SEL selects the least-squares sums of
+       channel 3. The arrays have two entries, so the answer is X in the RTL
+       simulation and arbitrary in the netlist, and the two disagree.
+     - DDJ and least-squares readbacks of an absent channel read 0, as do
+       unused least-squares and status indices. The DDJ kind uses index bits
+       [2:0].
+     - pending
+   * - 19
+     - minor
+     - ``ring_rst_n`` pulses during an acquisition. The ring registers read 0
+       while the ``clk`` domain runs on. Firmware starts to restore them with
+       a write of RECIP, which sends a snapshot with CTRL, GAIN, HIST_SHIFT
+       and RUN at 0, so intake stops and the segments still replaying use
+       zero gains.
+     - None in hardware. The interface specification gives the outcome and
+       the recovery (rewrite all registers, then START). Results stay exact
+       until the first write, and a ring reset is a recovery step after which
+       the acquisition is restarted anyway.
+     - ``test=reset_ring``
+
+A histogram readback of a word whose update is still in flight was also worked
+through. The same-bin bypass returns the in-flight count, so it needs no
+change.

@@ -1,0 +1,650 @@
+=================================
+Alofi-TIE interface specification
+=================================
+
+Alofi-TIE takes edge records from the deep-memory controller on one
+AXI4-Stream, sends TIE results to the result-stream block on another, and is
+configured and read over a daisy-chained register ring. This document gives
+what you see at each port and register, in enough detail to verify the block
+from its pins. How the block computes its results is given in the Alofi-TIE
+specification.
+
+
+Ports
+=====
+
+All ports have the driver ``BUFx4_ASAP7_75t_R`` and a 5 fF load. Budgets are
+external delays against the named clock. In ``shift`` mode both clocks run at
+10 ns and all ports have a 4.0 ns input or output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 8 16 28
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget in ``func``
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - Main clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - ``clk`` domain reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - Ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     -
+     - ``ring_clk`` domain reset, active low
+   * - ``rec_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 400 ps input
+     - Record valid
+   * - ``rec_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 355 ps output
+     - Record ready, from a register
+   * - ``rec_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 400 ps input
+     - Closes the channel's segment
+   * - ``rec_tid``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - 400 ps input
+     - Channel
+   * - ``rec_tdata``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - 400 ps input
+     - Record word
+   * - ``res_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 355 ps output
+     - Result valid
+   * - ``res_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - 400 ps input
+     - Result ready, used without a pin register
+   * - ``res_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 355 ps output
+     - Last result of a segment
+   * - ``res_tid``
+     - out
+     - 2
+     - ``clk``
+     - east
+     - 355 ps output
+     - Channel
+   * - ``res_tdata``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - 355 ps output
+     - Result word
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``
+     - in
+     - 1 each
+     - ``ring_clk``
+     - north
+     - 4.0 ns input
+     - Incoming beat
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - ``ring_clk``
+     - north
+     - 4.0 ns input
+     - Node in [15:12], byte offset in [11:0]
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ``ring_clk``
+     - north
+     - 4.0 ns input
+     - Write data or data passing through
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``
+     - out
+     - 1 each
+     - ``ring_clk``
+     - north
+     - 4.0 ns output
+     - Outgoing beat
+   * - ``ring_out_addr``
+     - out
+     - 16
+     - ``ring_clk``
+     - north
+     - 4.0 ns output
+     - Address passed on
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ``ring_clk``
+     - north
+     - 4.0 ns output
+     - Read data or data passed on
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - 400 ps input
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk`` (0 to 14), ``ring_clk`` (15)
+     - south
+     - 400 ps input
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk`` (0 to 14), ``ring_clk`` (15)
+     - south
+     - 355 ps output
+     - Chain outputs
+
+The ``clk`` ports are registered next to their pins except ``res_tready``, which
+drives the result register's load enable and the FIFO pop directly.
+
+
+Record input
+============
+
+A record is transferred at a rising edge of ``clk`` at which ``rec_tvalid`` and
+``rec_tready`` are both high.
+
+.. list-table:: Record word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - ``rec_tdata[47:0]``
+     - Timestamp, unsigned, 16 fraction bits (ps)
+   * - ``rec_tdata[48]``
+     - Polarity, 1 for a rising edge
+   * - ``rec_tdata[63:49]``
+     - Reserved, not read
+   * - ``rec_tid``
+     - Channel
+   * - ``rec_tlast``
+     - Last record of the channel's current segment
+
+Records of one channel must arrive in time order. Records of different
+channels may interleave in any order. Send ``rec_tlast`` with the last record
+of each channel's acquisition, so that its final partial segment is replayed.
+
+``rec_tready`` is high when the two-entry skid buffer has room and the ``clk``
+domain is configured, running and not draining for a START or STOP. A record
+whose channel has no free bank holds the stream until one of that channel's
+banks empties. A record whose ``rec_tid`` is at or above ``NUM_CHANNELS``, or
+whose channel is disabled in CTRL, is accepted and dropped. The drop counter
+(readback kind 3, index 0) counts it, and its ``rec_tlast`` has no effect.
+
+While a channel's banks are kept busy, it takes one record per eight cycles
+on average, and ``rec_tready`` throttles the stream to that rate.
+
+
+Result output
+=============
+
+A result is transferred at a rising edge of ``clk`` at which ``res_tvalid``
+and ``res_tready`` are both high. Once ``res_tvalid`` is high, it and the
+result stay unchanged until the transfer, except in reset.
+
+.. list-table:: Result word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - ``res_tdata[31:0]``
+     - TIE, signed, 16 fraction bits (ps), saturated to 32 bits
+   * - ``res_tdata[63:32]``
+     - Recovered period that predicted the edge, unsigned, 16 fraction bits
+       (ps)
+   * - ``res_tid``
+     - Channel
+   * - ``res_tlast``
+     - Last result of a segment
+
+Each forward-pass edge gives one result. Results of one channel leave
+in the order of their records. Results of different channels interleave in the
+order in which the block processed them. When the result FIFO is empty and
+``res_tready`` is high, a result reaches the pins 12 cycles after its bank
+read, within the limit of 16. A low ``res_tready`` stops forward replay once
+the 16 FIFO entries are committed, and no result is lost or repeated.
+
+
+Register ring
+=============
+
+Beats
+-----
+
+A beat is the set ``valid``, ``write``, ``ack``, ``addr[15:0]`` and
+``data[31:0]``. In each ``ring_clk`` cycle one beat moves from ``ring_in_*``
+to ``ring_out_*`` through one register stage.
+
+* The block serves a beat when ``ring_in_valid`` is 1, ``ring_in_addr[15:12]``
+  equals ``RING_NODE`` and ``ring_in_ack`` is 0. A write beat writes the
+  register and passes on with its data unchanged. A read beat passes on with
+  the register's value in its data. Both leave with ``ring_out_ack`` = 1.
+* Any other beat passes unchanged.
+* When ``ring_in_valid`` is 0, all ``ring_out_*`` signals are 0.
+
+The register offset is ``ring_in_addr[11:0]``, a byte address of 32-bit
+registers with bits [1:0] ignored. An unmapped offset reads 0, ignores a
+write, and is still acknowledged. Reserved bits read 0 and ignore writes.
+
+Register map
+------------
+
+The registers reset to 0 with ``ring_rst_n`` and keep their values through
+``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - [31:16] 0x71E0, [15:8] version 0x01, [7:0] ``NUM_CHANNELS``
+   * - 0x004
+     - CTRL
+     - RW
+     - [3:0] channel enable, [4] REF (1 selects the reference clock)
+   * - 0x008
+     - RECIP
+     - RW
+     - [31:0] reciprocal *R* = round(2^32 / UI in ps)
+   * - 0x00C
+     - GAIN
+     - RW
+     - [5:0] *kp*, [13:8] *ki*
+   * - 0x010
+     - START_LO
+     - RW
+     - [31:0] start phase *phi0* [31:0]
+   * - 0x014
+     - START_HI
+     - RW
+     - [31:0] start phase *phi0* [63:32]
+   * - 0x018
+     - PERIOD_LO
+     - RW
+     - [31:0] start period *T0* [31:0]
+   * - 0x01C
+     - PERIOD_HI
+     - RW
+     - [7:0] start period *T0* [39:32]
+   * - 0x020
+     - HIST_SHIFT
+     - RW
+     - [4:0] histogram shift
+   * - 0x024
+     - COMMAND
+     - WO, reads 0
+     - [0] START, [1] STOP, [2] CLEAR. Write 1 to issue.
+   * - 0x028
+     - STATUS
+     - RO, bit 5 W1C
+     - See below
+   * - 0x030
+     - RB_SEL
+     - RW
+     - Readback selector. A write starts a readback.
+   * - 0x034
+     - RB_DATA0
+     - RO
+     - Readback data, word 0
+   * - 0x038
+     - RB_DATA1
+     - RO
+     - Readback data, word 1
+   * - 0x03C
+     - RB_DATA2
+     - RO
+     - Readback data, word 2
+
+*phi0* has 32 fraction bits (ps) and *T0* has 24 fraction bits (ps), the
+formats of the clock model's phase and period. A gain code of 0 disables its
+term, and code *k* shifts the error by *k*.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - CONFIGURED
+     - The ``clk`` domain holds a configuration.
+   * - 1
+     - PENDING
+     - A configuration change, command or reload is waiting to be sent to the
+       ``clk`` domain or is in flight.
+   * - 2
+     - RB_BUSY
+     - A readback is in flight.
+   * - 3
+     - RB_READY
+     - RB_DATA0 to RB_DATA2 hold the answer to the last readback.
+   * - 4
+     - RUN
+     - Set by START and cleared by STOP, as written to this node.
+   * - 5
+     - CLK_RESET
+     - Set whenever the ``clk`` domain is seen in reset. Stays set until you
+       write 1 to it.
+
+Configuration and commands
+--------------------------
+
+A write to CTRL, RECIP, GAIN, START_LO, START_HI, PERIOD_LO, PERIOD_HI or
+HIST_SHIFT, and a COMMAND write that issues a command, sends the whole
+configuration, RUN and the pending commands to the ``clk`` domain as one
+snapshot. A write with an unchanged value sends one too. PENDING is 1 until the
+snapshot has arrived. Writes that arrive while a snapshot is in flight are sent
+together in the next one. A command is sent once and not repeated.
+
+The ``clk`` domain applies a snapshot as soon as it arrives. START_LO,
+START_HI, PERIOD_LO and PERIOD_HI take effect at the next acquisition start.
+The other fields take effect at once, and an edge that is in the pipeline at
+that moment may see the old or the new value of each field. To get exact
+results, change the configuration between acquisitions.
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Command
+     - Effect
+   * - START
+     - Record intake stops and partly filled segments close. The records
+       accepted so far are replayed with the old state. Then each channel's
+       phase, period, UI index, bit history, least-squares sums and DDJ sums
+       and counts are cleared, *phi* and *T* load *phi0* and *T0*, and intake
+       resumes.
+   * - STOP
+     - Record intake stops, and partly filled segments close and are replayed.
+   * - CLEAR
+     - All histogram counts of both SRAMs become 0. Edges whose histogram
+       update falls inside the clear are not counted.
+
+To start an acquisition, write the configuration registers, then write
+COMMAND with START, and poll STATUS until PENDING is 0 and readback kind 3,
+index 1 shows no START pending.
+
+Readback
+--------
+
+Write RB_SEL. RB_BUSY rises and RB_READY falls, unless the ``clk`` domain is
+in reset (see section Requests that meet). When RB_READY is 1, read
+RB_DATA0 to RB_DATA2. The answer is a snapshot of one ``clk`` cycle, consistent
+over all 96 bits, and stays in RB_DATA until the next readback is answered.
+
+.. list-table:: Readback selector (RB_SEL)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [13:12]
+     - Kind
+   * - [9:8]
+     - Channel
+   * - [6:0]
+     - Index
+
+.. list-table:: Readback results
+   :header-rows: 1
+   :widths: 14 22 22 22 20
+
+   * - Kind
+     - Index
+     - RB_DATA0
+     - RB_DATA1
+     - RB_DATA2
+   * - 0, histogram
+     - word *k*, 0 to 127
+     - count of bin 2\ *k*
+     - count of bin 2\ *k* + 1
+     - 0
+   * - 1, DDJ
+     - pattern, index [2:0]
+     - sum [31:0]
+     - sum [63:32]
+     - count
+   * - 2, least-squares
+     - 0 S1, 1 SN, 2 SNN, 3 ST, 4 SNT
+     - sum [31:0]
+     - sum [63:32], 0 for S1
+     - sum [79:64] in [15:0], 0 for S1
+   * - 3, status
+     - 0 drop counter, 1 state word
+     - value
+     - 0
+     - 0
+
+The DDJ pattern holds the three bit levels before the edge, the newest in bit
+0. Least-squares indices 5 to 127 and status indices 2 to 127 read 0. For a
+channel at or above ``NUM_CHANNELS`` the DDJ and least-squares kinds read 0,
+and the histogram kind reads SRAM words that no channel updates. The status
+kind ignores the channel.
+
+.. list-table:: State word (kind 3, index 1)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - 0
+     - RUN as last applied in the ``clk`` domain
+   * - 1
+     - START pending: replay is draining before the state is cleared
+   * - 2
+     - Histogram clear in progress
+   * - 3
+     - Some bank is not EMPTY, or a read was issued in the last 32 cycles
+
+The drop counter is 32 bits, saturates, and is cleared only by ``rst_n``.
+
+A histogram readback uses a read cycle of its SRAM that carries no update, so
+its answer can wait for up to one forward pass of the two channels that share
+that SRAM (about 1,000 cycles). Other kinds are answered within a few cycles.
+
+
+Scan
+====
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0 to
+14 hold ``clk`` flops and chain 15 the ``ring_clk`` flops. Each flop of a
+chain is an SDFH cell whose output is QN, so a chain of *L* flops delivers
+``scan_in`` at ``scan_out`` after *L* shift cycles, inverted when *L* is odd.
+The lengths of chains 0 to 14 differ by at most 10%. In the RTL ``scan_out``
+is tied to 0.
+
+
+Resets at the ports
+===================
+
+Each reset pin must be low for at least 8 cycles of ``clk`` and at least 4
+cycles of ``ring_clk``. Both are asynchronous at the pin and pass a two-flop
+synchronizer and a reset register. In the table, edge counts are in cycles of
+the domain's own clock after the pin changes, with one more edge when the
+first synchronizer stage goes metastable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - ``rst_n`` low
+     - ``ring_rst_n`` low
+   * - Record input
+     - ``rec_tready`` is low after edge 3 (4). The first edge of reset is edge
+       4 (5), and it discards the records accepted before it. ``rec_tready``
+       stays low until the ``clk`` domain is configured again and running.
+     - Not affected
+   * - Result output
+     - ``res_tvalid`` falls after edge 3 (4), even when a result was waiting.
+       It stays low until a new result is ready. Results in the FIFO are lost.
+     - Not affected
+   * - Register ring
+     - Beats are served as before. Configuration written during the reset is
+       sent once the ``clk`` domain is out of reset. CONFIGURED reads 0 and
+       CLK_RESET is set.
+     - Beats sampled up to edge 3 (4) after the pin falls are served. Beats
+       sampled from edge 4 (5) after it falls up to edge 3 (4) after it rises
+       are lost, and ``ring_out_valid`` is 0 for them.
+
+After ``rst_n`` the ``clk`` domain reports that it is unconfigured, the ring
+node sends the whole configuration, and the ``clk`` domain applies it and
+clears the channel state as START does. RUN comes back from the snapshot,
+so a running acquisition reopens its intake without a new START. Histogram
+counts are undefined until the next CLEAR, and you can tell from CLK_RESET
+that a ``clk`` reset happened.
+
+After ``ring_rst_n`` the ring registers read 0 while the ``clk`` domain
+keeps running with the configuration it holds. RUN reads 0 even if the ``clk``
+domain is running, and the state word gives its real state. The next write to
+a configuration register, or the next command, sends the ring registers as
+they then stand, RUN = 0 included. After a ring reset, treat the acquisition
+in progress as ended, write all configuration registers, and then issue
+START.
+
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one register,
+SRAM word, bank or handshake. Where it says that the order is free, the
+testbench must accept either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Histogram readback of a word that an update is changing
+     - The answer includes each update that read the word before the
+       readback's read, including one whose write is still in flight, and
+       none after it. Whether a given update falls before or after is free.
+   * - Histogram readback during a clear
+     - Answered after the clear ends, so it does not return a count from before
+       the clear.
+   * - CLEAR while edges are being counted
+     - Updates stop at a slot boundary and resume after the last word is
+       written. Edges whose update falls inside the clear are not counted.
+       Results, DDJ sums and least-squares sums carry on.
+   * - CLEAR while a clear is in progress
+     - Merged with the clear in progress.
+   * - DDJ or least-squares readback while the sum is updated
+     - One cycle's value. Whether the update in that cycle is included is
+       free. Each readback returns one sum, so read the least-squares sums
+       after the acquisition (state word bit 3 is 0) to get a consistent set.
+   * - Readback against START
+     - Before or after the clear of the sums, free. Poll the state word until
+       bit 1 is 0 to read the new acquisition.
+   * - Configuration write while edges are in flight
+     - The snapshot takes effect at once. An edge in the pipeline may see the
+       old or new value of each field.
+   * - Configuration or COMMAND write while a snapshot is in flight
+     - The new values and commands ride in the next snapshot. PENDING stays 1
+       until it has arrived.
+   * - Several commands before one snapshot
+     - Sent together. RUN follows the last command written, and when START
+       and STOP are written in one beat RUN is 0. START still drains the
+       block and clears the state.
+   * - START while running
+     - Intake stops, partly filled segments close, the accepted records are
+       replayed with the old state, the state is cleared, and intake reopens.
+   * - START while a START is pending
+     - Merged into the pending one.
+   * - STOP while stopped
+     - No effect beyond a snapshot.
+   * - START while a segment is half full
+     - The segment closes at its current length and is replayed with the old
+       state. Its last result carries ``res_tlast``. Records accepted while
+       intake is stopping are replayed before the clear, each closed in a
+       segment of its own if its channel's segment has already closed.
+   * - Record whose channel has no free bank
+     - Holds the stream, with all channels behind it, until one of that
+       channel's banks empties.
+   * - Record for a disabled channel or a channel at or above
+       ``NUM_CHANNELS``
+     - Accepted, dropped and counted. It does not hold the stream.
+   * - Channel disabled while its segment is filling
+     - Its later records are dropped, and the segment stays in its bank until
+       the next START or STOP closes it. Change CTRL between acquisitions.
+   * - RB_SEL written while RB_BUSY is 1
+     - Acknowledged and ignored. RB_SEL keeps the selector in use.
+   * - RB_SEL written while the ``clk`` domain is in reset
+     - The selector is stored but no readback starts. RB_BUSY and RB_READY
+       both read 0, and you must write RB_SEL again.
+   * - Readback in flight when ``rst_n`` falls
+     - Abandoned. RB_BUSY and RB_READY both read 0.
+   * - RB_SEL written while the ``clk`` domain is unconfigured
+     - Answered once the ``clk`` domain is configured and has cleared its
+       channel state.
+   * - Read of RB_DATA while RB_BUSY is 1
+     - The previous answer.
+   * - Write of 1 to CLK_RESET while the ``clk`` domain is in reset
+     - The bit stays set.
+   * - Beat addressed to this node with ``ring_in_ack`` already 1
+     - Passes unchanged.

@@ -1,0 +1,953 @@
+=======================
+Alofi-TIE specification
+=======================
+
+Alofi-TIE measures the time-interval error (TIE) of up to four serial data
+channels in the acquisition ASIC of an oscilloscope. The deep-memory controller
+replays each channel's captured edge timestamps into the block. For each edge
+the block counts the unit intervals (UI) since the previous edge, recovers the
+channel's clock with a second-order PLL or with a fixed reference clock, and
+sends the edge's TIE and the recovered period to the result-stream block. It
+also keeps TIE histograms, data-dependent jitter (DDJ) sums and least-squares
+fit sums, which you read over the register ring.
+
+The block is one flat level, ``alofi_tie``, in ASAP7. It closes at 1.125 GHz
+(889 ps) at the slow corner with about 48,000 placed cells and ten 256 x 64
+SRAMs (``fakeram_256x64`` behind the wrapper ``sram_256x64``). What you see at
+its ports and registers is specified in the Alofi-TIE interface specification.
+Results are bit-exact against the reference model, which follows the rules
+below.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Parameter
+     - Range
+     - Default
+     - Meaning
+   * - ``NUM_CHANNELS``
+     - 2 to 4
+     - 4
+     - Channels served. Each channel keeps its own throughput, so two channels
+       halve the block's total.
+   * - ``RING_NODE``
+     - 0 to 15
+     - 1
+     - Value of ``ring_in_addr[15:12]`` that the block serves.
+
+
+Slots and passes
+================
+
+The channels share one datapath in time. Cycle *k* is a slot of channel
+*k* mod 4, counted by a free-running two-bit slot counter that starts at 0
+after reset. Slots of channels at or above ``NUM_CHANNELS`` stay empty.
+
+Each channel *c* owns two edge banks, 2\ *c* and 2\ *c* + 1, which take turns
+holding segments of up to 256 records. A bank steps through five states.
+
+.. list-table:: Bank states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - EMPTY
+     - Free for the channel's next segment.
+   * - FILL
+     - Receives the channel's records at consecutive addresses.
+   * - FULL
+     - Closed and waiting for replay.
+   * - BACKWARD
+     - Read from the last record to the first. Only the clock model runs.
+   * - FORWARD
+     - Read from the first record to the last. Results, histogram updates, DDJ
+       sums and least-squares sums are produced.
+
+A segment closes when it holds 256 records, when a record with ``rec_tlast``
+arrives for its channel, or when a START or STOP drains the block. One bank of
+a channel replays at a time, and it returns to EMPTY after the last read of its
+forward pass. For two segments *s* and *s* + 1 of one channel the reads run
+F(*s*, 0) to F(*s*, 255), then B(*s* + 1, 255) down to B(*s* + 1, 0), then
+F(*s* + 1, 0) to F(*s* + 1, 255).
+
+The replay unit issues one bank read in each slot of a channel, so a channel
+processes one edge in four cycles in each pass. Each record is read twice,
+which limits the record input to one record per eight cycles per channel. The
+sustained figure is 250 edges per 1,000 cycles per channel with both passes
+counted. The workload run reports it as
+``FIGURE edges_per_kcycle_per_channel N`` and must reach at least 245.
+
+A record whose channel has no free bank holds the record stream until one of
+that channel's banks empties. A record whose ``rec_tid`` is at or above
+``NUM_CHANNELS``, or whose channel is disabled, is accepted and dropped, and a
+32-bit saturating drop counter counts it. Such a record cannot hold the stream.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``rec_ingress``
+     - Record pin registers and the two-entry skid buffer. Writes each record
+       into its channel's filling bank and drops records of absent or disabled
+       channels.
+   * - ``replay``
+     - Bank states, slot scheduler, backward and forward addresses, the read
+       mux across eight banks, and result credits.
+   * - ``interval``
+     - Interval from the previous edge of the same pass, multiplied by the
+       programmed reciprocal and rounded to the UI count.
+   * - ``pattern``
+     - Cumulative UI index, bit history and three-bit pattern of each channel.
+   * - ``clock_model``
+     - PLL state of each channel, predicted edge, TIE and state update, or the
+       constant-clock reference.
+   * - ``lsq_accum``
+     - Least-squares sums of each channel in 80-bit accumulators.
+   * - ``stats``
+     - Histograms in two SRAMs, and DDJ sums and counts of each channel and
+       pattern.
+   * - ``res_egress``
+     - Result FIFO of 16 entries and the result stream.
+   * - ``ring_node``
+     - Ring protocol, configuration and command registers, readback window.
+   * - ``clk_ctrl``
+     - The ``clk`` side of the configuration, command and readback transfers.
+   * - ``cdc_*``
+     - Request and acknowledge handshakes between the two clocks.
+   * - ``reset_sync``, ``sync_2ff``, ``clock_gate``, ``sram_256x64``
+     - Reset synchronizer, two-flop synchronizer, and the wrappers of the ICG
+       cell and the SRAM.
+
+
+Number formats
+==============
+
+Arithmetic is two's-complement fixed point. The formats below are exact, and
+the RTL and the reference model agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Format
+   * - timestamp *t*
+     - Unsigned, 48 bits, 16 fraction bits (ps). Polarity *p* is 1 for a
+       rising edge.
+   * - *t64*
+     - *t* << 16, 64 bits with 32 fraction bits, the phase format.
+   * - reciprocal *R*
+     - Unsigned, 32 bits. *R* = round(2^32 / UI), with UI in ps (42,949,673
+       for 100 ps).
+   * - interval *d*
+     - 48 bits. Forward pass *t* - *t_prev*, backward pass *t_prev* - *t*,
+       both mod 2^48.
+   * - UI count *n*
+     - Unsigned, 8 bits.
+   * - phase *phi*
+     - 64 bits mod 2^64, 32 fraction bits.
+   * - period *T*
+     - Unsigned, 40 bits mod 2^40, 24 fraction bits.
+   * - *n* x *T* in phase units
+     - (*n* x *T*) << 8.
+   * - error *e*
+     - *t64* - *p* mod 2^64, read as signed.
+   * - TIE
+     - Signed, 32 bits, 16 fraction bits: sat32(*e* >>> 16).
+   * - result period
+     - *T*\ [39:8] of the period that predicted the edge. Unsigned, 32 bits,
+       16 fraction bits.
+   * - gain codes *kp*, *ki*
+     - 6 bits each. Code 0 disables its term and code *k* shifts by *k*.
+   * - *pterm*
+     - *e* >>> *kp*, 64 bits.
+   * - *iterm*
+     - *e* >>> (*ki* + 8), taken mod 2^40 in the period format.
+   * - UI index *N*
+     - Unsigned, 32 bits mod 2^32.
+   * - *tau*
+     - *t* - *t0* mod 2^48, where *t0* is the channel's first forward
+       timestamp since START.
+   * - least-squares sums
+     - S1 32 bits. SN, SNN, ST and SNT 80 bits each, mod 2^80. The products
+       *N* x *N* (64 bits) and *N* x *tau* (80 bits) are exact.
+   * - DDJ sum and count
+     - 64-bit signed sum of the sign-extended TIE and a 32-bit count, for each
+       channel and pattern.
+   * - histogram count
+     - 32 bits for each channel and bin. The shift code is 5 bits.
+
+A right shift (>>>) is arithmetic and truncates toward minus infinity. A shift
+by the word's width or more gives the sign fill. The only rounding in the
+block is half up, in the UI count.
+
+.. list-table:: Saturation and wrap
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Behaviour at its limit
+   * - UI count
+     - Saturates at 255.
+   * - TIE
+     - Saturates to the 32-bit signed range, -32,768 ps to just under
+       +32,768 ps.
+   * - histogram count
+     - Saturates at 2^32 - 1.
+   * - DDJ count and sum
+     - When the count is 2^32 - 1, neither the count nor the sum changes. The
+       64-bit sum of saturated TIE values cannot wrap before that.
+   * - least-squares sums
+     - Wrap mod 2^80 (S1 mod 2^32). The acquisition length in section
+       Least-squares sums keeps the sums below their wrap.
+   * - drop counter
+     - Saturates at 2^32 - 1.
+   * - *phi*, *T*, *N*, *tau*
+     - Wrap in their own widths.
+
+
+Interval stage
+==============
+
+The interval stage subtracts each edge's timestamp from the previous one of the
+same pass, in the direction of the pass, and converts the interval to a UI
+count.
+
+* If *d*\ [47:40] is not zero, the interval is 2^24 ps (16.8 us) or more and
+  *n* = 255.
+* Otherwise *P* = *d*\ [39:0] x *R* (72 bits), *q* = (*P* + 2^47) >> 48, and
+  *n* = min(*q*, 255).
+
+The first edge of every pass has no previous edge in that pass, so its UI
+count is 0. A gap of more than 255 UI between two edges is counted as 255 UI.
+Keep data with longer idle periods out of one acquisition.
+
+
+Segment and pass rules
+======================
+
+Each channel keeps its forward bookkeeping across the backward pass: the last
+forward timestamp *last_t* with a flag *has_last*, the UI index *N*, the bit
+history *h*, and *t0* with a flag *has_t0*. The first forward edge of a segment
+takes its gap count *g* from *t* - *last_t*, so *N* and the bit history run on
+across segment boundaries. In the reference mode the same gap count also
+advances the prediction. In PLL mode the first forward edge predicts with a
+count of 0, because the backward pass has left *phi* at that edge.
+
+.. list-table:: Counts used by each edge
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Edge
+     - Gap count *g*
+     - Prediction count
+     - *N* and *h*
+   * - backward, first
+     - none
+     - 0
+     - unchanged
+   * - backward, other
+     - none
+     - *n*
+     - unchanged
+   * - forward, first, *has_last* = 1
+     - UI count of *t* - *last_t*
+     - *g* in the reference mode, 0 in PLL mode
+     - advance by *g*
+   * - forward, first, *has_last* = 0
+     - 0
+     - 0
+     - advance by 0
+   * - forward, other
+     - *n*
+     - *g*
+     - advance by *g*
+
+The gap count of a forward first edge uses the same conversion as the interval
+stage, including its saturation at 255.
+
+
+Clock model
+===========
+
+The clock model keeps a phase *phi* and a period *T* for each channel and
+predicts each edge from them.
+
+* The prediction is *p* = *phi* + ((*n_pred* x *T*) << 8) in a forward
+  pass and *p* = *phi* - ((*n_pred* x *T*) << 8) in a backward pass.
+* The error is *e* = *t64* - *p*, and TIE = sat32(*e* >>> 16).
+* TIE and a result are produced for forward edges only.
+
+.. list-table:: State update
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - Forward pass
+     - Backward pass
+   * - PLL
+     - *phi* := *p* + *pterm*, *T* := *T* + *iterm*
+     - First edge: *phi* := *t64* before the prediction, so *e* = 0. Then
+       *phi* := *p* + *pterm* and *T* := *T* - *iterm*.
+   * - reference
+     - *phi* := *p*, *T* unchanged
+     - no update
+
+A gain code of 0 makes its term zero. With code *k* the phase moves by *e* /
+2^\ *k*, and the period moves by *e* / 2^\ *k* picoseconds for each picosecond
+of error. In a backward pass a late edge means that the period is too long, so
+the period term is subtracted there.
+
+In the reference mode the block compares each edge with the constant clock
+*phi0* + *N* x *T0*, where *phi0* and *T0* are the fitted start time and period
+that you load into START_LO, START_HI, PERIOD_LO and PERIOD_HI. The gains have
+no effect in this mode.
+
+The state update of a channel closes in four cycles, one slot rotation,
+because the channel's next edge reads it. Stage 7 multiplies the UI count (8
+bits) by *T* (40 bits). Stage 8 forms *p* with the 64-bit phase add and, beside
+it, *e* through a carry-save level ahead of one 64-bit adder. Stage 9 forms the
+saturated TIE and the shifted terms. Stage 10 writes *phi* and *T*, which
+stage 7 of the same channel reads four cycles later.
+
+
+Bit pattern and UI index
+========================
+
+For each forward edge, in order, the ``pattern`` unit updates the channel's
+UI index and bit history. The history *h* holds the last three bit levels
+before the edge, newest in bit 0. The level before the edge is ~\ *p*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gap count *g*
+     - New history
+   * - 3 or more
+     - {~\ *p*, ~\ *p*, ~\ *p*}
+   * - 2
+     - {*h*\ [0], ~\ *p*, ~\ *p*}
+   * - 1
+     - {*h*\ [1:0], ~\ *p*}
+   * - 0
+     - unchanged
+
+*N* := *N* + *g*. The pattern of the edge is the history after the update.
+Then *last_t* := *t* and *has_last* := 1, and if *has_t0* is 0, *t0* := *t*
+and *has_t0* := 1, so the first edge has *tau* = 0.
+
+
+Least-squares sums
+==================
+
+For each forward edge the ``lsq_accum`` unit adds to the channel's sums, with
+*N* after the edge's update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Sum
+     - Width
+     - Term
+   * - S1
+     - 32
+     - 1
+   * - SN
+     - 80
+     - *N*
+   * - SNN
+     - 80
+     - *N* x *N*
+   * - ST
+     - 80
+     - *tau*
+   * - SNT
+     - 80
+     - *N* x *tau*
+
+The products take two pipeline stages before the 80-bit adds. Firmware fits
+the start time and period from these sums.
+
+The acquisition must stay short enough that no sum wraps. Take an acquisition
+of *K* edges that spans *N_max* UI of *u* ps, with at most one edge per UI, so
+*K* <= *N_max*. *tau* counts 2^-16 ps, so *tau_max* = *N_max* x *u* x 2^16.
+The two largest sums are bounded by
+
+* SNN <= *K* x *N_max*\ ^2 <= *N_max*\ ^3,
+* SNT <= *K* x *N_max* x *tau_max* <= *N_max*\ ^3 x *u* x 2^16.
+
+SNT binds for any UI above 2^-16 ps. It stays below 2^80 while
+
+.. math::
+
+   N_{max} < \left( \frac{2^{64}}{u / \mathrm{ps}} \right)^{1/3}
+
+For *u* = 100 ps this is 569,254 UI, or 56.9 us of data. SNN alone would allow
+1.07 x 10^8 UI, and SN, ST, S1, *N* and *tau* allow more still. With sparser
+edges the limit grows as *K* x *N_max*\ ^2 x *u* x 2^16 < 2^80. You must start
+a new acquisition (START clears the sums) before the limit is reached.
+
+
+Statistics
+==========
+
+Histograms
+----------
+
+A forward edge adds one to a bin of its channel's 256-bin TIE histogram,
+
+bin = clamp((TIE >>> shift) + 128, 0, 255),
+
+where shift is the 5-bit HIST_SHIFT code. A bin is 2^(shift - 16) ps wide, so
+shift 16 gives 1 ps bins over +/-128 ps. Counts are 32 bits and saturate.
+
+SRAM A (``u_hist_a``) holds channels 0 and 2, and SRAM B (``u_hist_b``)
+channels 1 and 3. The word address is {*channel*\ [1], *bin*\ [7:1]}. Bits
+[31:0] hold the even bin and bits [63:32] the odd bin.
+
+Each SRAM alternates a read cycle and a write cycle. Updates arrive in slot
+order, so they alternate between the two SRAMs. An update reads its word in the
+cycle it arrives and writes it three cycles later, one cycle before that
+channel's next read, so the pair takes one update every cycle.
+
+.. list-table:: Schedule, counted from a read of channel 0
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cycle mod 4
+     - SRAM A
+     - SRAM B
+   * - 0
+     - read, channel 0
+     - write, channel 1
+   * - 1
+     - write, channel 2
+     - read, channel 1
+   * - 2
+     - read, channel 2
+     - write, channel 3
+   * - 3
+     - write, channel 0
+     - read, channel 3
+
+A read of a word whose write is still in flight takes the in-flight value
+(same-bin bypass). A histogram readback uses a read cycle that carries no
+update, and the bypass covers it too. The SRAM's read data is used only in the
+cycle after the read.
+
+A clear stops updates at a slot boundary, waits until no update is in flight,
+writes zero to all 256 words of both SRAMs, and then resumes. No update in
+flight can therefore restore an old count. Edges whose histogram update falls
+inside the clear are not counted, and the rest of the datapath runs on. A
+histogram readback that arrives during a clear is answered after the clear
+ends. Histogram contents are undefined after ``rst_n`` until a clear.
+
+DDJ sums
+--------
+
+For each channel and pattern, the DDJ unit keeps a 64-bit signed TIE sum and a
+32-bit count in registers. A forward edge adds its sign-extended TIE to the
+sum of its pattern and one to the count, unless the count is 2^32 - 1, in which
+case neither changes. A clear does not touch them. START clears them.
+
+
+Pipeline
+========
+
+Stage numbers count the clock edges after the edge at which the bank SRAM
+samples the read address (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register written
+   * - 1
+     - Mux register: read data of the selected bank, with its tags
+   * - 2
+     - Interval *d*, first, last and pass tags
+   * - 3 to 6
+     - Three-stage multiply *d* x *R* and rounding, UI count at edge 6
+   * - 7
+     - *n* x *T*
+   * - 8
+     - *p* and *e*
+   * - 9
+     - Saturated TIE and shifted terms
+   * - 10
+     - *phi* and *T* written back
+   * - 11
+     - Result FIFO
+   * - 12
+     - Result output register, when the FIFO is empty and ``res_tready`` is
+       high
+
+Bank read to TIE output takes 12 cycles against a limit of 16. Each edge
+carries its valid bit, channel, pass, first-of-pass, last-of-segment and
+gap-first tags down the pipeline. The pattern unit runs at edge 7, and the
+least-squares and statistics units run beside the clock model and after it
+with their own latency. They do not feed results.
+
+The replay unit issues a forward read only when the result FIFO has an entry
+for it, counting the results in flight (16 credits). A credit returns when the
+FIFO pops. Backward reads need no credit. A low ``res_tready`` therefore stops
+forward replay without losing a result. ``res_tready`` is the one ``clk`` port
+that is not registered at its pin. It drives the output register's load enable
+and the FIFO pop directly, because a registered ready could not tell whether
+the beat on the pins has just been taken. Its path has 462 ps after the 400 ps
+input delay and the setup uncertainty, against about 190 ps needed.
+
+
+Acquisition control
+===================
+
+Three commands control an acquisition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Command
+     - Effect in the ``clk`` domain
+   * - START
+     - Intake stops and partly filled segments close. The records accepted so
+       far are replayed to the end. Then all channel state is cleared,
+       RUN is set and intake resumes.
+   * - STOP
+     - Intake stops, partly filled segments close and are replayed, and RUN is
+       cleared.
+   * - CLEAR
+     - Clears both histogram SRAMs as in section Histograms.
+
+Clearing a channel's state sets *phi* := *phi0* (START_HI and START_LO),
+*T* := *T0* (PERIOD_HI and PERIOD_LO), *N* := 0, *h* := 0, *has_last* := 0
+and *has_t0* := 0, and zeroes its least-squares sums and its DDJ sums and
+counts. Histograms and the drop counter are left alone. START_LO, START_HI,
+PERIOD_LO and PERIOD_HI take effect only here.
+
+A record accepted before intake stops belongs to the old acquisition,
+including records still in the pin register or the skid buffer, and the state
+is cleared only after the last of them has been replayed. The clear waits until
+all banks are EMPTY and no read has been issued for 32 cycles, so that the
+edges in flight have updated their state and sums.
+
+A change of configuration takes effect in the ``clk`` domain as soon as its
+snapshot arrives. Edges in the pipeline at that moment may see the old or the
+new value of each field. To get exact results, change the configuration
+between acquisitions.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 889 ps
+     - 1.125 GHz in ``func``. Setup at SS, 0.63 V, 100 C, with 5% OCV and
+       27 ps setup uncertainty. Hold at SS and FF with 8 ps hold uncertainty.
+   * - ``ring_clk``
+     - 10 ns
+     - 100 MHz, asynchronous to ``clk``.
+   * - both
+     - 10 ns
+     - ``shift`` mode, with ``scan_en`` held at 1.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with its SE
+pin on ``scan_en``. The ``clk`` tree meets an insertion delay of at most 350 ps
+and a skew of at most 80 ps at each corner, as described in section Clock
+tree.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asynchronous at the pin. No flop has an
+asynchronous reset.
+
+Reset synchronizer
+------------------
+
+Each domain's pin passes a ``reset_sync``: two synchronizer flops
+(``sync_2ff``), then one reset register whose output ``rst_q`` resets every
+other flop of the domain synchronously. The crossing rules allow a
+synchronizer stage to feed nothing but the next flop, so the earliest point
+that logic may use is the second stage's output (``rst_early``). The port
+registers that must close first, ``rec_tready`` and ``res_tvalid``, take
+``rst_early`` and are cleared one edge ahead of the rest of the domain. The
+other flops reset from ``rst_q``, which gives the reset tree one ordinary
+driver that synthesis can buffer.
+
+.. list-table:: Reset timeline in edges after the pin changes
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pin falls
+   * - 1 (2)
+     - First synchronizer stage low
+   * - 2 (3)
+     - ``rst_early`` asserted
+   * - 3 (4)
+     - ``rst_q`` asserted. ``rec_tready`` and ``res_tvalid`` low.
+   * - 4 (5)
+     - The other flops take their reset values (first edge of reset)
+
+The figure in brackets applies when the first stage goes metastable and
+settles to the old level. Release follows the same count, and edge 4 (5) after
+the pin rises is the first edge of normal operation. A transfer that completes
+before the first edge of reset is discarded by it.
+
+A clock gate in front of flops that have a reset value must be enabled while
+``rst_q`` is asserted, so that those flops receive an edge in reset. The ICG
+latch passes a new enable to the next edge, so ``rst_q`` must stay asserted for
+at least two edges. Flops that START clears, such as the least-squares sums,
+may instead be cleared through their gate's enable when the first snapshot
+after reset arrives.
+
+Minimum length
+--------------
+
+Each reset pin must stay low for at least 8 cycles of ``clk`` and at least 4
+cycles of ``ring_clk``, whichever is longer. That is 40 ns in ``func`` and
+80 ns in ``shift``. The figures come from three needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Need
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - The first synchronizer stage samples the pin low with no metastability
+       at either end
+     - 2 ``clk``
+     - 2 ``ring_clk``
+   * - ``rst_q`` stays asserted for two edges, for the clock gates
+     - 2 ``clk``
+     - 2 ``ring_clk``
+   * - The other domain samples the alive flag low through its own two-flop
+       synchronizer, which again needs two of its cycles, plus one cycle of
+       skew at the source
+     - 2 ``ring_clk`` + 1 ``clk``
+     - 2 ``clk`` + 1 ``ring_clk``
+   * - Required
+     - 4 ``clk``, and 2 ``ring_clk`` + 1 ``clk``
+     - 4 ``ring_clk``, and 2 ``clk`` + 1 ``ring_clk``
+
+The minimum doubles the ``clk`` domain's own need to 8 cycles. The 4
+``ring_clk`` cycles cover the ring domain's own need and twice what the ring
+side needs to see ``clk_alive`` fall. Both figures apply to both resets. A
+reset shorter than this can be missed by the other domain, which then holds a
+request that the reset domain will not answer.
+
+Reset of the ``clk`` domain alone
+---------------------------------
+
+* The records in the pin registers, skid buffer, banks and pipeline, and the
+  results in the FIFO, are discarded. The drop counter and the applied
+  configuration are cleared. Histogram contents become undefined.
+* ``rec_tready`` and ``res_tvalid`` are low from the edge before the first edge
+  of reset. ``rec_tready`` stays low until the ``clk`` domain has received its
+  configuration again.
+* The ring node keeps its registers and serves ring beats as before. When it
+  sees ``clk_alive`` low it abandons a configuration transfer or readback in
+  flight, and the commands in an abandoned transfer are lost. It sets STATUS
+  bit 5, which stays set until you clear it, and starts no transfer while the
+  ``clk`` domain is in reset.
+* When the ``clk`` domain leaves reset it reports that it is unconfigured. The
+  ring node then sends the whole configuration as one snapshot, with any
+  commands written since the abandoned transfer. The ``clk`` domain applies it
+  and clears the channel state as START does. It answers no readback until
+  that clear has taken effect. RUN comes back from the snapshot, so a running
+  acquisition resumes intake without a START.
+
+Reset of the ``ring_clk`` domain alone
+--------------------------------------
+
+* The ring registers, RUN and pending commands return to 0. While ``rst_q``
+  is asserted, ``ring_out_valid`` is low and ring input is ignored, so a beat
+  that reaches the node then is lost.
+* The ``clk`` domain abandons a transfer in flight when it sees ``ring_alive``
+  low and keeps running with its applied configuration, RUN included.
+  A snapshot that the ``clk`` domain had not yet taken is not applied.
+* No snapshot is sent until the next write to a configuration register or the
+  next command. That write sends the ring registers as they then stand, with
+  RUN = 0, and the ``clk`` domain applies them at once. After a ring reset
+  you should therefore treat the acquisition in progress as ended, write all
+  configuration registers, and then issue START.
+
+A reset of both domains together leaves the block as at power-up. The ring
+node sends its reset configuration, the ``clk`` domain applies it, and the
+block is configured and stopped.
+
+
+Clock domain crossings
+======================
+
+Only the signals below cross between the clocks. Each single-bit crossing goes
+through ``sync_2ff``, and each data bus is held stable from before its request
+until its acknowledge returns, so it crosses as qualified data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Signal
+     - Direction
+     - Use
+   * - ``cfg_req``, ``cfg_ack``
+     - request to ``clk``
+     - Configuration snapshot with RUN and pending commands
+   * - ``rb_req``, ``rb_ack``
+     - request to ``clk``
+     - Readback selector out, readback data back
+   * - ``ring_alive``
+     - to ``clk``
+     - Ring domain out of reset
+   * - ``clk_alive``
+     - to ``ring_clk``
+     - ``clk`` domain out of reset
+   * - ``clk_configured``
+     - to ``ring_clk``
+     - ``clk`` domain holds a configuration
+   * - snapshot bus
+     - to ``clk``
+     - Qualified by ``cfg_req``
+   * - readback selector
+     - to ``clk``
+     - Qualified by ``rb_req``
+   * - readback data
+     - to ``ring_clk``
+     - Qualified by ``rb_ack``
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to each domain
+     - Each into its own ``reset_sync``
+
+Both handshakes are four-phase: request up, acknowledge up, request down,
+acknowledge down. The idle state has both low, which is the reset state of
+both sides.
+
+* A side starts a handshake only when it sees the other side's signal low
+  and its alive flag high.
+* A side ignores the other side's request or acknowledge while it sees the
+  other side's alive flag low, and abandons a handshake (drops its own request
+  or acknowledge) when it sees that flag fall.
+* After its reset, the ``clk`` side takes a request only after it has seen the
+  request low once, so a request raised before its reset is not served twice.
+* The ring node sends the whole snapshot when it sees ``clk_configured`` low
+  while ``clk_alive`` is high, after each write to a configuration register,
+  and after each COMMAND write that issues a command. Writes that arrive
+  during a transfer are sent in one further transfer after it.
+* Pending commands move into a snapshot when its transfer starts, and are
+  lost with it if the transfer is abandoned. Commands are never replayed.
+
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The main sizes follow from the cell estimate and the SRAM footprint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Standard cells
+     - About 48,000 cells, 9,200 of them flops, about 6,500 um²
+   * - SRAMs
+     - 10 x 16.72 x 42.00 um = 7,022 um²
+   * - Cells and SRAMs
+     - 13,522 um²
+   * - Core at 54% starting utilization
+     - 25,041 um², so 224 x 112 um at 2:1
+   * - Bank column height
+     - 42 + 28 + 42 = 112 um
+   * - Bank row width
+     - 4 x 16.72 + 2 x 8 = 82.9 um
+
+The bank column sets a floor on the core. Two SRAM rows of 42 um need a
+central channel of at least 20 um between them, so the core height is at least
+104 um and the width at least 208 um. Below about 4,660 um² of cells the
+starting utilization would fall under 54%. The real outline comes from the
+synthesized area and is fixed at RTL freeze.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Placement
+   * - Edge banks, west, x 0 to 85 um
+     - Two rows of four SRAMs. Channels 0 and 1 (banks 0 to 3) lie along the
+       south edge and channels 2 and 3 (banks 4 to 7) along the north edge.
+   * - Central channel
+     - Between the bank rows, the core height less 84 um (28 um at 112 um) and
+       not under 20 um. It holds the record pin registers, ingress and the
+       read mux, close to the read pins of all eight banks.
+   * - Datapath, x 90 to 180 um
+     - Bit-sliced columns in data-flow order from west to east: interval, clock
+       model, least-squares and DDJ accumulators. Bit 0 is at the south.
+   * - Statistics, south-east
+     - The two histogram SRAMs as a facing pair with the histogram pipeline in
+       their pin channel.
+   * - East strip
+     - Result FIFO and result pin registers, north of the SRAM pair.
+   * - North strip
+     - Ring node and configuration registers under the ring pins.
+
+``fakeram_256x64`` has all its pins on its left edge, with read data in the
+lower 18 um, write data above it, and address, control and clock in the top
+4 um. Each channel's two banks face each other across an 8 um pin channel, and
+the orientations turn all read pins toward the central channel.
+
+.. list-table:: Macro orientations
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Row
+     - West bank
+     - East bank
+     - Read pins
+   * - South banks (channels 0, 1)
+     - R180
+     - MX
+     - top edge of the row
+   * - North banks (channels 2, 3)
+     - MY
+     - R0
+     - bottom edge of the row
+   * - Statistics pair
+     - R180
+     - MX
+     - top, beside the result strip
+
+The SRAMs block M1 to M4 over their whole area, so signals cross them on M5 to
+M7 only.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Edge
+     - Placement
+   * - Record input
+     - west
+     - Within the span of the central channel, next to the record pin
+       registers
+   * - Result output
+     - east
+     - North of the statistics SRAM pair
+   * - Register ring, ``ring_clk``, ``ring_rst_n``
+     - north
+     - Over the north strip, east of the bank rows
+   * - ``clk``, ``rst_n``
+     - south
+     - Centre of the edge
+   * - Scan
+     - south
+     - Between the bank row and the statistics pair
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid uses the cells' M1 and M2 rails and straps
+on M8 (horizontal) and M9 (vertical) only, with via stacks down to the rails and
+to the SRAMs' M4 power pins. The supply pins are the M9 straps. Static IR drop
+must stay within 3% on each rail, with 1.5 mW assumed for each SRAM (15 mW for
+the ten) and the cells' power taken from the workload run's activity.
+
+
+Clock tree
+==========
+
+The ``clk`` root is the pin at the centre of the south edge. The ten SRAM
+clock pins hang on the register tree with no branch of their own, and the tree
+meets an insertion delay of at most 350 ps and a skew of at most 80 ps, so that
+the single-cycle neighbours see a matching clock. The farthest sinks are the
+north banks' clock pins, about 200 um from the root. ``ring_clk`` gets its own
+small tree from the north edge with no insertion target.
+
+The SRAM views are typical only, so SRAM timing figures at the slow and
+fast corners are estimates. The read data arrives 218 ps after the clock and
+the setup is 50 ps in that view.
+
+
+Scan
+====
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
+and chain 15 the ``ring_clk`` flops, so no chain crosses a clock. The longest
+of chains 0 to 14 is at most 10% longer than the shortest. Flops are swapped
+to ``SDFHx*`` cells after the floorplan and stitched by location after the
+first global placement. The SDFH cell's output is QN, so a chain inverts at
+each flop. No chain ends on a synchronizer's first stage, because that stage
+may feed nothing but the second. Clock gates pass the clock in ``shift``
+because their SE pin is ``scan_en``. The RTL carries the scan ports with
+``scan_out`` tied low.
+
+
+Threshold voltages
+==================
+
+SLVT cells make up at most 28% of the placed cells. LVT and RVT cells are not
+restricted.
+
+
+Bit-slice placement
+===================
+
+The registers of the interval stage, the clock model and the accumulators are
+placed in bit-sliced columns by a project script after global placement. The
+script reads a register list that gives each register's name pattern, column
+and bit pitch, and it finds the registers by name, so the placement survives
+resynthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Registers
+   * - Interval
+     - ``u_interval.delta_q``, ``u_interval.product_q*``,
+       ``u_interval.count_q``
+   * - Clock model
+     - ``u_clock_model.phase_q[c]``, ``u_clock_model.period_q[c]``,
+       ``u_clock_model.pred_q``, ``u_clock_model.error_q``
+   * - Least-squares
+     - ``u_lsq.sum_*_q[c]``
+   * - DDJ
+     - ``u_stats.ddj_sum_q[c][p]``
+
+Bit 0 of each register lies at the south end of its column. After detailed
+placement each register of the list must be found and lie within 1 um of its
+slot.
