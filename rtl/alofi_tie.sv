@@ -129,15 +129,36 @@ module alofi_tie
   logic [TIE_W-1:0]      cm_tie;
   logic [31:0]           cm_period;
 
-  // Register ring and crossings
-  ring_domain #(
-    .RING_NODE    (RING_NODE),
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_ring_domain (
+  // Crossing nets
+  logic                  ring_alive;
+  logic                  clk_alive;
+  logic                  cfg_req;
+  logic                  cfg_ack;
+  logic [3:0]            snap_enable;
+  logic                  snap_ref;
+  logic [RECIP_W-1:0]    snap_recip;
+  logic [GAIN_W-1:0]     snap_kp;
+  logic [GAIN_W-1:0]     snap_ki;
+  logic [PHASE_W-1:0]    snap_phase0;
+  logic [PERIOD_W-1:0]   snap_period0;
+  logic [SHIFT_W-1:0]    snap_shift;
+  logic                  snap_run;
+  logic                  snap_start;
+  logic                  snap_clear;
+  logic                  rb_req;
+  logic                  rb_ack;
+  logic [1:0]            rb_sel_kind;
+  logic [1:0]            rb_sel_channel;
+  logic [6:0]            rb_sel_index;
+  logic [95:0]           rb_answer;
+
+  // Register ring node
+  ring_node #(
+    .NUM_CHANNELS (NUM_CHANNELS),
+    .RING_NODE    (RING_NODE)
+  ) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
-    .clk            (clk),
-    .rst            (rst),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
@@ -149,6 +170,57 @@ module alofi_tie
     .ring_out_ack   (ring_out_ack),
     .ring_out_addr  (ring_out_addr),
     .ring_out_data  (ring_out_data),
+    .ring_alive     (ring_alive),
+    .clk_alive      (clk_alive),
+    .clk_configured (configured),
+    .cfg_req        (cfg_req),
+    .cfg_ack        (cfg_ack),
+    .snap_enable    (snap_enable),
+    .snap_ref       (snap_ref),
+    .snap_recip     (snap_recip),
+    .snap_kp        (snap_kp),
+    .snap_ki        (snap_ki),
+    .snap_phase0    (snap_phase0),
+    .snap_period0   (snap_period0),
+    .snap_shift     (snap_shift),
+    .snap_run       (snap_run),
+    .snap_start     (snap_start),
+    .snap_clear     (snap_clear),
+    .rb_req         (rb_req),
+    .rb_ack         (rb_ack),
+    .rb_sel_kind    (rb_sel_kind),
+    .rb_sel_channel (rb_sel_channel),
+    .rb_sel_index   (rb_sel_index),
+    .rb_answer      (rb_answer)
+  );
+
+  // Configuration and readback agent
+  clk_ctrl u_clk_ctrl (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .ring_alive     (ring_alive),
+    .clk_alive      (clk_alive),
+    .configured     (configured),
+    .cfg_req        (cfg_req),
+    .cfg_ack        (cfg_ack),
+    .snap_enable    (snap_enable),
+    .snap_ref       (snap_ref),
+    .snap_recip     (snap_recip),
+    .snap_kp        (snap_kp),
+    .snap_ki        (snap_ki),
+    .snap_phase0    (snap_phase0),
+    .snap_period0   (snap_period0),
+    .snap_shift     (snap_shift),
+    .snap_run       (snap_run),
+    .snap_start     (snap_start),
+    .snap_clear     (snap_clear),
+    .rb_req         (rb_req),
+    .rb_ack         (rb_ack),
+    .rb_sel_kind    (rb_sel_kind),
+    .rb_sel_channel (rb_sel_channel),
+    .rb_sel_index   (rb_sel_index),
+    .rb_answer      (rb_answer),
     .cfg_enable     (cfg_enable),
     .cfg_ref        (cfg_ref),
     .cfg_recip      (cfg_recip),
@@ -157,7 +229,6 @@ module alofi_tie
     .cfg_phase0     (cfg_phase0),
     .cfg_period0    (cfg_period0),
     .cfg_shift      (cfg_shift),
-    .configured     (configured),
     .intake         (intake),
     .acq_start      (acq_start),
     .hist_clear     (hist_clear),
@@ -259,9 +330,6 @@ module alofi_tie
     .iv_valid    (iv_valid),
     .iv_channel  (iv_channel),
     .iv_forward  (iv_forward),
-    .iv_first    (iv_first),
-    .iv_seg_last (iv_seg_last),
-    .iv_gap      (iv_gap),
     .iv_time     (iv_time),
     .iv_polarity (iv_polarity),
     .iv_count    (iv_count),
@@ -290,9 +358,7 @@ module alofi_tie
     .iv_forward  (iv_forward),
     .iv_first    (iv_first),
     .iv_seg_last (iv_seg_last),
-    .iv_gap      (iv_gap),
     .iv_time     (iv_time),
-    .iv_polarity (iv_polarity),
     .iv_count    (iv_count),
     .cm_valid    (cm_valid),
     .cm_channel  (cm_channel),
@@ -345,9 +411,7 @@ module alofi_tie
   );
 
   // Result stream
-  res_egress #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_egress (
+  res_egress u_egress (
     .clk         (clk),
     .rst         (rst),
     .rst_early   (rst_early),
