@@ -1,0 +1,87 @@
+# Alofi-TIE tool commands, synthesis and equivalence
+
+# Tool commands
+SYNTH := gatesyn
+PNR := laypnr -threads 4 -no_splash -exit
+SIM := poppy sim --threads 4
+EQCHECK := eqcheck
+export SYNTH PNR SIM EQCHECK
+
+# Design sources
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Slow-corner views
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
+ASAP7_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+SS_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(ASAP7_GROUPS))))
+SS_LIBS += $(ASAP7_LIB)/fakeram_256x64.lib
+CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_LEFS += $(ASAP7_DIR)/lef/fakeram_256x64.lef
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN_TOP).sdc
+export SYNTH_NETLIST SYNTH_SDC
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc constraints/layout.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	@echo "synth: $(DESIGN_TOP) from $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_THREADS=8 SYNTH_EFFORT=high SYNTH_GATE_MIN_BITS=8 SYNTH_UNIT_MIN_SIZE=200 \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_SLVT_MAX=28 \
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep '^synth:' $(SYNTH_DIR)/synth.log
+	@cp constraints/func.sdc $(SYNTH_DIR)/func.sdc
+	@cp constraints/layout.sdc $(SYNTH_SDC)
+	@echo "synth: wrote $(SYNTH_NETLIST) and $(SYNTH_SDC)"
+
+# Equivalence of a netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real folder behind build/, with its inputs one level below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= build/eqcheck
+EQ_WALL_S ?= 3600
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/out
+	@mkdir -p $(EQ_DIR)/in
+	@echo "eqcheck: reference from $(words $(RTL_FILES)) files"
+	@$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	@python3 tools/eqcheck_job.py --top $(DESIGN_TOP) --netlist $(EQ_NETLIST) --folder $(EQ_DIR) \
+	  --hints $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints --libs $(SS_LIBS) --wall $(EQ_WALL_S)
+	@echo "eqcheck: proving $(EQ_NETLIST), log in $(EQ_DIR)/eqcheck.log"
+	@cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict|difference' eqcheck.log | tail -n 5; echo "eqcheck: exit $$status"; exit $$status
+
+# Constraint check after placement
+# The layout flow calls this on its placed design. Any SDC line that matches
+# nothing, and any endpoint or port left unconstrained, fails it.
+CHECK_DESIGN ?= $(SYNTH_NETLIST)
+CHECK_SDC ?= constraints/layout.sdc
+CHECK_LOG ?= $(dir $(CHECK_DESIGN))check_constraints.log
+
+.PHONY: check-constraints
+check-constraints:
+	@echo "check: $(CHECK_SDC) on $(CHECK_DESIGN)"
+	@CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SDC=$(CHECK_SDC) CHECK_TOP=$(DESIGN_TOP) \
+	CHECK_LIBS="$(SS_LIBS)" CHECK_LEFS="$(CELL_LEFS)" \
+	$(PNR) tools/check_constraints.tcl > $(CHECK_LOG) 2>&1; \
+	  status=$$?; grep '^check:' $(CHECK_LOG); exit $$status
