@@ -110,7 +110,6 @@ module alofi_tie
   logic                  iv_forward;
   logic                  iv_first;
   logic                  iv_seg_last;
-  logic                  iv_gap;
   logic [TIME_W-1:0]     iv_time;
   logic                  iv_polarity;
   logic [COUNT_W-1:0]    iv_count;
@@ -313,7 +312,6 @@ module alofi_tie
     .iv_forward   (iv_forward),
     .iv_first     (iv_first),
     .iv_seg_last  (iv_seg_last),
-    .iv_gap       (iv_gap),
     .iv_time      (iv_time),
     .iv_polarity  (iv_polarity),
     .iv_count     (iv_count)
