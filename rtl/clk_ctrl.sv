@@ -193,12 +193,12 @@ module clk_ctrl
   assign hist_clear = hist_clear_q;
   assign intake     = intake_q;
 
-  // Take readback requests once configured
+  // Take readback requests once configured and the channel state is cleared
   cdc_answer u_rb_answer (
     .clk        (clk),
     .rst        (rst),
     .peer_alive (ring_alive_sync),
-    .ready      (configured_q & !rb_valid_q),
+    .ready      (configured_q & !start_pending_q & !rb_valid_q),
     .req        (rb_req),
     .done       (rb_done),
     .take       (rb_take),

@@ -98,9 +98,18 @@ module res_egress
   // the load. A head taken while the FIFO is empty is never marked valid.
   always_ff @(posedge clk) begin
     if (load) begin
-      res_tid_q <= head[ENTRY_W-1 -: 2];
-      res_tlast_q <= head[ENTRY_W-3];
       res_tdata_q <= head[ENTRY_W-4:0];
+    end
+  end
+
+  // Keep the stream tags known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_tid_q   <= 2'b0;
+      res_tlast_q <= 1'b0;
+    end else if (load && !empty) begin
+      res_tid_q   <= head[ENTRY_W-1 -: 2];
+      res_tlast_q <= head[ENTRY_W-3];
     end
   end
 

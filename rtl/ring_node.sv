@@ -52,6 +52,8 @@ module ring_node
 
   logic                  clk_alive_sync;
   logic                  clk_configured_sync;
+  logic                  clk_reset_q;
+  logic                  write_status;
   logic                  alive_q;
 
   logic                  beat;
@@ -154,7 +156,7 @@ module ring_node
       REG_PERIOD_LO:  read_data = period_lo_q;
       REG_PERIOD_HI:  read_data = {24'b0, period_hi_q};
       REG_HIST_SHIFT: read_data = {27'b0, shift_q};
-      REG_STATUS:     read_data = {27'b0, run_q, rb_ready, rb_busy, cfg_need | cfg_busy, clk_configured_sync};
+      REG_STATUS:     read_data = {26'b0, clk_reset_q, run_q, rb_ready, rb_busy, cfg_need | cfg_busy, clk_configured_sync};
       REG_RB_SEL:     read_data = {18'b0, sel_kind_q, 2'b0, sel_channel_q, 1'b0, sel_index_q};
       REG_RB_DATA0:   read_data = rb_data_q[31:0];
       REG_RB_DATA1:   read_data = rb_data_q[63:32];
@@ -196,6 +198,19 @@ module ring_node
   assign start_command = write_command & ring_in_data[0];
   assign stop_command  = write_command & ring_in_data[1];
   assign clear_command = write_command & ring_in_data[2];
+
+  // Record a clk-domain reset until firmware clears it
+  assign write_status = write_hit & (offset == REG_STATUS);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      clk_reset_q <= 1'b0;
+    end else if (!clk_alive_sync) begin
+      clk_reset_q <= 1'b1;
+    end else if (write_status & ring_in_data[5]) begin
+      clk_reset_q <= 1'b0;
+    end
+  end
 
   // Write the narrow configuration registers
   always_ff @(posedge ring_clk) begin
