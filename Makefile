@@ -1,0 +1,106 @@
+# Alofi-TIE build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+export FLOW_HOME
+
+PNR_DIR := build/pnr
+STAMP_DIR := $(PNR_DIR)/stamps
+LOG_DIR := $(PNR_DIR)/logs
+LAYOUT_SDC := constraints/layout.sdc
+OPENROAD := openroad -exit -no_splash
+PICTURE := doc/floorplan.png
+
+export PNR_DIR
+LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+# Layout stages in order, with the files that each reads beside the one before
+STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_slice_place 7_place
+INPUTS_1_floorplan := $(SYNTH_NETLIST) $(LAYOUT_SDC) constraints/func.sdc $(FLOW_COMMON) flow/floorplan.tcl
+INPUTS_2_scan_swap := $(STAMP_DIR)/1_floorplan.sum $(FLOW_COMMON) flow/scan_swap.tcl
+INPUTS_3_pdn := $(STAMP_DIR)/2_scan_swap.sum $(FLOW_COMMON) flow/pdn.tcl
+INPUTS_4_global_place := $(STAMP_DIR)/3_pdn.sum $(FLOW_COMMON) flow/place.tcl
+INPUTS_5_scan_stitch := $(STAMP_DIR)/4_global_place.sum $(FLOW_COMMON) flow/scan_stitch.tcl
+INPUTS_6_slice_place := $(STAMP_DIR)/5_scan_stitch.sum $(FLOW_COMMON) flow/slice_place.tcl \
+  flow/slice_slots.tcl flow/slice_registers.tsv
+INPUTS_7_place := $(STAMP_DIR)/6_slice_place.sum $(FLOW_COMMON) flow/detail_place.tcl
+SCRIPT_1_floorplan := flow/floorplan.tcl
+SCRIPT_2_scan_swap := flow/scan_swap.tcl
+SCRIPT_3_pdn := flow/pdn.tcl
+SCRIPT_4_global_place := flow/place.tcl
+SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
+SCRIPT_6_slice_place := flow/slice_place.tcl
+SCRIPT_7_place := flow/detail_place.tcl
+
+.PHONY: all floorplan place ci-flow picture slice-check floorplan-check layout-checks early clean-layout FORCE
+
+all: place picture
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+place: $(PNR_DIR)/7_place.odb slice-check
+	@$(MAKE) --no-print-directory layout-checks floorplan-check CHECKPOINT=7_place PLACED_STAGE=detail
+
+ci-flow: $(PNR_DIR)/6_slice_place.odb layout-checks floorplan-check
+	@$(MAKE) --no-print-directory check-constraints CHECK_DESIGN=$(PNR_DIR)/6_slice_place.def CHECK_SDC=$(LAYOUT_SDC)
+
+picture: $(PICTURE)
+
+# Stage stamps
+# A stamp holds the digests of a stage's inputs and is rewritten only when they
+# change, so a stage reruns when the content before it changes, not its date.
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
+
+define stage_rule
+$(STAMP_DIR)/$(1).sum: $(INPUTS_$(1))
+$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(filter-out $(PNR_DIR)/$(1).odb,$(patsubst $(STAMP_DIR)/%.sum,$(PNR_DIR)/%.odb,$(filter $(STAMP_DIR)/%,$(INPUTS_$(1)))))
+	@mkdir -p $(LOG_DIR)
+	@echo "layout: $(1), log in $(LOG_DIR)/$(1).log"
+	@$(LAYOUT_ENV) $(PNR) $(SCRIPT_$(1)) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/$(1).log; rm -f $$@; exit 1; }
+	@grep -E '^(saved checkpoint|cell area|core |core utilization|scan flops|chain |clk chains|fixed|slice|tns|wns)' $(LOG_DIR)/$(1).log || true
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# Checks on the placed design
+slice-check: $(PNR_DIR)/7_place.odb
+	@echo "slice check on $(PNR_DIR)/7_place.def"
+	@SLICE_DEF=$(PNR_DIR)/7_place.def SLICE_RECORD=$(PNR_DIR)/slice_slots.tsv \
+	  $(OPENROAD) flow/slice_check.tcl > $(LOG_DIR)/slice_check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|slice|u_)' $(LOG_DIR)/slice_check.log; exit $$status
+
+CHECKPOINT ?= 6_slice_place
+PLACED_STAGE ?= global
+CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECKPOINT).def \
+  PLACED_DEF=$(PNR_DIR)/$(CHECKPOINT).def PLACED_STAGE=$(PLACED_STAGE)
+
+layout-checks: $(PNR_DIR)/$(CHECKPOINT).odb
+	@echo "layout checks on $(PNR_DIR)/$(CHECKPOINT).def"
+	@$(CHECK_ENV) $(OPENROAD) flow/layout_checks.tcl > $(LOG_DIR)/layout_checks_$(CHECKPOINT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |layout)' $(LOG_DIR)/layout_checks_$(CHECKPOINT).log; exit $$status
+
+floorplan-check: $(PNR_DIR)/$(CHECKPOINT).odb
+	@echo "floorplan check on $(PNR_DIR)/$(CHECKPOINT).def"
+	@$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$(CHECKPOINT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |floorplan)' $(LOG_DIR)/check_floorplan_$(CHECKPOINT).log | head -n 60; exit $$status
+
+early: $(PNR_DIR)/6_slice_place.odb
+	signoff run signoff/alofi_tie.toml --early $(PNR_DIR)/6_slice_place.def
+
+# Picture of the placed floorplan
+$(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
+	@echo "picture of $(PNR_DIR)/7_place.def"
+	@PICTURE_DEF=$(PNR_DIR)/7_place.def PICTURE_PNG=$(PNR_DIR)/floorplan.png PICTURE_WIDTH=1800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/floorplan_picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+	convert $(PNR_DIR)/floorplan.png -resize 720x -colors 48 $@
+
+FORCE:
+
+clean-layout:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,148 @@
+# Floorplan
+
+source flow/load.tcl
+
+# Read the synthesized netlist
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_timing_views
+read_verilog $::env(NETLIST)
+link_design $top_module
+read_sdc $::env(SDC)
+
+# Sum cell and macro area
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $sram_master} {
+      lappend srams $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+
+# Size the core from the starting utilization
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set core_rows [expr {2 * round($core_height / $row_height / 2.0)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round($core_height * $core_aspect / $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set central_channel [expr {$core_height - $bank_row_height}]
+puts [format "core %.3f x %.3f um, %d rows, central channel %.2f um" \
+  $core_width $core_height $core_rows $central_channel]
+if {$central_channel < $central_channel_min} {
+  error "core height [format %.2f $core_height] um leaves a central channel under $central_channel_min um"
+}
+
+# Build the die and rows
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $tracks_script
+
+# Find the SRAMs by path
+set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
+foreach inst $srams {
+  set name [$inst getName]
+  if {[regexp {(^|\.)u_replay\.u_bank([0-7])\.} $name -> _ bank]} {
+    set sram(bank$bank) $name
+  } elseif {[regexp {(^|\.)u_stats\.u_hist_([ab])\.} $name -> _ side]} {
+    set sram(hist_$side) $name
+  } else {
+    error "SRAM $name is neither an edge bank nor a histogram memory"
+  }
+}
+foreach key {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 hist_a hist_b} {
+  if {![info exists sram($key)]} {
+    error "no SRAM found for $key"
+  }
+}
+
+# Place the edge banks west, channels 0 and 1 south, 2 and 3 north
+set pair_width [expr {2 * $sram_width + $bank_pin_channel}]
+set pair_gap $macro_halo
+set pin_pitch [microns [[[ord::get_db_tech] findLayer $pin_hor_layer] getPitch]]
+set north_y [expr {floor(($core_uy - $sram_height) / $pin_pitch) * $pin_pitch}]
+foreach channel {0 1 2 3} {
+  set column [expr {$channel % 2}]
+  set pair_x [expr {$core_lx + $column * ($pair_width + $pair_gap)}]
+  set right_x [expr {$pair_x + $sram_width + $bank_pin_channel}]
+  if {$channel < 2} {
+    set y $core_ly
+    set orients {R180 MX}
+  } else {
+    set y $north_y
+    set orients {MY R0}
+  }
+  place_macro -macro_name $sram(bank[expr {2 * $channel}]) \
+    -location [list $pair_x $y] -orientation [lindex $orients 0]
+  place_macro -macro_name $sram(bank[expr {2 * $channel + 1}]) \
+    -location [list $right_x $y] -orientation [lindex $orients 1]
+}
+set bank_block_ux [expr {$core_lx + 2 * $pair_width + $pair_gap}]
+
+# Place the histogram pair south-east, facing across its pin channel
+# Their read pins face north, beside the result strip.
+set hist_lx [expr {$core_ux - 2 * $sram_width - $hist_pin_channel}]
+place_macro -macro_name $sram(hist_a) -location [list $hist_lx $core_ly] -orientation R180
+place_macro -macro_name $sram(hist_b) \
+  -location [list [expr {$core_ux - $sram_width}] $core_ly] -orientation MX
+
+# Keep cells out of the halo round each macro
+foreach inst $srams {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max($core_lx, [microns [$box xMin]] - $macro_halo)}] \
+    [expr {max($core_ly, [microns [$box yMin]] - $macro_halo)}] \
+    [expr {min($core_ux, [microns [$box xMax]] + $macro_halo)}] \
+    [expr {min($core_uy, [microns [$box yMax]] + $macro_halo)}]]
+}
+
+# Cut rows round the macros and place taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Constrain pins by side
+set channel_ly [expr {$core_ly + $sram_height + $macro_halo}]
+set channel_uy [expr {$north_y - $macro_halo}]
+set hist_uy [expr {$core_ly + $sram_height + $macro_halo}]
+set centre_x [expr {($core_lx + $core_ux) / 2.0}]
+set free_lx [expr {$bank_block_ux + $macro_halo}]
+set free_ux [expr {$hist_lx - $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports rec_*] -region left:$channel_ly-$channel_uy
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:$hist_uy-$core_uy
+set_io_pin_constraint -pin_names [get_ports ring_*] -region top:$free_lx-$core_ux
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+  -region bottom:[expr {$centre_x - 2.0}]-[expr {$centre_x + 2.0}]
+set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$free_lx-$free_ux
+
+# Keep each chain's input and output together, in chain order
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set_io_pin_constraint -group -order \
+    -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]]
+}
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Report the floorplan figures
+puts [format "core utilization at start %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+report_design_area
+
+save_checkpoint 1_floorplan 1

@@ -1,0 +1,450 @@
+# Floorplan and scan target check
+
+source flow/settings.tcl
+
+set failures 0
+proc judge {name count detail} {
+  if {$count == 0} {
+    puts [format "PASS %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-22s %d: %s" $name $count $detail]
+    incr ::failures
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / $::units}]
+}
+
+# Read the placed layout
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_def $::env(PLACED_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+
+# Measure the starting utilization and aspect from the floorplan's components and rows
+set file [open $::env(FLOORPLAN_DEF)]
+set floorplan [read $file]
+close $file
+set def_units [lindex [regexp -inline {UNITS DISTANCE MICRONS ([0-9]+)} $floorplan] 1]
+set start_area 0.0
+set section [string range $floorplan [string first "\nCOMPONENTS " $floorplan] [string first "\nEND COMPONENTS" $floorplan]]
+foreach {match master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $section] {
+  set lef_master [$db findMaster $master]
+  if {$lef_master eq "NULL"} {
+    error "floorplan component master $master is in no LEF"
+  }
+  if {[$lef_master getType] ne "CORE_WELLTAP"} {
+    set start_area [expr {$start_area + [um [$lef_master getWidth]] * [um [$lef_master getHeight]]}]
+  }
+}
+set row_box {}
+foreach {match x y count_x count_y step_x step_y} [regexp -all -inline -line \
+    {^ROW \S+ \S+ (-?[0-9]+) (-?[0-9]+) \S+ DO ([0-9]+) BY ([0-9]+) STEP ([0-9]+) ([0-9]+)} $floorplan] {
+  set ux [expr {$x + $count_x * $step_x}]
+  set uy [expr {$y + $count_y * round($row_height * $def_units)}]
+  if {$row_box eq ""} {
+    set row_box [list $x $y $ux $uy]
+  } else {
+    lassign $row_box lx ly hx hy
+    set row_box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($hx, $ux)}] [expr {max($hy, $uy)}]]
+  }
+}
+if {$start_area == 0.0 || $row_box eq ""} {
+  error "floorplan DEF holds no components or rows"
+}
+lassign $row_box lx ly hx hy
+set core_width [expr {double($hx - $lx) / $def_units}]
+set core_height [expr {double($hy - $ly) / $def_units}]
+set utilization [expr {$start_area / ($core_width * $core_height)}]
+judge "start utilization" [expr {abs($utilization - $core_utilization) > 0.005}] \
+  [format "%.2f %% of a %.2f x %.2f um core, target %.0f %%" \
+    [expr {100 * $utilization}] $core_width $core_height [expr {100 * $core_utilization}]]
+set aspect [expr {$core_width / $core_height}]
+judge "aspect" [expr {abs($aspect - $core_aspect) > 0.005 * $core_aspect}] \
+  [format "width over height %.4f, target %.1f" $aspect $core_aspect]
+
+# Sort the SRAMs into rows
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set bad_orients 0
+set banks 0
+foreach inst $srams {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  set south [expr {[um [$box yMin]] < ($core_ly + $core_uy) / 2}]
+  if {[regexp {u_replay\.u_bank([0-7])\.} $name -> bank]} {
+    incr banks
+    set channel [expr {$bank / 2}]
+    set side [expr {$bank % 2}]
+    set expected [lindex [expr {$channel < 2 ? {R180 MX} : {MY R0}}] $side]
+    if {$south != ($channel < 2)} {
+      puts "  $name of channel $channel is in the wrong row"
+      incr bad_orients
+    }
+  } elseif {[regexp {u_stats\.u_hist_([ab])\.} $name -> side]} {
+    set expected [expr {$side eq "a" ? "R180" : "MX"}]
+  } else {
+    puts "  $name is not a planned SRAM"
+    incr bad_orients
+    continue
+  }
+  if {$orient ne $expected} {
+    puts "  $name is $orient, planned $expected"
+    incr bad_orients
+  }
+
+  # Check that the pins face the partner, and the read pins face north in the south row
+  set pin [[$inst findITerm {rd_out[0]}] getBBox]
+  set pin_x [um [$pin xMin]]
+  set pin_y [um [$pin yMin]]
+  set middle_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set middle_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set faces_east [expr {$pin_x > $middle_x}]
+  set faces_up [expr {$pin_y > $middle_y}]
+  set partner_east [expr {$expected in {R180 MY}}]
+  if {$faces_east != $partner_east} {
+    puts "  $name has its pins away from its partner"
+    incr bad_orients
+  }
+  if {$faces_up != $south} {
+    puts "  $name has its read pins away from the central channel or result strip"
+    incr bad_orients
+  }
+}
+judge "macro orientation" [expr {$bad_orients + ($banks != 8) + ([llength $srams] != 10)}] \
+  "[llength $srams] SRAMs, south banks R180 and MX, north banks MY and R0, histogram pair R180 and MX"
+
+# Measure the central channel between the bank rows
+set south_top $core_ly
+set north_bottom $core_uy
+set bank_ux $core_lx
+foreach inst $srams {
+  if {[regexp {u_replay\.u_bank} [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[um [$box yMin]] < ($core_ly + $core_uy) / 2} {
+      set south_top [expr {max($south_top, [um [$box yMax]])}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
+    }
+    set bank_ux [expr {max($bank_ux, [um [$box xMax]])}]
+  }
+}
+set central [expr {$north_bottom - $south_top}]
+judge "central channel" [expr {$central < $central_channel_min || abs($central - ($core_uy - $core_ly - $bank_row_height)) > 0.1}] \
+  [format "%.2f um between the bank rows, core height less %.0f um is %.2f um" \
+    $central $bank_row_height [expr {$core_uy - $core_ly - $bank_row_height}]]
+
+# Check the keep-outs round the macros
+# Cells are judged only once they are legal, because global placement leaves
+# a few of them over blocked areas.
+set halo [expr {round($macro_halo * $units)}]
+proc in_halo {box macro} {
+  set keep [$macro getBBox]
+  expr {[$box xMin] < [$keep xMax] + $::halo && [$keep xMin] - $::halo < [$box xMax] \
+    && [$box yMin] < [$keep yMax] + $::halo && [$keep yMin] - $::halo < [$box yMax]}
+}
+set intruders 0
+foreach row [$block getRows] {
+  foreach macro $srams {
+    if {[in_halo [$row getBBox] $macro]} {
+      puts "  row [$row getName] runs into the halo of [$macro getName]"
+      incr intruders
+    }
+  }
+}
+set judged rows
+if {$::env(PLACED_STAGE) eq "detail"} {
+  set judged "rows and cells"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    foreach macro $srams {
+      if {[in_halo [$inst getBBox] $macro]} {
+        if {$intruders < 10} {
+          puts "  [$inst getName] lies within $macro_halo um of [$macro getName]"
+        }
+        incr intruders
+      }
+    }
+  }
+}
+judge "macro keep-outs" $intruders "$judged clear of a $macro_halo um halo round each SRAM"
+
+# Check pin sides by port group
+set hist_uy $core_ly
+foreach inst $srams {
+  if {[regexp {u_stats\.u_hist} [$inst getName]]} {
+    set hist_uy [expr {max($hist_uy, [um [[$inst getBBox] yMax]])}]
+  }
+}
+set centre_x [expr {($core_lx + $core_ux) / 2}]
+set misplaced 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  set box [$bterm getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set west [expr {[$box xMin] <= [$die xMin]}]
+  set east [expr {[$box xMax] >= [$die xMax]}]
+  set south [expr {[$box yMin] <= [$die yMin]}]
+  set north [expr {[$box yMax] >= [$die yMax]}]
+  switch -glob -- $name {
+    rec_* {set legal [expr {$west && $y > $south_top && $y < $north_bottom}]}
+    res_* {set legal [expr {$east && $y > $hist_uy}]}
+    ring_* {set legal $north}
+    clk - rst_n {set legal [expr {$south && abs($x - $centre_x) <= 0.05 * ($core_ux - $core_lx)}]}
+    scan_* {set legal $south}
+    default {set legal 0}
+  }
+  if {!$legal} {
+    puts [format "  %s at (%.2f, %.2f) is off its side" $name $x $y]
+    incr misplaced
+  }
+}
+judge "pin sides" $misplaced "$pins pins: rec_* west in the central channel, res_* east above the SRAM pair, ring_* north, clk and rst_n south centre, scan_* south"
+
+# Find the clock port behind a pin, and count inversions on a buffer path
+proc trace_back {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inversions]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+      if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+        incr inversions
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "" $inversions]
+}
+
+# Follow a net through buffers and inverters to the SI pins and ports it reaches
+proc scan_loads {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend found $inst
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Trace the chains from scan_in through SI and QN to scan_out
+set in_chain [dict create]
+set chain_faults 0
+set lengths(clk) {}
+set lengths(ring_clk) {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set expected_clock [expr {$chain == $scan_ring_chain ? "ring_clk" : "clk"}]
+  set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set last ""
+  while {[llength $loads] == 1 && [lindex $loads 0] ne "scan_out\[$chain\]"} {
+    set next [lindex $loads 0]
+    if {[string match scan_* $next] || [dict exists $in_chain [$next getName]]} {
+      puts "  chain $chain runs into $next"
+      incr chain_faults
+      break
+    }
+    dict set in_chain [$next getName] $chain
+    set clock [lindex [trace_back [$next findITerm CLK]] 0]
+    if {$clock ne $expected_clock} {
+      puts "  chain $chain holds [$next getName] on '$clock'"
+      incr chain_faults
+    }
+    incr length
+    set last $next
+    set output [[$next findITerm QN] getNet]
+    set loads [expr {$output eq "NULL" ? {} : [scan_loads $output]}]
+  }
+  if {$length == 0 || $loads ne [list "scan_out\[$chain\]"]} {
+    puts "  chain $chain does not end at scan_out\[$chain\] alone, after [expr {$last eq "" ? "its input" : [$last getName]}] it reaches: [lmap load $loads {expr {[string match scan_out* $load] ? $load : [$load getName]}}]"
+    incr chain_faults
+  } elseif {[string match *meta_q* [$last getName]]} {
+    puts "  chain $chain ends on a synchronizer first stage"
+    incr chain_faults
+  }
+  lappend lengths($expected_clock) $length
+}
+
+# Check that every flop is a scan flop in a chain, with every SE pin behind scan_en
+set stray 0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  incr flops
+  if {[$master findMTerm SI] eq "NULL"} {
+    puts "  [$inst getName] is not a scan flop"
+    incr stray
+    continue
+  }
+  if {![dict exists $in_chain [$inst getName]]} {
+    puts "  [$inst getName] is in no chain"
+    incr stray
+  }
+  lassign [trace_back [$inst findITerm SE]] port inversions
+  if {$port ne "scan_en" || $inversions % 2} {
+    puts "  [$inst getName] has SE off scan_en"
+    incr stray
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    lassign [trace_back [$inst findITerm SE]] port inversions
+    if {$port ne "scan_en" || $inversions % 2} {
+      puts "  clock gate [$inst getName] has SE off scan_en"
+      incr stray
+    }
+  }
+}
+set clk_shortest [tcl::mathfunc::min {*}$lengths(clk)]
+set clk_longest [tcl::mathfunc::max {*}$lengths(clk)]
+set spread [expr {$clk_longest > 0 ? double($clk_longest - $clk_shortest) / $clk_longest : 1.0}]
+judge "scan chains" [expr {$chain_faults + $stray + ($spread > $scan_length_spread)}] \
+  [format "%d chains, %d flops, clk chains %d to %d (%.1f %%), ring_clk chain %s" \
+    $scan_chains $flops $clk_shortest $clk_longest [expr {100 * $spread}] $lengths(ring_clk)]
+
+# Measure the scan_en buffer tree
+set widest 0
+set levels 0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+while {[llength $frontier] > 0 && $levels < 16} {
+  incr levels
+  set next {}
+  foreach net $frontier {
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [$inst findITerm Y] ne "NULL"} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+judge "scan_en tree" [expr {$levels < 2}] "$levels levels, widest net drives $widest pins"
+
+# Check the layers of routing, pins and supply wires
+set bad_layers 0
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+  lassign [split $range -] lowest highest
+  if {[[$tech findLayer $highest] getRoutingLevel] > $top_level || [[$tech findLayer $lowest] getRoutingLevel] < 1} {
+    puts "  $kind layers are set to $range"
+    incr bad_layers
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne "M9"} {
+          puts "  supply pin [$bterm getName] is on $layer"
+          incr bad_layers
+        }
+      } elseif {$level > $top_level} {
+        puts "  pin [$bterm getName] is on $layer"
+        incr bad_layers
+      }
+    }
+  }
+}
+set supply_layers [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+        dict incr supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+foreach layer [dict keys $supply_layers] {
+  if {$layer ni {M1 M2 M8 M9}} {
+    puts "  supply wires on $layer"
+    incr bad_layers
+  }
+}
+foreach layer {M8 M9} {
+  if {![dict exists $supply_layers $layer]} {
+    puts "  no supply straps on $layer"
+    incr bad_layers
+  }
+}
+judge "layers" $bad_layers "signals routed on $signal_layers, clocks on $clock_layers, supply wires on [lsort [dict keys $supply_layers]]"
+
+if {$failures > 0} {
+  puts "floorplan check FAIL ($failures)"
+  exit 1
+}
+puts "floorplan check PASS"
