@@ -48,15 +48,31 @@
   "bench": {
     "top": "alofi_tie_tb",
     "files": [
+      "tb/alofi_tb_pkg.sv",
+      "tb/ring_master.sv",
+      "tb/record_source.sv",
+      "tb/result_checker.sv",
       "tb/alofi_tie_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reference",
+      "+test=pll_offset",
+      "+test=histogram",
+      "+test=backpressure",
+      "+test=drop",
+      "+test=ring",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=saturation",
+      "+test=commands"
     ]
   },
   "spec": "doc/specification.rst",
