@@ -34,6 +34,18 @@ SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_6_slice_place := flow/slice_place.tcl
 SCRIPT_7_place := flow/detail_place.tcl
 
+# Continuous integration
+.PHONY: ci model-test bench-signoff
+ci: model-test bench-signoff ci-flow
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
+	$(MAKE) --no-print-directory early
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py' -v
+
+bench-signoff:
+	signoff run signoff/alofi_tie.toml --only lock,design,bench,mutants --out build/signoff/ci
+
 .PHONY: all floorplan place ci-flow picture slice-check floorplan-check layout-checks early clean-layout FORCE
 
 all: place picture

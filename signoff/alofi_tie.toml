@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/alofi_tie.v"
-def = "build/pnr/final.def"
+def = "build/pnr/7_place.def"
 gds = "build/pnr/final.gds"
 
 [[macro]]
@@ -27,3 +27,38 @@ reason = "scan flops, chains and the scan_out drivers are added by the layout fl
 
 [power]
 workload = "test=workload"
+
+# Resets and clock crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cfg_send.req_q", "u_ring_node.u_rb_send.req_q", "u_ring_node.alive_q",
+        "u_clk_ctrl.u_cfg_answer.ack_q", "u_clk_ctrl.u_rb_answer.ack_q", "u_clk_ctrl.alive_q", "u_clk_ctrl.configured_q"]
+modes = ["func"]
+reason = "four-phase request and acknowledge, and each domain's out-of-reset and configured flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_q", "u_ring_node.sel_kind_q", "u_ring_node.sel_channel_q", "u_ring_node.sel_index_q",
+        "u_clk_ctrl.answer_q"]
+modes = ["func"]
+reason = "configuration snapshot, readback selector and readback answer, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "u_ring_node.*", "u_clk_ctrl.*"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, and no scan chain holds flops of both clocks"
+
+# Record bits 63:49 are reserved and never read
+[[allow]]
+what = "unread_input"
+names = ["rec_tdata[63]", "rec_tdata[62]", "rec_tdata[61]", "rec_tdata[60]", "rec_tdata[59]", "rec_tdata[58]",
+         "rec_tdata[57]", "rec_tdata[56]", "rec_tdata[55]", "rec_tdata[54]", "rec_tdata[53]", "rec_tdata[52]",
+         "rec_tdata[51]", "rec_tdata[50]", "rec_tdata[49]"]
+reason = "the record format reserves these bits, and the block does not read them"
