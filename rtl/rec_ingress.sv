@@ -36,45 +36,37 @@ module rec_ingress
   localparam logic [3:0] PRESENT = 4'((1 << NUM_CHANNELS) - 1);
 
   logic                rec_tready_q;
-  logic                pin_valid_q;
-  logic                pin_last_q;
-  logic [1:0]          pin_channel_q;
-  logic [RECORD_W-1:0] pin_data_q;
+  logic                main_valid_q;
+  logic                skid_valid_q;
+  logic [ENTRY_W-1:0]  main_q;
+  logic [ENTRY_W-1:0]  skid_q;
+  logic [ENTRY_W-1:0]  beat;
 
+  logic                accept;
   logic [3:0]          channel_open;
+  logic [1:0]          main_channel;
   logic                keep;
-  logic                push;
+  logic                take;
   logic                drop;
-  logic                pop;
-  logic [1:0]          count_q;
-  logic [1:0]          count_next;
-  logic                write_select_q;
-  logic                read_select_q;
-  logic [1:0]          entry_load;
-  logic [ENTRY_W-1:0]  entry [2];
-  logic [ENTRY_W-1:0]  head;
+  logic                main_free;
+  logic                main_load;
+  logic                skid_load;
+  logic                main_valid_next;
+  logic                skid_valid_next;
+  logic                main_clk;
+  logic                skid_clk;
   logic [31:0]         drop_count_q;
 
-  // Capture record pins
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pin_valid_q <= 1'b0;
-    end else begin
-      pin_valid_q <= rec_tvalid && rec_tready_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pin_last_q <= rec_tlast;
-    pin_channel_q <= rec_tid;
-    pin_data_q <= rec_tdata[RECORD_W-1:0];
-  end
+  // Take a beat from the pins
+  assign accept = rec_tvalid && rec_tready_q;
+  assign beat = {rec_tlast, rec_tid, rec_tdata[RECORD_W-1:0]};
 
   // Drop records of absent or disabled channels
   assign channel_open = cfg_enable & PRESENT;
-  assign keep = channel_open[pin_channel_q];
-  assign push = pin_valid_q && keep;
-  assign drop = pin_valid_q && !keep;
+  assign main_channel = main_q[ENTRY_W-2 -: 2];
+  assign keep = channel_open[main_channel];
+  assign take = main_valid_q && (!keep || in_ready[main_channel]);
+  assign drop = main_valid_q && !keep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,58 +76,60 @@ module rec_ingress
     end
   end
 
-  // Load the skid entries
-  assign entry_load[0] = push && !write_select_q;
-  assign entry_load[1] = push && write_select_q;
+  // Steer the beat into the main or the skid entry
+  // The main entry sits next to the pins and holds while replay has no bank
+  // free. The skid entry catches the one beat that the registered ready has
+  // already let in, so the stream can run at one record per cycle.
+  assign main_free = !main_valid_q || take;
+  assign main_load = main_free && (skid_valid_q || accept);
+  assign skid_load = accept && !main_free;
+  assign main_valid_next = main_free ? (skid_valid_q || accept) : 1'b1;
+  assign skid_valid_next = skid_valid_q ? !main_free : skid_load;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic               entry_clk;
-    logic [ENTRY_W-1:0] word_q;
+  clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_load),
+    .scan_en (scan_en),
+    .gclk    (main_clk)
+  );
 
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (entry_load[i]),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      word_q <= {pin_last_q, pin_channel_q, pin_data_q};
-    end
-
-    assign entry[i] = word_q;
+  always_ff @(posedge main_clk) begin
+    main_q <= skid_valid_q ? skid_q : beat;
   end
 
-  // Hand the oldest entry to replay
-  assign head = entry[read_select_q];
-  assign in_valid = count_q != 2'd0;
-  assign in_last = head[ENTRY_W-1];
-  assign in_channel = head[ENTRY_W-2 -: 2];
-  assign in_data = head[RECORD_W-1:0];
-  assign pop = in_valid && in_ready[in_channel];
-
-  assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+  always_ff @(posedge skid_clk) begin
+    skid_q <= beat;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_q <= 2'd0;
-      write_select_q <= 1'b0;
-      read_select_q <= 1'b0;
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      count_q <= count_next;
-      write_select_q <= write_select_q ^ push;
-      read_select_q <= read_select_q ^ pop;
+      main_valid_q <= main_valid_next;
+      skid_valid_q <= skid_valid_next;
     end
   end
 
-  // Raise ready only if the entries can take both the beat that may be accepted
-  // at this edge and the one that the new ready admits, because both can
-  // arrive before anything leaves.
+  // Hand the main entry to replay
+  assign in_valid = main_valid_q && keep;
+  assign in_last = main_q[ENTRY_W-1];
+  assign in_channel = main_channel;
+  assign in_data = main_q[RECORD_W-1:0];
+
+  // Keep ready while the skid entry is free
   always_ff @(posedge clk) begin
     if (rst_early) begin
       rec_tready_q <= 1'b0;
     end else begin
-      rec_tready_q <= intake && (count_next == 2'd0 || (count_next == 2'd1 && !rec_tready_q));
+      rec_tready_q <= intake && !skid_valid_next;
     end
   end
 
