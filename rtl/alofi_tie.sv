@@ -113,6 +113,8 @@ module alofi_tie
   logic [TIME_W-1:0]     iv_time;
   logic                  iv_polarity;
   logic [COUNT_W-1:0]    iv_count;
+  logic signed [8:0]     iv_step_count;
+  logic [1:0]            iv_next_channel;
 
   // Forward bookkeeping
   logic                  pt_valid;
@@ -295,26 +297,29 @@ module alofi_tie
   interval #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_interval (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .acq_start    (acq_start),
-    .cfg_recip    (cfg_recip),
-    .mux_valid    (mux_valid),
-    .mux_channel  (mux_channel),
-    .mux_forward  (mux_forward),
-    .mux_first    (mux_first),
-    .mux_seg_last (mux_seg_last),
-    .mux_time     (mux_time),
-    .mux_polarity (mux_polarity),
-    .iv_valid     (iv_valid),
-    .iv_channel   (iv_channel),
-    .iv_forward   (iv_forward),
-    .iv_first     (iv_first),
-    .iv_seg_last  (iv_seg_last),
-    .iv_time      (iv_time),
-    .iv_polarity  (iv_polarity),
-    .iv_count     (iv_count)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .cfg_ref         (cfg_ref),
+    .cfg_recip       (cfg_recip),
+    .mux_valid       (mux_valid),
+    .mux_channel     (mux_channel),
+    .mux_forward     (mux_forward),
+    .mux_first       (mux_first),
+    .mux_seg_last    (mux_seg_last),
+    .mux_time        (mux_time),
+    .mux_polarity    (mux_polarity),
+    .iv_valid        (iv_valid),
+    .iv_channel      (iv_channel),
+    .iv_forward      (iv_forward),
+    .iv_first        (iv_first),
+    .iv_seg_last     (iv_seg_last),
+    .iv_time         (iv_time),
+    .iv_polarity     (iv_polarity),
+    .iv_count        (iv_count),
+    .iv_step_count   (iv_step_count),
+    .iv_next_channel (iv_next_channel)
   );
 
   // Bit history and UI index
@@ -342,27 +347,28 @@ module alofi_tie
   clock_model #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_clock_model (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .acq_start   (acq_start),
-    .cfg_ref     (cfg_ref),
-    .cfg_kp      (cfg_kp),
-    .cfg_ki      (cfg_ki),
-    .cfg_phase0  (cfg_phase0),
-    .cfg_period0 (cfg_period0),
-    .iv_valid    (iv_valid),
-    .iv_channel  (iv_channel),
-    .iv_forward  (iv_forward),
-    .iv_first    (iv_first),
-    .iv_seg_last (iv_seg_last),
-    .iv_time     (iv_time),
-    .iv_count    (iv_count),
-    .cm_valid    (cm_valid),
-    .cm_channel  (cm_channel),
-    .cm_seg_last (cm_seg_last),
-    .cm_tie      (cm_tie),
-    .cm_period   (cm_period)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .acq_start       (acq_start),
+    .cfg_ref         (cfg_ref),
+    .cfg_kp          (cfg_kp),
+    .cfg_ki          (cfg_ki),
+    .cfg_phase0      (cfg_phase0),
+    .cfg_period0     (cfg_period0),
+    .iv_valid        (iv_valid),
+    .iv_channel      (iv_channel),
+    .iv_forward      (iv_forward),
+    .iv_first        (iv_first),
+    .iv_seg_last     (iv_seg_last),
+    .iv_time         (iv_time),
+    .iv_step_count   (iv_step_count),
+    .iv_next_channel (iv_next_channel),
+    .cm_valid        (cm_valid),
+    .cm_channel      (cm_channel),
+    .cm_seg_last     (cm_seg_last),
+    .cm_tie          (cm_tie),
+    .cm_period       (cm_period)
   );
 
   // Least-squares sums

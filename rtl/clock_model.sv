@@ -21,7 +21,8 @@ module clock_model
   input  logic                iv_first,
   input  logic                iv_seg_last,
   input  logic [TIME_W-1:0]   iv_time,
-  input  logic [COUNT_W-1:0]  iv_count,
+  input  logic signed [8:0]   iv_step_count,
+  input  logic [1:0]          iv_next_channel,
 
   output logic                cm_valid,
   output logic [1:0]          cm_channel,
@@ -47,6 +48,11 @@ module clock_model
   logic [9:7]  valid_q;
   edge_tag_t   tag_q [9:7];
 
+  logic [GAIN_W-1:0]       kp_q;
+  logic [GAIN_W-1:0]       ki_q;
+  logic                    pterm_on_q;
+  logic                    iterm_on_q;
+  logic [PERIOD_W-1:0]     step_period_q;
   logic [TIME_W-1:0]       time_q;
   logic                    restart_q;
   logic signed [48:0]      step_q;
@@ -64,19 +70,19 @@ module clock_model
   logic [TIE_W-1:0] cm_tie_q;
   logic [31:0]      cm_period_q;
 
-  // Choose the prediction count at edge 7. A forward pass in PLL mode starts
-  // from the phase that the backward pass left, so its first edge gets no gap.
-  logic [COUNT_W-1:0] count;
+  // Multiply the signed count by T at edge 7. The count arrives zeroed and
+  // negated for the forward pass, so that p = phi - step and
+  // e = t - phi + step each need a single carry-in at edge 8. The product is
+  // written as one row of T for each bit of the count, less the sign row,
+  // which synthesizes faster than the multiply operator's recoded form.
+  logic [48:0] rows [9];
+  logic [48:0] step;
 
-  assign count = (iv_forward && iv_first && !cfg_ref) ? '0 : iv_count;
+  for (genvar i = 0; i < 9; i++) begin : g_row
+    assign rows[i] = {49{iv_step_count[i]}} & (49'(step_period_q) << i);
+  end
 
-  // Negate the step in the forward pass, so that p = phi - step and
-  // e = t - phi + step each need a single carry-in at edge 8
-  logic signed [8:0]  count_signed;
-  logic signed [48:0] step;
-
-  assign count_signed = iv_forward ? -$signed({1'b0, count}) : $signed({1'b0, count});
-  assign step = count_signed * $signed({1'b0, period_q[iv_channel[CHANNEL_W-1:0]]});
+  assign step = rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7] - rows[8];
 
   always_ff @(posedge clk) begin
     step_q <= step;
@@ -113,7 +119,7 @@ module clock_model
     tag_q[8] <= tag_q[7];
   end
 
-  // Saturate the TIE and shift the gain terms at edge 9
+  // Saturate the TIE at edge 9
   logic signed [PHASE_W-1:0] error_signed;
   logic                      tie_over;
 
@@ -130,18 +136,27 @@ module clock_model
     end
   end
 
-  // A zero gain code disables its term, and so does the reference mode
+  // Copy the static gains beside the shifters. A zero gain code disables
+  // its term, and so does the reference mode.
   always_ff @(posedge clk) begin
-    if (cfg_ref || cfg_kp == '0) begin
-      pterm_q <= '0;
+    kp_q <= cfg_kp;
+    ki_q <= cfg_ki;
+    pterm_on_q <= !cfg_ref && cfg_kp != '0;
+    iterm_on_q <= !cfg_ref && cfg_ki != '0;
+  end
+
+  // Shift the gain terms at edge 9
+  always_ff @(posedge clk) begin
+    if (pterm_on_q) begin
+      pterm_q <= error_signed >>> kp_q;
     end else begin
-      pterm_q <= error_signed >>> cfg_kp;
+      pterm_q <= '0;
     end
 
-    if (cfg_ref || cfg_ki == '0) begin
-      iterm_q <= '0;
+    if (iterm_on_q) begin
+      iterm_q <= PERIOD_W'($signed(error_q[63:8]) >>> ki_q);
     end else begin
-      iterm_q <= PERIOD_W'($signed(error_q[63:8]) >>> cfg_ki);
+      iterm_q <= '0;
     end
 
     pred_hold_q <= pred_q;
@@ -172,6 +187,23 @@ module clock_model
   // Subtract the integral term in the backward pass, where a late edge
   // means that the period is too long
   assign period_next = tag_q[9].forward ? period + iterm_q : period - iterm_q;
+
+  // Select T for the next edge's stage 7 one cycle ahead. The channel's
+  // entry may be written at this same edge, so its new value is passed on.
+  logic [PERIOD_W-1:0] ahead_period;
+
+  always_comb begin
+    ahead_period = period_next;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (iv_next_channel == 2'(c) && !update_q[c]) begin
+        ahead_period = period_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_period_q <= ahead_period;
+  end
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     logic state_clk;

@@ -9,6 +9,7 @@ module interval
   input  logic               rst,
   input  logic               scan_en,
   input  logic               acq_start,
+  input  logic               cfg_ref,
   input  logic [RECIP_W-1:0] cfg_recip,
 
   input  logic               mux_valid,
@@ -26,7 +27,9 @@ module interval
   output logic               iv_seg_last,
   output logic [TIME_W-1:0]  iv_time,
   output logic               iv_polarity,
-  output logic [COUNT_W-1:0] iv_count
+  output logic [COUNT_W-1:0] iv_count,
+  output logic signed [8:0]  iv_step_count,
+  output logic [1:0]         iv_next_channel
 );
 
   typedef struct packed {
@@ -49,14 +52,18 @@ module interval
 
   logic [6:2]  valid_q;
   edge_tag_t   tag_q [6:2];
-  logic [4:3]  over_q;
+  logic [5:3]  over_q;
 
-  logic [TIME_W-1:0]  delta_q;
-  logic [55:0]        partial_q [2];
-  logic [23:0]        product_q;
-  logic [COUNT_W-1:0] count_q;
-  logic [COUNT_W-1:0] count_out_q;
-  logic [TIME_W-1:0]  time_q;
+  logic [RECIP_W-1:0]  recip_q;
+  logic [TIME_W-1:0]   delta_q;
+  logic [47:8]         low_partial_q;
+  logic [47:0]         partial_q [1:3];
+  logic [64:0]         save_sum_q;
+  logic [64:0]         save_carry_q;
+  logic [24:0]         product_q;
+  logic [COUNT_W-1:0]  count_q;
+  logic signed [8:0]   step_count_q;
+  logic [TIME_W-1:0]   time_q;
 
   // Keep each channel's previous and last forward timestamps
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
@@ -122,33 +129,92 @@ module interval
     };
   end
 
-  // Multiply by the halves of R at edge 3
+  // Copy the static reciprocal beside the multiplier
   always_ff @(posedge clk) begin
-    partial_q[0] <= delta_q[39:0] * cfg_recip[15:0];
-    partial_q[1] <= delta_q[39:0] * cfg_recip[31:16];
+    recip_q <= cfg_recip;
+  end
+
+  // Multiply by the bytes of R at edge 3. Nothing else adds into the low
+  // byte of the first product, so it can never carry and is not kept.
+  always_ff @(posedge clk) begin
+    low_partial_q <= 40'(48'(delta_q[39:0] * recip_q[7:0]) >> 8);
+    for (int i = 1; i < 4; i++) begin
+      partial_q[i] <= delta_q[39:0] * recip_q[8*i +: 8];
+    end
     over_q[3] <= |delta_q[47:40];
   end
 
-  // Add the halves and round half up at edge 4
+  // Compress the products and the rounding half into two rows at edge 4.
+  // The rows hold product bits 72:8, one more than d x R needs, because
+  // adding the half can carry past bit 71.
+  logic [64:0] rows [4];
+  logic [64:0] half;
+  logic [64:0] level_sum [3];
+  logic [64:0] level_carry [3];
+
+  assign rows[0] = 65'(low_partial_q);
+  assign rows[1] = 65'(partial_q[1]);
+  assign rows[2] = 65'(partial_q[2]) << 8;
+  assign rows[3] = 65'(partial_q[3]) << 16;
+  assign half = 65'd1 << 39;
+
+  assign level_sum[0] = rows[0] ^ rows[1] ^ half;
+  assign level_carry[0] = ((rows[0] & rows[1]) | (rows[0] & half) | (rows[1] & half)) << 1;
+  assign level_sum[1] = level_sum[0] ^ level_carry[0] ^ rows[2];
+  assign level_carry[1] = ((level_sum[0] & level_carry[0]) | (level_sum[0] & rows[2])
+                         | (level_carry[0] & rows[2])) << 1;
+  assign level_sum[2] = level_sum[1] ^ level_carry[1] ^ rows[3];
+  assign level_carry[2] = ((level_sum[1] & level_carry[1]) | (level_sum[1] & rows[3])
+                         | (level_carry[1] & rows[3])) << 1;
+
   always_ff @(posedge clk) begin
-    product_q <= 24'(({16'b0, partial_q[0]} + {partial_q[1], 16'b0} + (72'd1 << 47)) >> 48);
+    save_sum_q <= level_sum[2];
+    save_carry_q <= level_carry[2];
     over_q[4] <= over_q[3];
   end
 
-  // Saturate the count at edge 5
+  // Add the rows at edge 5, which leaves q = (P + 2^47) >> 48
   always_ff @(posedge clk) begin
-    if (tag_q[4].zero) begin
-      count_q <= '0;
-    end else if (over_q[4] || |product_q[23:8]) begin
-      count_q <= '1;
+    product_q <= 25'((save_sum_q + save_carry_q) >> 40);
+    over_q[5] <= over_q[4];
+  end
+
+  // Saturate the count at edge 6
+  logic               saturated;
+  logic [COUNT_W-1:0] count;
+
+  assign saturated = over_q[5] || |product_q[24:8];
+
+  always_comb begin
+    if (tag_q[5].zero) begin
+      count = '0;
+    end else if (saturated) begin
+      count = '1;
     end else begin
-      count_q <= product_q[7:0];
+      count = product_q[7:0];
     end
   end
 
-  // Hold the count for one more edge, where the timestamp is read back
   always_ff @(posedge clk) begin
-    count_out_q <= count_q;
+    count_q <= count;
+  end
+
+  // Form the clock model's signed count at edge 6. A forward pass in PLL
+  // mode starts from the phase that the backward pass left, so its first
+  // edge predicts with no gap. The count is negated in the forward pass so
+  // that the clock model subtracts the step in both passes.
+  logic               step_zero;
+  logic [COUNT_W-1:0] step_magnitude;
+
+  assign step_zero = tag_q[5].forward && tag_q[5].first && !cfg_ref;
+  assign step_magnitude = step_zero ? '0 : count;
+
+  always_ff @(posedge clk) begin
+    if (tag_q[5].forward) begin
+      step_count_q <= -$signed({1'b0, step_magnitude});
+    end else begin
+      step_count_q <= $signed({1'b0, step_magnitude});
+    end
   end
 
   // Reread the timestamp from the channel's history. It is written at edge 2
@@ -180,6 +246,9 @@ module interval
   assign iv_seg_last = tag_q[6].seg_last;
   assign iv_time     = time_q;
   assign iv_polarity = tag_q[6].polarity;
-  assign iv_count    = count_out_q;
+  assign iv_count    = count_q;
+
+  assign iv_step_count   = step_count_q;
+  assign iv_next_channel = tag_q[5].channel;
 
 endmodule

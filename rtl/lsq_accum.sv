@@ -31,103 +31,102 @@ module lsq_accum
   logic [SUM_W-1:0]   sum_index_tau_q [NUM_CHANNELS];
   /* verilator lint_on MULTIDRIVEN */
 
-  logic [9:8]  valid_q;
-  logic [1:0]  channel_q [9:8];
-  logic [63:0] tau_part_q [2];
-  logic [31:0] square_part_q [3];
-  logic [SUM_W-1:0] index_tau_q;
-  logic [63:0]      index_square_q;
+  logic [10:8]        valid_q;
+  logic [1:0]         channel_q [10:8];
+  logic [INDEX_W-1:0] index_q [10:8];
+  logic [TIME_W-1:0]  tau_q [10:8];
 
-  // Split N into halves for the products at edge 8
-  logic [15:0] index_low;
-  logic [15:0] index_high;
+  logic [55:0]        tau_part_q [4];
+  logic [39:0]        square_part_q [4];
+  logic [SUM_W-1:0]   index_tau_q;
+  logic [63:0]        index_square_q;
 
-  assign index_low = pt_index[15:0];
-  assign index_high = pt_index[31:16];
+  logic [INDEX_W-1:0] prior_count_q;
+  logic [SUM_W-1:0]   prior_index_q;
+  logic [SUM_W-1:0]   prior_square_q;
+  logic [SUM_W-1:0]   prior_tau_q;
+  logic [SUM_W-1:0]   prior_index_tau_q;
 
+  // Take the edge at edge 8, next to the multipliers
   always_ff @(posedge clk) begin
-    tau_part_q[0] <= index_low * pt_tau;
-    tau_part_q[1] <= index_high * pt_tau;
-    square_part_q[0] <= index_low * index_low;
-    square_part_q[1] <= index_low * index_high;
-    square_part_q[2] <= index_high * index_high;
+    index_q[8] <= pt_index;
+    tau_q[8] <= pt_tau;
     channel_q[8] <= pt_channel;
   end
 
-  // Add the halves at edge 9
+  // Multiply by the bytes of N at edge 9
   always_ff @(posedge clk) begin
-    index_tau_q <= {16'b0, tau_part_q[0]} + {tau_part_q[1], 16'b0};
-    index_square_q <= {square_part_q[2], square_part_q[0]} + {15'b0, square_part_q[1], 17'b0};
+    for (int i = 0; i < 4; i++) begin
+      tau_part_q[i] <= index_q[8][8*i +: 8] * tau_q[8];
+      square_part_q[i] <= index_q[8][8*i +: 8] * index_q[8];
+    end
+    index_q[9] <= index_q[8];
+    tau_q[9] <= tau_q[8];
     channel_q[9] <= channel_q[8];
+  end
+
+  // Add the byte products at edge 10
+  always_ff @(posedge clk) begin
+    index_tau_q <= SUM_W'(tau_part_q[0])
+                 + (SUM_W'(tau_part_q[1]) << 8)
+                 + (SUM_W'(tau_part_q[2]) << 16)
+                 + (SUM_W'(tau_part_q[3]) << 24);
+    index_square_q <= 64'(square_part_q[0])
+                    + (64'(square_part_q[1]) << 8)
+                    + (64'(square_part_q[2]) << 16)
+                    + (64'(square_part_q[3]) << 24);
+    index_q[10] <= index_q[9];
+    tau_q[10] <= tau_q[9];
+    channel_q[10] <= channel_q[9];
+  end
+
+  // Read the channel's sums at edge 10, beside the products. Its previous
+  // edge came at least four cycles earlier, so that edge's write at edge 11
+  // has landed by then.
+  logic [CHANNEL_W-1:0] prior_channel;
+
+  assign prior_channel = channel_q[9][CHANNEL_W-1:0];
+
+  always_ff @(posedge clk) begin
+    prior_count_q <= sum_count_q[prior_channel];
+    prior_index_q <= sum_index_q[prior_channel];
+    prior_square_q <= sum_square_q[prior_channel];
+    prior_tau_q <= sum_tau_q[prior_channel];
+    prior_index_tau_q <= sum_index_tau_q[prior_channel];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[8], pt_valid};
+      valid_q <= {valid_q[9:8], pt_valid};
     end
   end
 
-  // Accumulate through one adder per sum, shared by the channels. A channel
-  // adds once in four cycles, so each sum is read and written back in one.
-  // S1, SN and ST take an edge at edge 8 and the product sums two edges
-  // later, so a channel's sums agree only while none of its edges is in flight.
-  logic [CHANNEL_W-1:0] early_channel;
-  logic [CHANNEL_W-1:0] late_channel;
-  logic [INDEX_W-1:0]   count_next;
-  logic [SUM_W-1:0]     index_next;
-  logic [SUM_W-1:0]     tau_next;
-  logic [SUM_W-1:0]     square_next;
-  logic [SUM_W-1:0]     index_tau_next;
-
-  assign early_channel = pt_channel[CHANNEL_W-1:0];
-  assign late_channel = channel_q[9][CHANNEL_W-1:0];
-
-  assign count_next = sum_count_q[early_channel] + 1'b1;
-  assign index_next = sum_index_q[early_channel] + SUM_W'(pt_index);
-  assign tau_next = sum_tau_q[early_channel] + SUM_W'(pt_tau);
-  assign square_next = sum_square_q[late_channel] + SUM_W'(index_square_q);
-  assign index_tau_next = sum_index_tau_q[late_channel] + index_tau_q;
-
+  // Accumulate at edge 11 into the channel's own sums
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic early_clk;
-    logic late_clk;
+    logic sum_clk;
 
-    // Gate S1, SN and ST at edge 8 and the product sums at edge 10
-    clock_gate u_early_gate (
+    clock_gate u_sum_gate (
       .clk     (clk),
-      .en      ((pt_valid && pt_channel == 2'(c)) || acq_start),
+      .en      ((valid_q[10] && channel_q[10] == 2'(c)) || acq_start),
       .scan_en (scan_en),
-      .gclk    (early_clk)
+      .gclk    (sum_clk)
     );
 
-    clock_gate u_late_gate (
-      .clk     (clk),
-      .en      ((valid_q[9] && channel_q[9] == 2'(c)) || acq_start),
-      .scan_en (scan_en),
-      .gclk    (late_clk)
-    );
-
-    always_ff @(posedge early_clk) begin
+    always_ff @(posedge sum_clk) begin
       if (acq_start) begin
         sum_count_q[c] <= '0;
         sum_index_q[c] <= '0;
-        sum_tau_q[c] <= '0;
-      end else begin
-        sum_count_q[c] <= count_next;
-        sum_index_q[c] <= index_next;
-        sum_tau_q[c] <= tau_next;
-      end
-    end
-
-    always_ff @(posedge late_clk) begin
-      if (acq_start) begin
         sum_square_q[c] <= '0;
+        sum_tau_q[c] <= '0;
         sum_index_tau_q[c] <= '0;
       end else begin
-        sum_square_q[c] <= square_next;
-        sum_index_tau_q[c] <= index_tau_next;
+        sum_count_q[c] <= prior_count_q + 1'b1;
+        sum_index_q[c] <= prior_index_q + SUM_W'(index_q[10]);
+        sum_square_q[c] <= prior_square_q + SUM_W'(index_square_q);
+        sum_tau_q[c] <= prior_tau_q + SUM_W'(tau_q[10]);
+        sum_index_tau_q[c] <= prior_index_tau_q + index_tau_q;
       end
     end
   end
