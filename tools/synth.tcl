@@ -12,7 +12,9 @@ read_liberty -dont_use $barred {*}$::env(SYNTH_LIBS)
 read_lef {*}$::env(SYNTH_LEFS)
 
 # Price the leakier SLVT twins, which holds their share of the cells down
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# Aim at 85% of the period, because the estimate spends any spare time on area
+# and placement, scan flops and the clock tree then take more than it leaves.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE) aim $::env(SYNTH_AIM)]
 
 # Keep every register under its RTL name
 set_design_rules -same_polarity
