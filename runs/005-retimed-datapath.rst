@@ -55,6 +55,17 @@ Slice registers within 1 um     4,079 of 4,079       4,081 of 4,081 (worst 0.81 
 The worst path is now a least-squares partial product, with 33 ps to spare.
 The clock model's state loop is no longer among the five worst paths.
 
+Size and channel count
+----------------------
+
+``NUM_CHANNELS`` stays at 4, the largest value accepted. At 4 the placed
+netlist holds 40,213 standard cells before the clock tree and hold repair,
+which is the nearest of the three choices to the planned 48,000. The per-unit
+counts of the first synthesis show that the channel-dependent state (DDJ sums,
+least-squares sums, clock model state, result credits) is about half of the
+logic, so two channels would give roughly 20,000 to 25,000 cells and half the
+throughput.
+
 Not checked here: the clock tree, hold after the tree and at the fast corner,
 routing, parasitics and IR drop. The hold figure is with ideal clocks, on
 scan paths, and is left to the clock tree stage.
