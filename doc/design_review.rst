@@ -6,12 +6,13 @@ The plan of Alofi-TIE was reviewed against the requirements before design work
 began, by working concrete cases through it and recomputing its budgets. Each
 fault below was shown with a failing case, and the specification now carries
 its fix. Rows 12 to 19 came up while the specification and the interface
-specification were written. A fault is serious when it gives wrong results,
-loses data, stops the block or misses a target, and minor otherwise.
+specification were written, and rows 20 to 23 were found in the RTL and the
+layout flow after that. A fault is serious when it gives wrong results, loses
+data, stops the block or misses a target, and minor otherwise.
 
-The "covered by" column names the testbench run (by its ``test=`` plusarg) or
-the flow check that shows the fix. Pending means that the run does not exist
-yet.
+The "covered by" column names the testbench run (by its ``test=`` plusarg),
+the model's unit tests, the check in CI or the run record that shows the fix.
+Pending means that nothing covers the row yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ yet.
        saturates.
      - The backward pass subtracts the period term, *T* := *T* - *iterm*.
        The phase update is unchanged.
-     - ``test=pll_offset``
+     - ``test=pll_offset``, and the model's unit tests of the backward pass
    * - 2
      - serious
      - Read order F(*s*, 255), B(*s* + 1, 255) down to B(*s* + 1, 0), then
@@ -77,7 +78,8 @@ yet.
        output one edge ahead of the rest of the domain, so they are low at the
        first edge of reset. Transfers completed before that edge are
        discarded by it.
-     - ``test=reset_clk``
+     - ``test=reset_clk``, with the testbench's port checks around every
+       reset
    * - 6
      - serious
      - With ``NUM_CHANNELS`` = 2, a record with ``rec_tid`` = 3 waits for a
@@ -92,14 +94,16 @@ yet.
        against the south edge, 24 um from the read mux.
      - South row R180 and MX, north row MY and R0, so that all read pins
        face the central channel.
-     - pending (floorplan check in CI, per row)
+     - Floorplan check in CI (macro orientation, per row), seen to fail on a
+       flipped bank in the run record Floorplan and scan checks
    * - 8
      - minor
      - The bank column needs 42 + 28 + 42 = 112 um, exactly the estimated core
        height, so a smaller cell area leaves no room for it.
      - The central channel is the core height less 84 um and at least 20 um,
        so the core is at least 104 um tall.
-     - pending (floorplan check in CI)
+     - Floorplan check in CI (central channel). The floorplan script also
+       stops on a channel under 20 um.
    * - 9
      - minor
      - A 48-bit DDJ sum of saturated 32-bit TIE values wraps after 65,536
@@ -122,8 +126,9 @@ yet.
        while stage 8 had 280 ps to spare.
      - Stage 8 forms *e* = *t* - *p* beside *p* through a carry-save level.
        Stage 9 only saturates and shifts.
-     - pending (placed timing at the slow corner, with the clock model's
-       worst path in the run record)
+     - Run record First placement of the full netlist, in which the clock
+       model's worst path ends at the stage 7 step register and none ends at
+       stage 9. Routed timing is pending.
    * - 12
      - serious
      - A ``clk`` reset is invisible to firmware. ``rst_n`` pulses for 100 ns
@@ -133,7 +138,7 @@ yet.
        restart from zero, and the histograms hold undefined counts.
      - STATUS bit 5 (CLK_RESET) is set whenever the ring node sees the
        ``clk`` domain in reset, and stays set until written with 1.
-     - pending
+     - ``test=reset_clk``
    * - 13
      - serious
      - A register with a reset value sits behind a clock gate that only its
@@ -157,7 +162,8 @@ yet.
      - Draining is a level. A segment that fills while the block drains
        closes at once, and the channel state is cleared only after all
        accepted records have been replayed.
-     - ``test=commands``. A START in mid-stream is pending.
+     - ``test=commands``, with a STOP in a full-rate stream. A START in a
+       stream of enabled channels is pending.
    * - 15
      - minor
      - You write CLEAR, wait until PENDING is 0, and read histogram word 127
@@ -166,7 +172,7 @@ yet.
        from before the clear.
      - A histogram readback that arrives during a clear is answered after the
        clear ends.
-     - pending
+     - ``test=histogram``
    * - 16
      - minor
      - After ``rst_n`` you write RB_SEL for S1 of channel 0 while CONFIGURED
@@ -206,6 +212,54 @@ yet.
        until the first write, and a ring reset is a recovery step after which
        the acquisition is restarted anyway.
      - ``test=reset_ring``
+   * - 20
+     - serious
+     - The interval is *d*\ [39:0] = 2^40 - 1 with *R* = 2^32 - 1. *P* +
+       2^47 passes 2^72, and a sum kept to 72 bits wraps to 2^47 - 2^40 -
+       2^32 + 1, so *q* = 0 and the UI count is 0 instead of 255. Found by a
+       unit test of the interval stage against the model.
+     - The carry-save rows and the adder hold product bits 72 to 8, so the
+       carry past bit 71 is kept, and *q* = 2^24 saturates to 255.
+     - pending. No bench case uses *R* above 2^32 - 128.
+   * - 21
+     - serious
+     - Records for channels with free banks arrive in every cycle. The
+       record pin register and the two-entry buffer behind it left the
+       registered ``rec_tready`` room for only two records in flight, so it
+       fell in every third cycle and the stream ran at two records in three
+       cycles against the controller's one per cycle. Found by the
+       testbench's intake check.
+     - The main entry of the skid buffer is the pin register and holds while
+       replay has no free bank. ``rec_tready`` stays high while the skid
+       entry is free.
+     - ``test=workload`` (2,048 records into empty banks in at most 2,048
+       cycles), and the intake check in ``test=workload`` and
+       ``test=backpressure``, which fails when ``rec_tready`` is low while
+       every channel has a free bank
+   * - 22
+     - serious
+     - ``shift`` mode with ``scan_en`` at 1. Synthesis inferred 31 clock gates
+       beside the 91 of the RTL and tied their SE pin low, so a gate whose
+       functional enable is low stops its registers' clock and their chains
+       do not shift. Found by the floorplan check.
+     - The scan swap moves the SE pin of every clock gate onto ``scan_en``.
+     - Floorplan check in CI (scan chains), run record Floorplan and scan
+       checks. The scan shift simulation through every chain is pending.
+   * - 23
+     - serious
+     - First placement of the full netlist at the slow corner with ideal
+       clocks misses by 78.8 ps over 224 endpoints. Every worst path lies in
+       a multiplier stage: the least-squares *N* x *tau* product, the
+       interval's *d* x *R* product fed from the reciprocal in the ``clk``
+       agent, and the clock model's step fed from the interval stage's
+       registers.
+     - The interval multiply takes three stages (byte products, carry-save
+       rows, one adder) from a local copy of *R*. The clock model multiplies
+       a registered signed step count by a period selected one edge earlier.
+       The least-squares products take two stages before the 80-bit adds.
+     - Run record Retimed datapath placed: worst setup slack +33.2 ps at
+       the slow corner after detailed placement, with no clock-model path
+       among the five worst.
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

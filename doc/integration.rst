@@ -5,10 +5,13 @@ Alofi-TIE integration notes
 Alofi-TIE is a flat hard block in ASAP7 that sits between the deep-memory
 controller, which streams edge records into it from the west, and the
 result-stream block, which takes TIE results from its east edge. Firmware
-reaches it over the register ring on its north edge. The core is about 224 x
-112 um and holds ten SRAMs. These notes give what you need to place and
-connect it. The ports and registers are specified in the Alofi-TIE interface
-specification.
+reaches it over the register ring on its north edge. It holds ten SRAMs, and
+its outline comes from the synthesized area at 54% starting utilization. With
+the first full netlist the die is 218.16 x 110.16 um around a 216 x 108 um
+core. The outline is fixed at RTL freeze, which has not yet happened, so plan
+for a few microns of change until then. These notes give what you need to place
+and connect it. The ports and registers are specified in the Alofi-TIE
+interface specification.
 
 
 Ports and budgets
@@ -47,10 +50,12 @@ Ports and budgets
      - ``clk``, chain 15 on ``ring_clk``
      - Input and output delay 4.0 ns in ``shift``
 
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The
-record pins lie within the span of the block's central channel, about 28 um in
-the middle of the west edge. ``res_tready`` is the only ``clk`` input that the
-block uses without a pin register.
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The record
+pins lie within a band of about 20 um in the middle of the west edge, between
+the block's two rows of edge banks. The result pins lie on the upper part of
+the east edge, above the histogram SRAMs. Pins on the east and west edges are
+on M4, and pins on the north and south edges on M5. ``res_tready`` is the only
+``clk`` input that the block uses without a pin register.
 
 
 Clocks
@@ -96,14 +101,16 @@ leaves the block one ``ring_clk`` cycle later with ``ring_out_ack`` set.
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, and the chip's
-grid connects to them. The block uses M1 to
-M7 for signals and M8 and M9 for its grid, so route chip signals around it.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps,
+0.8 um wide at a 10.8 um pitch, and the chip's grid connects to them. The
+block uses M1 to M7 for signals and M8 and M9 for its grid, so route chip
+signals around it.
 
-The block's static IR drop stays within 3% on each rail, with 1.5 mW assumed
-for each of its ten SRAMs and the cells' power taken from the sustained
-workload. That 3% is the block's own share. The drop in the chip's grid down
-to the M9 pins adds to it and must fit in the chip's remaining budget.
+The block's static IR drop must stay within 3% on each rail, with 1.5 mW
+assumed for each of its ten SRAMs and the cells' power taken from the
+sustained workload. That 3% is the block's own share. The drop in the chip's
+grid down to the M9 pins adds to it and must fit in the chip's remaining
+budget. No IR analysis of the block has run yet.
 
 
 Hand-off views
@@ -140,8 +147,10 @@ What the block expects of its neighbours
 Deep-memory controller
   Follows the AXI4-Stream rules and holds a record until it is taken. Sends
   each channel's records in time order and marks the last record of each
-  channel's acquisition with ``rec_tlast``. Expects ``rec_tready`` to throttle
-  the stream to about one record per two cycles with four channels.
+  channel's acquisition with ``rec_tlast``. The block takes one record per
+  cycle while the records' channels have free banks, which matches the
+  controller's peak rate, and ``rec_tready`` then throttles the stream to
+  about one record per two cycles with four channels.
 
 Result-stream block
   Captures ``res_*`` in registers and drives ``res_tready`` from a register,

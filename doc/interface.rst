@@ -221,15 +221,34 @@ Records of one channel must arrive in time order. Records of different
 channels may interleave in any order. Send ``rec_tlast`` with the last record
 of each channel's acquisition, so that its final partial segment is replayed.
 
-``rec_tready`` is high when the two-entry skid buffer has room and the ``clk``
-domain is configured, running and not draining for a START or STOP. A record
-whose channel has no free bank holds the stream until one of that channel's
-banks empties. A record whose ``rec_tid`` is at or above ``NUM_CHANNELS``, or
-whose channel is disabled in CTRL, is accepted and dropped. The drop counter
-(readback kind 3, index 0) counts it, and its ``rec_tlast`` has no effect.
+``rec_tready`` comes from a register. It is high while the ``clk`` domain is
+configured, RUN is set, no START is pending, and the skid entry of the
+two-entry intake buffer is free. The record pins load the main entry, which
+holds its record while that record's channel has no free bank. The skid entry
+then takes the next record, and ``rec_tready`` falls at the same edge, so no
+record is lost.
 
-While a channel's banks are kept busy, it takes one record per eight cycles
-on average, and ``rec_tready`` throttles the stream to that rate.
+.. list-table:: Intake rate
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Records taken
+   * - Each record's channel has a bank in EMPTY or FILL
+     - One per cycle, with ``rec_tready`` held high
+   * - Each channel's banks kept busy
+     - One per eight cycles per channel on average, or one per two cycles
+       with four channels
+   * - Record for a disabled or absent channel
+     - One per cycle, dropped
+
+From empty banks, four channels take 2,048 records (512 for each channel,
+interleaved) in 2,048 cycles, after which ``rec_tready`` throttles the stream
+to the replay rate. A record whose channel has no free bank holds the stream
+until one of that channel's banks empties. A record whose ``rec_tid`` is at or
+above ``NUM_CHANNELS``, or whose channel is disabled in CTRL, is accepted and
+dropped. The drop counter (readback kind 3, index 0) counts it, and its
+``rec_tlast`` has no effect.
 
 
 Result output
@@ -388,8 +407,9 @@ term, and code *k* shifts the error by *k*.
      - Set by START and cleared by STOP, as written to this node.
    * - 5
      - CLK_RESET
-     - Set whenever the ``clk`` domain is seen in reset. Stays set until you
-       write 1 to it.
+     - Set in every ``ring_clk`` cycle in which the ring node sees the
+       ``clk`` domain in reset. Stays set until you write 1 to it, and is
+       cleared by ``ring_rst_n``.
 
 Configuration and commands
 --------------------------
@@ -426,8 +446,10 @@ results, change the configuration between acquisitions.
        update falls inside the clear are not counted.
 
 To start an acquisition, write the configuration registers, then write
-COMMAND with START, and poll STATUS until PENDING is 0 and readback kind 3,
-index 1 shows no START pending.
+COMMAND with START, and poll STATUS until PENDING is 0. The ``clk`` domain
+then holds the START, and a readback written from then on is answered only
+after the channel state has been cleared. A state word (kind 3, index 1) with
+bit 0 set and bit 1 clear therefore shows that the new acquisition has begun.
 
 Readback
 --------
@@ -436,6 +458,13 @@ Write RB_SEL. RB_BUSY rises and RB_READY falls, unless the ``clk`` domain is
 in reset (see section Requests that meet). When RB_READY is 1, read
 RB_DATA0 to RB_DATA2. The answer is a snapshot of one ``clk`` cycle, consistent
 over all 96 bits, and stays in RB_DATA until the next readback is answered.
+
+The ``clk`` domain takes a readback request only while it is configured and
+no START is pending. The state clear that follows the first snapshot after a
+``clk`` reset counts as a pending START. A request that arrives while a START
+drains the block waits until the channel state has been cleared, so RB_BUSY
+can stay high while the accepted records replay. That takes about 4,100
+cycles when every bank is full, and longer while ``res_tready`` is low.
 
 .. list-table:: Readback selector (RB_SEL)
    :header-rows: 1
@@ -501,11 +530,15 @@ kind ignores the channel.
    * - 3
      - Some bank is not EMPTY, or a read was issued in the last 32 cycles
 
-The drop counter is 32 bits, saturates, and is cleared only by ``rst_n``.
+Because a readback waits while a START is pending, bit 1 reads 1 only when
+the START's snapshot and the readback request are taken in the same ``clk``
+cycle. The drop counter is 32 bits, saturates, and is cleared only by
+``rst_n``.
 
 A histogram readback uses a read cycle of its SRAM that carries no update, so
 its answer can wait for up to one forward pass of the two channels that share
-that SRAM (about 1,000 cycles). Other kinds are answered within a few cycles.
+that SRAM (about 1,000 cycles). Other kinds are answered within a few cycles
+of the request being taken.
 
 
 Scan
@@ -538,7 +571,8 @@ first synchronizer stage goes metastable.
    * - Record input
      - ``rec_tready`` is low after edge 3 (4). The first edge of reset is edge
        4 (5), and it discards the records accepted before it. ``rec_tready``
-       stays low until the ``clk`` domain is configured again and running.
+       stays low until the ``clk`` domain is configured again, has cleared
+       the channel state, and RUN is set.
      - Not affected
    * - Result output
      - ``res_tvalid`` falls after edge 3 (4), even when a result was waiting.
@@ -554,10 +588,13 @@ first synchronizer stage goes metastable.
 
 After ``rst_n`` the ``clk`` domain reports that it is unconfigured, the ring
 node sends the whole configuration, and the ``clk`` domain applies it and
-clears the channel state as START does. RUN comes back from the snapshot,
-so a running acquisition reopens its intake without a new START. Histogram
-counts are undefined until the next CLEAR, and you can tell from CLK_RESET
-that a ``clk`` reset happened.
+clears the channel state as START does. Readback requests wait until that
+clear has taken effect. RUN comes back from the snapshot, so a running
+acquisition reopens its intake without a new START. Histogram counts are
+undefined until the next CLEAR, and you can tell from CLK_RESET that a
+``clk`` reset happened. After a reset of both domains CLK_RESET reads 1 if
+the ring domain left reset before it saw the ``clk`` domain out of reset, so
+clear it once after power-up.
 
 After ``ring_rst_n`` the ring registers read 0 while the ``clk`` domain
 keeps running with the configuration it holds. RUN reads 0 even if the ``clk``
@@ -599,8 +636,11 @@ testbench must accept either outcome.
        free. Each readback returns one sum, so read the least-squares sums
        after the acquisition (state word bit 3 is 0) to get a consistent set.
    * - Readback against START
-     - Before or after the clear of the sums, free. Poll the state word until
-       bit 1 is 0 to read the new acquisition.
+     - A request taken before the START's snapshot returns values from before
+       the clear. A request that arrives after the snapshot waits for the
+       clear and returns values from after it. When RB_SEL is written before
+       PENDING returns to 0, which of the two happens is free. Write RB_SEL
+       after PENDING is 0 to read the new acquisition.
    * - Configuration write while edges are in flight
      - The snapshot takes effect at once. An edge in the pipeline may see the
        old or new value of each field.

@@ -79,6 +79,15 @@ sustained figure is 250 edges per 1,000 cycles per channel with both passes
 counted. The workload run reports it as
 ``FIGURE edges_per_kcycle_per_channel N`` and must reach at least 245.
 
+The intake takes up to one record per cycle, the controller's peak rate, as
+long as each record's channel has a bank in EMPTY or FILL. Four channels
+whose records interleave evenly therefore fill their eight empty banks with
+2,048 records in 2,048 cycles, after which the replay rate above throttles
+them. The record pins load the main entry of a two-entry skid buffer, and the
+main entry holds its record while replay has no free bank for it. The skid
+entry takes the one record that the registered ``rec_tready`` has already let
+in, and ``rec_tready`` stays high while the skid entry is free.
+
 A record whose channel has no free bank holds the record stream until one of
 that channel's banks empties. A record whose ``rec_tid`` is at or above
 ``NUM_CHANNELS``, or whose channel is disabled, is accepted and dropped, and a
@@ -95,9 +104,9 @@ Units
    * - Module
      - Function
    * - ``rec_ingress``
-     - Record pin registers and the two-entry skid buffer. Writes each record
-       into its channel's filling bank and drops records of absent or disabled
-       channels.
+     - Two-entry skid buffer whose main entry is the record pin register.
+       Writes each record into its channel's filling bank and drops records
+       of absent or disabled channels.
    * - ``replay``
      - Bank states, slot scheduler, backward and forward addresses, the read
        mux across eight banks, and result credits.
@@ -226,9 +235,25 @@ count.
 * Otherwise *P* = *d*\ [39:0] x *R* (72 bits), *q* = (*P* + 2^47) >> 48, and
   *n* = min(*q*, 255).
 
+The sum *P* + 2^47 is formed without wrap. It reaches 2^72 only when *R* is
+above 2^32 - 128 (a UI of about 1 ps) and *d* is close to 2^40, and *q* is
+then 2^24, so *n* = 255.
+
 The first edge of every pass has no previous edge in that pass, so its UI
 count is 0. A gap of more than 255 UI between two edges is counted as 255 UI.
 Keep data with longer idle periods out of one acquisition.
+
+The stage runs from edge 2 to edge 6 of the pipeline and keeps a copy of *R*
+in a register beside the multiplier. At edge 3 *d*\ [39:0] is multiplied by
+each byte of *R*, which gives four 40 x 8 products. At edge 4 carry-save levels
+reduce them, with the rounding half 2^47 folded in as one more row, to a sum
+row and a carry row that hold product bits 72 to 8. The low byte of the first
+product is not kept, because nothing else adds into it. At edge 5 one adder
+adds the two rows and leaves *q* in bits 72 to 48. At edge 6 the count is
+saturated and set to 0 for a first edge, and the stage also forms the clock
+model's signed step count from it. The step count is 0 for the first forward
+edge in PLL mode and is negated in the forward pass, so that the clock model
+subtracts the step in both passes.
 
 
 Segment and pass rules
@@ -312,11 +337,21 @@ that you load into START_LO, START_HI, PERIOD_LO and PERIOD_HI. The gains have
 no effect in this mode.
 
 The state update of a channel closes in four cycles, one slot rotation,
-because the channel's next edge reads it. Stage 7 multiplies the UI count (8
-bits) by *T* (40 bits). Stage 8 forms *p* with the 64-bit phase add and, beside
-it, *e* through a carry-save level ahead of one 64-bit adder. Stage 9 forms the
-saturated TIE and the shifted terms. Stage 10 writes *phi* and *T*, which
-stage 7 of the same channel reads four cycles later.
+because the channel's next edge reads it. The loop runs from registers only.
+
+* At edge 6, beside the signed step count, the clock model selects the
+  period of that edge's channel into a register. When stage 10 writes the
+  same channel's period at that edge, the new period is forwarded instead.
+* Stage 7 multiplies the signed step count (9 bits) by that period (40 bits).
+* Stage 8 forms *p* = *phi* - step with the 64-bit phase and, beside it,
+  *e* = *t64* - *phi* + step through one carry-save level ahead of one
+  64-bit adder. The step arrives negated in the forward pass, so both passes
+  use the same subtract.
+* Stage 9 forms the saturated TIE and the shifted terms from copies of the
+  gain codes held in the clock model.
+* Stage 10 writes *phi* and *T*. The channel's next edge, four cycles
+  behind, takes the new *T* through the forwarding at its edge 6 and reads
+  the new *phi* at its edge 8.
 
 
 Bit pattern and UI index
@@ -375,8 +410,13 @@ For each forward edge the ``lsq_accum`` unit adds to the channel's sums, with
      - 80
      - *N* x *tau*
 
-The products take two pipeline stages before the 80-bit adds. Firmware fits
-the start time and period from these sums.
+The unit registers *N*, *tau* and the channel at edge 8, next to its
+multipliers. At edge 9 it forms the byte partial products of *N* x *tau* and
+*N* x *N*, one for each byte of *N*. At edge 10 it adds them and reads the
+channel's five sums. At edge 11 it writes all five 80-bit sums together, so a
+readback never sees one sum of an edge without the others. The channel's next
+edge reads the sums at its own edge 10, three cycles after that write.
+Firmware fits the start time and period from these sums.
 
 The acquisition must stay short enough that no sum wraps. Take an acquisition
 of *K* edges that spans *N_max* UI of *u* ps, with at most one edge per UI, so
@@ -465,39 +505,98 @@ Pipeline
 ========
 
 Stage numbers count the clock edges after the edge at which the bank SRAM
-samples the read address (edge 0).
+samples the read address (edge 0). The replay unit registers the address and
+the bank's enable one edge earlier.
 
-.. list-table::
+.. list-table:: Bank read to result
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 22 66
 
    * - Edge
+     - Unit
      - Register written
    * - 1
+     - ``replay``
      - Mux register: read data of the selected bank, with its tags
    * - 2
-     - Interval *d*, first, last and pass tags
-   * - 3 to 6
-     - Three-stage multiply *d* x *R* and rounding, UI count at edge 6
+     - ``interval``
+     - Interval *d*, and the channel, pass, first and last tags
+   * - 3
+     - ``interval``
+     - Four 40 x 8 byte products of *d* x *R*
+   * - 4
+     - ``interval``
+     - Carry-save sum and carry rows, rounding half included
+   * - 5
+     - ``interval``
+     - *q* from one adder
+   * - 6
+     - ``interval``, ``clock_model``
+     - Saturated UI count *n*, signed step count, and the period for the step
    * - 7
-     - *n* x *T*
+     - ``clock_model``
+     - Step x *T*
    * - 8
+     - ``clock_model``
      - *p* and *e*
    * - 9
+     - ``clock_model``
      - Saturated TIE and shifted terms
    * - 10
-     - *phi* and *T* written back
+     - ``clock_model``
+     - *phi* and *T* written back, and the result register (TIE and period)
    * - 11
-     - Result FIFO
+     - ``res_egress``
+     - Result FIFO entry
    * - 12
-     - Result output register, when the FIFO is empty and ``res_tready`` is
-       high
+     - ``res_egress``
+     - Result output register, when no older result waits in the FIFO and
+       the register is empty or being taken
 
-Bank read to TIE output takes 12 cycles against a limit of 16. Each edge
-carries its valid bit, channel, pass, first-of-pass, last-of-segment and
-gap-first tags down the pipeline. The pattern unit runs at edge 7, and the
-least-squares and statistics units run beside the clock model and after it
-with their own latency. They do not feed results.
+Bank read to TIE output takes 12 cycles against a limit of 16. The units that
+do not feed results take their inputs from the same pipeline.
+
+.. list-table:: Units beside the result path
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Unit
+     - Edge
+     - Step
+   * - ``pattern``
+     - 7
+     - Pattern, UI index *N* and *tau*
+   * - ``lsq_accum``
+     - 8
+     - *N*, *tau* and the channel
+   * -
+     - 9
+     - Byte partial products of *N* x *tau* and *N* x *N*
+   * -
+     - 10
+     - Product sums, and the channel's five sums as read
+   * -
+     - 11
+     - All five sums of the channel
+   * - ``stats``, DDJ
+     - 11
+     - Sum and count of the edge's channel and pattern, as read
+   * -
+     - 12
+     - Sum and count written back
+   * - ``stats``, histograms
+     - 11
+     - Bin and SRAM word address
+   * -
+     - 12
+     - The SRAM samples the read address
+   * -
+     - 15
+     - The SRAM samples the new word
+
+Synthesis aims at 85% of the period (756 ps). Its estimate of the layout
+otherwise spends any spare time on area, and placement, scan flops and the
+clock tree then take more than it leaves.
 
 The replay unit issues a forward read only when the result FIFO has an entry
 for it, counting the results in flight (16 credits). A credit returns when the
@@ -537,10 +636,17 @@ counts. Histograms and the drop counter are left alone. START_LO, START_HI,
 PERIOD_LO and PERIOD_HI take effect only here.
 
 A record accepted before intake stops belongs to the old acquisition,
-including records still in the pin register or the skid buffer, and the state
-is cleared only after the last of them has been replayed. The clear waits until
-all banks are EMPTY and no read has been issued for 32 cycles, so that the
-edges in flight have updated their state and sums.
+including records still in the skid buffer, and the state is cleared only
+after the last of them has been replayed. The clear waits until intake has
+been closed for 8 cycles, all banks are EMPTY and no read has been issued for
+32 cycles. The first wait covers a record taken just before ``rec_tready``
+falls, whose bank changes state up to four cycles after intake closes. The
+second lets the edges in flight update their state and sums.
+
+While a START is pending, and during the state clear that follows the first
+snapshot after a ``clk`` reset, the ``clk`` domain takes no readback request.
+A readback that arrives then is answered after the channel state has been
+cleared.
 
 A change of configuration takes effect in the ``clk`` domain as soon as its
 snapshot arrives. Edges in the pipeline at that moment may see the old or the
@@ -661,17 +767,19 @@ request that the reset domain will not answer.
 Reset of the ``clk`` domain alone
 ---------------------------------
 
-* The records in the pin registers, skid buffer, banks and pipeline, and the
-  results in the FIFO, are discarded. The drop counter and the applied
-  configuration are cleared. Histogram contents become undefined.
+* The records in the skid buffer, banks and pipeline, and the results in the
+  FIFO, are discarded. The drop counter is cleared, and the applied
+  configuration no longer counts (CONFIGURED reads 0). Histogram contents
+  become undefined.
 * ``rec_tready`` and ``res_tvalid`` are low from the edge before the first edge
   of reset. ``rec_tready`` stays low until the ``clk`` domain has received its
-  configuration again.
+  configuration again and cleared the channel state.
 * The ring node keeps its registers and serves ring beats as before. When it
   sees ``clk_alive`` low it abandons a configuration transfer or readback in
   flight, and the commands in an abandoned transfer are lost. It sets STATUS
-  bit 5, which stays set until you clear it, and starts no transfer while the
-  ``clk`` domain is in reset.
+  bit 5 (CLK_RESET) in every ring cycle in which it sees the ``clk`` domain
+  in reset, and the bit stays set until you write 1 to it. The ring node
+  starts no transfer while the ``clk`` domain is in reset.
 * When the ``clk`` domain leaves reset it reports that it is unconfigured. The
   ring node then sends the whole configuration as one snapshot, with any
   commands written since the abandoned transfer. The ``clk`` domain applies it
@@ -766,35 +874,48 @@ Floorplan
 Sizes
 -----
 
-The main sizes follow from the cell estimate and the SRAM footprint.
+The floorplan script derives the core from the synthesized netlist. It sums
+the area of the standard cells and the SRAMs, divides it by the 54% starting
+utilization, and shapes the result at 2:1 with the height rounded to an even
+number of 0.27 um rows. The first full netlist gives the sizes below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 55
 
    * - Item
      - Size
    * - Standard cells
-     - About 48,000 cells, 9,200 of them flops, about 6,500 um²
+     - 32,946 cells, 9,626 of them registers, 5,627 um²
    * - SRAMs
      - 10 x 16.72 x 42.00 um = 7,022 um²
    * - Cells and SRAMs
-     - 13,522 um²
+     - 12,649 um²
    * - Core at 54% starting utilization
-     - 25,041 um², so 224 x 112 um at 2:1
+     - 23,424 um², so 216.00 x 108.00 um (400 rows) at 2:1
+   * - Die
+     - Core plus 1.08 um on each side, 218.16 x 110.16 um
    * - Bank column height
-     - 42 + 28 + 42 = 112 um
-   * - Bank row width
-     - 4 x 16.72 + 2 x 8 = 82.9 um
+     - 42 + 24 + 42 = 108 um
+   * - Bank block width
+     - 2 x (2 x 16.72 + 8) + 2 = 84.88 um
+
+The core is 54.2% full at the start, slightly above 54% because its height is
+rounded to whole row pairs. The plan's estimate of 6,500 um² of cells gave
+224 x 112 um, and each later netlist moves the outline by a few microns. The
+outline is fixed at RTL freeze, which has not yet happened.
 
 The bank column sets a floor on the core. Two SRAM rows of 42 um need a
 central channel of at least 20 um between them, so the core height is at least
-104 um and the width at least 208 um. Below about 4,660 um² of cells the
-starting utilization would fall under 54%. The real outline comes from the
-synthesized area and is fixed at RTL freeze.
+104 um and the width at least 208 um. The floorplan script stops with an error
+when the channel would be narrower. Below about 4,660 um² of cells the
+starting utilization would fall under 54%.
 
 Regions
 -------
+
+Each SRAM has a 2 um halo in which no cell is placed, and the rows are cut
+round it. Positions below are measured from the core's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -802,19 +923,23 @@ Regions
 
    * - Region
      - Placement
-   * - Edge banks, west, x 0 to 85 um
+   * - Edge banks, west, x 0 to 84.9 um
      - Two rows of four SRAMs. Channels 0 and 1 (banks 0 to 3) lie along the
        south edge and channels 2 and 3 (banks 4 to 7) along the north edge.
+       Each channel's pair is 41.44 um wide, and the two pairs of a row lie
+       one halo apart.
    * - Central channel
-     - Between the bank rows, the core height less 84 um (28 um at 112 um) and
-       not under 20 um. It holds the record pin registers, ingress and the
-       read mux, close to the read pins of all eight banks.
-   * - Datapath, x 90 to 180 um
+     - Between the bank rows, the core height less 84 um (24 um in the first
+       full netlist) and not under 20 um. It holds the record pin registers,
+       ingress and the read mux, close to the read pins of all eight banks.
+   * - Datapath, 40% to 80% of the core width
      - Bit-sliced columns in data-flow order from west to east: interval, clock
-       model, least-squares and DDJ accumulators. Bit 0 is at the south.
-   * - Statistics, south-east
-     - The two histogram SRAMs as a facing pair with the histogram pipeline in
-       their pin channel.
+       model, least-squares and DDJ accumulators. The span stops one halo short
+       of the histogram pair, which gives x 86.4 to 160.6 um in the first full
+       netlist.
+   * - Statistics, south-east corner
+     - The two histogram SRAMs as a facing pair across a 20 um pin channel,
+       which holds the histogram pipeline.
    * - East strip
      - Result FIFO and result pin registers, north of the SRAM pair.
    * - North strip
@@ -823,7 +948,8 @@ Regions
 ``fakeram_256x64`` has all its pins on its left edge, with read data in the
 lower 18 um, write data above it, and address, control and clock in the top
 4 um. Each channel's two banks face each other across an 8 um pin channel, and
-the orientations turn all read pins toward the central channel.
+the orientations turn all read pins toward the central channel. The north
+row's lower edge is snapped down to the M4 track pitch.
 
 .. list-table:: Macro orientations
    :header-rows: 1
@@ -842,8 +968,8 @@ the orientations turn all read pins toward the central channel.
      - R0
      - bottom edge of the row
    * - Statistics pair
-     - R180
-     - MX
+     - R180 (``u_hist_a``)
+     - MX (``u_hist_b``)
      - top, beside the result strip
 
 The SRAMs block M1 to M4 over their whole area, so signals cross them on M5 to
@@ -851,6 +977,9 @@ M7 only.
 
 Pins
 ----
+
+Pins on the east and west edges are on M4 and pins on the north and south
+edges on M5.
 
 .. list-table::
    :header-rows: 1
@@ -861,29 +990,51 @@ Pins
      - Placement
    * - Record input
      - west
-     - Within the span of the central channel, next to the record pin
-       registers
+     - Within the central channel, one halo clear of each bank row (about
+       20 um in the first full netlist)
    * - Result output
      - east
-     - North of the statistics SRAM pair
+     - From one halo above the statistics SRAM pair to the top of the core
    * - Register ring, ``ring_clk``, ``ring_rst_n``
      - north
-     - Over the north strip, east of the bank rows
+     - From one halo east of the bank block to the east end of the core
    * - ``clk``, ``rst_n``
      - south
-     - Centre of the edge
+     - Within 2 um of the centre of the edge
    * - Scan
      - south
-     - Between the bank row and the statistics pair
+     - Between the bank block and the statistics pair, less one halo at each
+       end. Each chain's ``scan_in`` and ``scan_out`` pins lie together, in
+       chain order.
 
-Power grid
-----------
+Power grid and routing layers
+-----------------------------
 
-Signals route on M1 to M7. The grid uses the cells' M1 and M2 rails and straps
-on M8 (horizontal) and M9 (vertical) only, with via stacks down to the rails and
-to the SRAMs' M4 power pins. The supply pins are the M9 straps. Static IR drop
-must stay within 3% on each rail, with 1.5 mW assumed for each SRAM (15 mW for
-the ten) and the cells' power taken from the workload run's activity.
+The grid is built in three parts.
+
+* The cells' rails run on M1 and M2 along every row, 0.018 um wide. M9 straps
+  cross them, 0.8 um wide at a 10.8 um pitch with 4.6 um between a VDD and a
+  VSS strap, and via stacks two cut columns wide drop from each M9 strap to
+  the M2 rails. The supply pins are on the M9 straps.
+* M8 runs parallel to the rails in ASAP7, so the M8 straps form a second grid
+  that connects only to M9. In one grid with the rails, the grid builder
+  would count every rail that no M8 strap covers as unconnected. Each M8
+  strap is 0.144 um wide and lies over a rail of its own net, at a pitch of
+  12.42 um (23 row pairs), so the other net's stacks pass beside it.
+* A third grid stacks vias from the M9 straps down to the M4 power pins of
+  each SRAM.
+
+All stacked connections use a cut pitch of 0.114 um. The narrow stacks take
+15% of the vertical M7 tracks under the M9 straps.
+
+Signals route on M2 to M7, and M1 is left to the cells' own pins, so that
+signal wires stay on M1 to M7. Clocks route on M4 to M7. Supply wires use M1,
+M2, M8 and M9 only.
+
+Static IR drop must stay within 3% on each rail, with 1.5 mW assumed for each
+SRAM (15 mW for the ten) and the cells' power taken from the workload run's
+activity. No IR analysis has run on this grid yet, so the strap widths and
+pitches are not yet shown to meet it.
 
 
 Clock tree
@@ -910,44 +1061,65 @@ of chains 0 to 14 is at most 10% longer than the shortest. Flops are swapped
 to ``SDFHx*`` cells after the floorplan and stitched by location after the
 first global placement. The SDFH cell's output is QN, so a chain inverts at
 each flop. No chain ends on a synchronizer's first stage, because that stage
-may feed nothing but the second. Clock gates pass the clock in ``shift``
-because their SE pin is ``scan_en``. The RTL carries the scan ports with
+may feed nothing but the second. The RTL carries the scan ports with
 ``scan_out`` tied low.
+
+Clock gates pass the clock in ``shift`` because their SE pin is ``scan_en``.
+Synthesis infers clock gates of its own beside those of the ``clock_gate``
+wrapper (31 in the first full netlist) and ties their SE pin low. The scan
+swap therefore moves the SE pin of every clock gate onto ``scan_en``, so that
+no register stops shifting when its functional enable is low.
 
 
 Threshold voltages
 ==================
 
 SLVT cells make up at most 28% of the placed cells. LVT and RVT cells are not
-restricted.
+restricted. Synthesis uses LVT and SLVT cells and holds the SLVT share below
+the limit (11.3% in the first full netlist). Repair in the layout flow, as far
+as it runs now, adds LVT cells only.
 
 
 Bit-slice placement
 ===================
 
 The registers of the interval stage, the clock model and the accumulators are
-placed in bit-sliced columns by a project script after global placement. The
-script reads a register list that gives each register's name pattern, column
-and bit pitch, and it finds the registers by name, so the placement survives
-resynthesis.
+placed in bit-sliced columns by a project script, after the first global
+placement and the scan stitching. The rest of the design is then placed round
+them. The script reads a register list that gives each register's name
+pattern, column and bit pitch, and it finds the registers by name, so the
+placement survives resynthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 20 68
 
-   * - Unit
+   * - Column
+     - Unit
      - Registers
-   * - Interval
+   * - 0
+     - Interval
      - ``u_interval.delta_q``, ``u_interval.product_q*``,
        ``u_interval.count_q``
-   * - Clock model
-     - ``u_clock_model.phase_q[c]``, ``u_clock_model.period_q[c]``,
-       ``u_clock_model.pred_q``, ``u_clock_model.error_q``
-   * - Least-squares
-     - ``u_lsq.sum_*_q[c]``
-   * - DDJ
-     - ``u_stats.ddj_sum_q[c][p]``
+   * - 1
+     - Clock model state
+     - ``u_clock_model.phase_q*``, ``u_clock_model.period_q*``
+   * - 2
+     - Clock model
+     - ``u_clock_model.pred_q``, ``u_clock_model.error_q``
+   * - 3
+     - Least-squares
+     - ``u_lsq.sum_*_q*``
+   * - 4
+     - DDJ
+     - ``u_stats.ddj_sum_q*``
 
-Bit 0 of each register lies at the south end of its column. After detailed
-placement each register of the list must be found and lie within 1 um of its
-slot.
+Every column has a bit pitch of 1.08 um (four rows). Each register of a
+column is a lane. Three lanes share an x position, one in each of three of the
+four rows of a bit, further lanes lie side by side to the east, and a column
+is as wide as its lanes need. The columns are spread at equal gaps over
+the datapath span in column order. Bit 0 of every column lies on one row,
+chosen so that the tallest column is centred in the core height, and higher
+bits lie to the north. After detailed placement each register of the list
+must be found and lie within 1 um of its slot, and every pattern must match
+at least one register.
