@@ -35,7 +35,16 @@ export SYNTH_NETLIST SYNTH_SDC
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc constraints/layout.sdc tools/synth.tcl tools/tools.mk
+# Rerun synthesis when the content of its inputs changes, not their dates
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc constraints/layout.sdc tools/synth.tcl tools/tools.mk
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sum
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(SYNTH_INPUTS); echo "leak $(SYNTH_LEAK_PRICE) aim $(SYNTH_AIM)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@echo "synth: $(DESIGN_TOP) from $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
