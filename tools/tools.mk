@@ -66,8 +66,8 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= build/eqcheck
 EQ_WALL_S ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
 	@mkdir -p $(EQ_DIR)
 	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/out
 	@mkdir -p $(EQ_DIR)/in
