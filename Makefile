@@ -37,7 +37,7 @@ SCRIPT_7_place := flow/detail_place.tcl
 # Continuous integration
 .PHONY: ci model-test bench-signoff
 ci: model-test bench-signoff ci-flow
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
 	$(MAKE) --no-print-directory early
 
 model-test:

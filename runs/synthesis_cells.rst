@@ -83,7 +83,7 @@ Slack    Endpoints  Start                                     End
 Other results
 -------------
 
-The netlist was proved equal to the RTL by ``make eqcheck`` in about half a
+The netlist was proved equal to the RTL by ``make equivalence`` in about half a
 minute, with ``scan_en`` held at 0 and the scan outputs left out. The early
 sign-off run on this netlist passed ``lock``, ``sdc``, ``constrained`` and
 ``exceptions`` for both modes.
