@@ -4,8 +4,9 @@
 SYNTH := gatesyn
 PNR := laypnr -threads 4 -no_splash -exit
 SIM := poppy sim --threads 4
+SIM_GATE := poppy sim --threads 4 -nospecify
 EQCHECK := eqcheck
-export SYNTH PNR SIM EQCHECK
+export SYNTH PNR SIM SIM_GATE EQCHECK
 
 # Design sources
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
