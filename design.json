@@ -52,6 +52,7 @@
       "tb/ring_master.sv",
       "tb/record_source.sv",
       "tb/result_checker.sv",
+      "tb/intake_monitor.sv",
       "tb/alofi_tie_tb.sv"
     ],
     "inc": [],

@@ -125,6 +125,18 @@ module alofi_tie_tb;
     .res_tdata    (res_tdata)
   );
 
+  intake_monitor u_intake (
+    .clk        (clk),
+    .rec_tvalid (rec_tvalid),
+    .rec_tready (rec_tready),
+    .rec_tlast  (rec_tlast),
+    .rec_tid    (rec_tid),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tlast  (res_tlast),
+    .res_tid    (res_tid)
+  );
+
   ring_master #(.NODE(RING_NODE)) u_ring (
     .ring_clk     (ring_clk),
     .reset_window (ring_reset_window),
@@ -401,14 +413,12 @@ module alofi_tie_tb;
     return -1;
   endfunction
 
-  task automatic check_line(int index);
-    logic [31:0] data [3];
+  task automatic compare_line(int index, logic [31:0] data [3]);
     logic [15:0] sel;
     logic [31:0] limit [2];
     logic [7:0] check;
     check = readbacks[index][127:120];
     sel = readbacks[index][111:96];
-    readback(sel, data);
     if (check == 8'd0) begin
       if ({data[2], data[1], data[0]} !== readbacks[index][95:0]) begin
         fail($sformatf("readback %h: got %h %h %h, expected %h %h %h", sel, data[2], data[1], data[0],
@@ -426,6 +436,12 @@ module alofi_tie_tb;
                        limit[1], limit[0]));
       end
     end
+  endtask
+
+  task automatic check_line(int index);
+    logic [31:0] data [3];
+    readback(readbacks[index][111:96], data);
+    compare_line(index, data);
   endtask
 
   task automatic check_group(int group);
@@ -485,13 +501,25 @@ module alofi_tie_tb;
   // Measure sustained throughput
   int intake_cycles;
 
+  task automatic intake_summary();
+    u_intake.disarm();
+    note($sformatf("intake: ready checked in %0d cycles with free banks, %0d stalled cycles, %0d with a channel full",
+                   u_intake.free_cycles, u_intake.stall_cycles, u_intake.full_stall_cycles));
+    if (u_intake.free_cycles == 0) fail("intake: no cycle with free banks was checked");
+  endtask
+
+  task automatic intake_block(int number);
+    u_intake.arm();
+    start_block(number);
+  endtask
+
   task automatic test_workload();
     real worst;
     real rate;
     int first;
     int last;
     bring_up(0, 1'b0);
-    start_block(0);
+    intake_block(0);
     fork
       wait_block(0);
       begin
@@ -499,11 +527,9 @@ module alofi_tie_tb;
         while (u_source.accepted < 1) @(posedge clk);
         first_cycle = u_check.cycle;
         while (u_source.accepted < 2048) @(posedge clk);
-        intake_cycles = int'(u_check.cycle - first_cycle);
+        intake_cycles = int'(u_check.cycle - first_cycle) + 1;
         note($sformatf("intake: 2048 records into empty banks in %0d cycles", intake_cycles));
-
-        // Require one record every two cycles, which four channels at 250 edges per 1000 cycles need
-        if (intake_cycles > 2 * 2048) fail("record intake below one record per two cycles into free banks");
+        if (intake_cycles > 2048) fail("record intake below one record per cycle into free banks");
       end
       begin
         while (!u_source.finished || u_check.pending() != 0) begin
@@ -513,6 +539,7 @@ module alofi_tie_tb;
       end
     join
     note($sformatf("block 0: all %0d results matched", u_check.block_results(0)));
+    intake_summary();
 
     // Count in steady state, from the second segment's first result to the last segment's
     worst = 1.0e9;
@@ -530,11 +557,14 @@ module alofi_tie_tb;
     check_group(0);
   endtask
 
-  // Run the reference clock over several segments
+  // Run the reference clock over several segments, then on the rounding point across the timestamp wrap
   task automatic test_reference();
     bring_up(0, 1'b1);
     run_block(0);
     check_group(0);
+    bring_up(1, 1'b0);
+    run_block(1);
+    check_group(1);
   endtask
 
   // Start the PLL off its period
@@ -615,13 +645,54 @@ module alofi_tie_tb;
 
     run_block(3);
     check_group(3);
+
+    // Fill every word, then read one while the clear runs
+    bring_up(1, 1'b0);
+    run_block(4);
+    check_group(4);
+    clear_and_read(5, u_check.last_channel ^ 1);
+    wait_clear();
+    check_group(5);
+  endtask
+
+  // Read the SRAM that the last update did not write. A readback of the other
+  // one is held back by the write stage anyway, which would hide whether the
+  // clear itself holds it. RB_SEL goes out once PENDING is 0, because a
+  // readback sent while the CLEAR is still crossing may overtake it.
+  task automatic clear_and_read(int group, int channel);
+    logic [31:0] data [3];
+    logic [31:0] status;
+    logic [15:0] sel;
+    int index;
+    int polls;
+    longint cleared;
+    sel = selector(RB_HIST, channel, 9);
+    index = find_readback(group, sel);
+    if (index < 0) fatal($sformatf("no expected readback %h in group %0d", sel, group));
+    command(CMD_CLEAR);
+    cleared = u_check.cycle;
+    polls = 0;
+    do begin
+      u_ring.read_reg(REG_STATUS, status);
+      if (++polls > 500) fatal($sformatf("CLEAR never delivered, STATUS %h", status));
+    end while (status[STATUS_PENDING]);
+    u_ring.write_reg(REG_RB_SEL, {16'h0, sel});
+    note($sformatf("RB_SEL written %0d cycles after the CLEAR", u_check.cycle - cleared));
+    polls = 0;
+    do begin
+      u_ring.read_reg(REG_STATUS, status);
+      if (++polls > 500) fatal($sformatf("readback of %h never ready, STATUS %h", sel, status));
+    end while (status[STATUS_RB_BUSY] || !status[STATUS_RB_READY]);
+    u_ring.read_burst(REG_RB_DATA0, 3, data);
+    compare_line(index, data);
+    note($sformatf("histogram word 9 of channel %0d read %0d %0d behind the clear", channel, data[1], data[0]));
   endtask
 
   // Apply random backpressure on both streams
   task automatic test_backpressure();
     bit busy;
     bring_up(0, 1'b0);
-    start_block(0);
+    intake_block(0);
     busy = 1'b1;
     fork
       begin
@@ -651,7 +722,62 @@ module alofi_tie_tb;
     join
     u_check.ready_percent = 100;
     note($sformatf("block 0: all %0d results matched under backpressure", u_check.block_results(0)));
+    intake_summary();
     check_group(0);
+
+    // Hold rec_tvalid high while res_tready is low, so that banks stay busy and intake stalls
+    intake_block(1);
+    u_check.ready_percent = 0;
+    repeat (2500) @(posedge clk);
+    if (u_intake.full_stall_cycles == 0) fail("intake never stalled on a channel with both banks busy");
+    note($sformatf("burst: %0d records taken with res_tready low, stalled %0d cycles", u_source.accepted,
+                   u_intake.full_stall_cycles));
+    u_check.ready_percent = 15;
+    wait_block(1);
+    u_check.ready_percent = 100;
+    if (u_source.accepted != u_source.records_in(1)) begin
+      fail($sformatf("burst: %0d of %0d records accepted", u_source.accepted, u_source.records_in(1)));
+    end
+    note($sformatf("block 1: all %0d results matched after the burst", u_check.block_results(1)));
+    intake_summary();
+    check_group(1);
+
+    for (int number = 2; number < 10; number++) held_backward(number);
+    check_group(2);
+  endtask
+
+  // Time the first result of a segment whose backward pass ran while res_tready was low.
+  // Backward reads need no credit, so once ready rises only the 17 queued results
+  // (FIFO and output register), a slot of 4 cycles and the 12-cycle read-to-pin
+  // latency stand before it.
+  localparam int HELD_LATENCY = 17 + 4 + 12;
+
+  task automatic held_backward(int number);
+    int channel;
+    int first;
+    int cycles;
+    longint released;
+    channel = 0;
+    while (u_source.records_of(number, channel) == 0) channel++;
+    first = u_source.records_of(number, channel) - u_source.last_segment(number, channel);
+    u_check.ready_percent = 0;
+    start_block(number);
+    while (!u_source.finished) @(posedge clk);
+    repeat (600) @(posedge clk);
+    u_check.ready_percent = 100;
+    released = u_check.cycle;
+    cycles = 0;
+    while (u_check.received[channel] <= first) begin
+      @(posedge clk);
+      if (++cycles > 2000) fatal($sformatf("block %0d: result %0d of channel %0d never arrived", number, first, channel));
+    end
+    note($sformatf("block %0d: channel %0d result %0d came %0d cycles after res_tready rose", number, channel, first,
+                   u_check.cycle - released));
+    if (u_check.cycle - released > HELD_LATENCY) begin
+      fail($sformatf("block %0d: the held segment's first result took %0d cycles, more than %0d", number,
+                     u_check.cycle - released, HELD_LATENCY));
+    end
+    wait_block(number);
   endtask
 
   // Send records for disabled channels
@@ -767,6 +893,18 @@ module alofi_tie_tb;
     // Run traffic with the configuration written through the ring
     bring_up(0, 1'b1);
     run_block(0);
+    check_group(0);
+
+    // Read back again with clk slower than ring_clk, so that each acknowledge outlasts several ring cycles
+    clk_low = 25.0;
+    clk_high = 25.0;
+    repeat (2) @(posedge clk);
+    note("clk at 50 ns");
+    check_group(0);
+    clk_high = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
+    clk_low = clk_period - clk_high;
+    repeat (2) @(posedge clk);
+    note($sformatf("clk back at %0.3f ns", clk_period));
     check_group(0);
   endtask
 
@@ -1031,10 +1169,81 @@ module alofi_tie_tb;
 
     run_block(3);
     check_group(3);
+    bring_up(1, 1'b0);
+    for (int number = 4; number < 8; number++) stop_in_stream(number);
+
     command(CMD_CLEAR);
     settle();
     wait_clear();
     check_group(4);
+  endtask
+
+  // Stop one channel's full-rate stream while the others hold open segments,
+  // replay what was taken, then drop the rest
+  task automatic stop_in_stream(int number);
+    logic [31:0] data [3];
+    logic [31:0] dropped;
+    int streaming;
+    int taken;
+    int cycles;
+    bit waiting;
+    streaming = 0;
+    for (int channel = 1; channel < NUM_CHANNELS; channel++) begin
+      if (u_source.records_of(number, channel) > u_source.records_of(number, streaming)) streaming = channel;
+    end
+    start_block(number);
+    u_check.ignore_last = 1'b1;
+    do begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        if (channel != streaming && u_source.accepted_channel[channel] < u_source.records_of(number, channel)) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting);
+    command(CMD_STOP);
+    settle();
+    repeat (8) @(posedge clk);
+    taken = u_source.accepted;
+    if (taken >= u_source.records_in(number)) fatal("STOP came after the whole block");
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      u_check.trim(channel, u_source.accepted_channel[channel]);
+    end
+    note($sformatf("block %0d: STOP in mid-stream after %0d records: %0d %0d %0d %0d per channel", number, taken,
+                   u_source.accepted_channel[0], u_source.accepted_channel[1], u_source.accepted_channel[2],
+                   u_source.accepted_channel[3]));
+
+    // Each record taken before intake closed must come out, and the last of each channel closes a segment
+    cycles = 0;
+    while (u_check.pending() != 0) begin
+      @(posedge clk);
+      if (++cycles > 20000) fatal($sformatf("%0d results of the stopped stream never arrived", u_check.pending()));
+    end
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (u_check.received[channel] > 0 && !u_check.last_seen[channel]) begin
+        fail($sformatf("channel %0d: last result before STOP without res_tlast", channel));
+      end
+    end
+    if (u_source.accepted != taken) fail($sformatf("%0d records accepted while stopped", u_source.accepted - taken));
+    u_check.ignore_last = 1'b0;
+    note($sformatf("block %0d: all %0d results before the STOP matched", number, taken));
+
+    // Disable every channel, restart, and count the rest as dropped
+    readback(selector(RB_STATUS, 0, 0), data);
+    dropped = data[0];
+    u_ring.write_reg(REG_CTRL, configs[8] & ~32'hF);
+    command(CMD_START);
+    settle();
+    while (!u_source.finished) @(posedge clk);
+    readback(selector(RB_STATUS, 0, 0), data);
+    if (data[0] - dropped != 32'(u_source.records_in(number) - taken)) begin
+      fail($sformatf("%0d records dropped after the restart, expected %0d", data[0] - dropped,
+                     u_source.records_in(number) - taken));
+    end
+    u_ring.write_reg(REG_CTRL, configs[8]);
+    settle();
+    note($sformatf("%0d records after the STOP dropped with every channel disabled", data[0] - dropped));
   endtask
 
   // End a run that hangs

@@ -24,6 +24,7 @@ module record_source (
   bit  finished = 1'b1;
   bit  junk = 1'b0;
   int  accepted = 0;
+  int  accepted_channel [4];
   int  accepted_total = 0;
 
   initial begin
@@ -59,6 +60,26 @@ module record_source (
     return count;
   endfunction
 
+  function automatic int records_of(int number, int channel);
+    int count = 0;
+    for (int index = 0; index < record_count; index++) begin
+      if (int'(records[index][87:80]) == number && int'(records[index][65:64]) == channel) count++;
+    end
+    return count;
+  endfunction
+
+  // Records of a channel's last segment in a block
+  function automatic int last_segment(int number, int channel);
+    int count = 0;
+    for (int index = record_count - 1; index >= 0; index--) begin
+      if (int'(records[index][87:80]) == number && int'(records[index][65:64]) == channel) begin
+        if (records[index][66] && count > 0) break;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Start a block. With now set, its first record goes on the pins at once, which must be clear of a clock edge.
   task automatic start(int number, bit now = 1'b0);
     block = number;
@@ -70,6 +91,7 @@ module record_source (
       fatal($sformatf("record block %0d is empty", number));
     end
     accepted = 0;
+    accepted_channel = '{default: 0};
     gap_left = int'(records[next_index][79:72]);
     finished = 1'b0;
     active = 1'b1;
@@ -109,6 +131,7 @@ module record_source (
     end else if (active) begin
       if (rec_tvalid && rec_tready) begin
         accepted++;
+        accepted_channel[rec_tid]++;
         accepted_total++;
       end
       if (!rec_tvalid || rec_tready) begin

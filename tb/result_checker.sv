@@ -21,6 +21,7 @@ module result_checker (
   int  expected [4][$];
   int  received [4];
   int  received_total = 0;
+  int  last_channel = 0;
   longint worst_tie [4];
   bit  segment_open [4];
   int  segment_cycle [4][$];
@@ -28,6 +29,8 @@ module result_checker (
   longint cycle = 0;
 
   bit  checking = 1'b0;
+  bit  ignore_last = 1'b0;
+  bit  last_seen [4];
   int  ready_percent = 100;
   bit  held = 1'b0;
   logic [66:0] held_beat;
@@ -66,6 +69,13 @@ module result_checker (
     end
   endtask
 
+  // Keep only the first count results of a channel's block
+  task automatic trim(int channel, int count);
+    while (expected[channel].size() > 0 && received[channel] + expected[channel].size() > count) begin
+      void'(expected[channel].pop_back());
+    end
+  endtask
+
   function automatic int pending();
     return expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size();
   endfunction
@@ -95,6 +105,7 @@ module result_checker (
       int index;
       longint tie;
       channel = int'(res_tid);
+      last_channel = channel;
       received_total++;
       if (expected[channel].size() == 0) begin
         fail($sformatf("res: unexpected result on channel %0d: tlast %b TIE %h period %h",
@@ -106,8 +117,9 @@ module result_checker (
           segment_received[channel].push_back(received[channel]);
         end
         segment_open[channel] = !res_tlast;
+        last_seen[channel] = res_tlast;
         received[channel]++;
-        if ({res_tlast, res_tdata} !== {results[index][66], results[index][63:0]}) begin
+        if ({res_tlast || ignore_last, res_tdata} !== {results[index][66] || ignore_last, results[index][63:0]}) begin
           fail($sformatf("res: channel %0d result %0d: got tlast %b TIE %h period %h, expected tlast %b TIE %h period %h",
                          channel, received[channel] - 1, res_tlast, res_tdata[31:0], res_tdata[63:32],
                          results[index][66], results[index][31:0], results[index][63:32]));

@@ -2,6 +2,7 @@
 # Alofi-TIE testbench case generator
 
 import argparse
+import copy
 import pathlib
 import random
 import sys
@@ -115,7 +116,8 @@ class Case:
 
     # Traffic
     def block(self, streams, order="round", gap_chance=0.0, close=False):
-        """streams: {channel: [(time, polarity, last)]}. Returns the block number."""
+        """streams: {channel: [(time, polarity, last)]}; order: "round", "random" or a list of channels.
+        Returns the block number."""
         number = self.blocks
         self.blocks += 1
         alofi = self.alofi
@@ -140,8 +142,11 @@ class Case:
         pending = {channel: list(stream) for channel, stream in streams.items()}
         channels = sorted(pending)
         turn = 0
+        sequence = list(order) if isinstance(order, list) else []
         while any(pending.values()):
-            if order == "round":
+            if sequence:
+                channel = sequence.pop(0)
+            elif order == "round":
                 while not pending[channels[turn % len(channels)]]:
                     turn += 1
                 channel = channels[turn % len(channels)]
@@ -295,6 +300,35 @@ def case_reference(seed):
     for channel in range(CHANNELS):
         for word in range(48, 80):
             case.expect(group, RB_HIST, channel, word)
+
+    # Space edges just below and just above the rounding point of the UI count, in the
+    # top bits of the timestamp and across its wrap
+    recip = round(2**32 / ui)
+    wrap_start = 2.0**32 - 90000.0
+    case.config(ref_config(ui, ui, wrap_start))
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        stamp = round(wrap_start * PS) + rng.randint(-2000, 2000)
+        level = rng.randint(0, 1)
+        edges = []
+        for _ in range(300):
+            count = rng.randint(1, 6)
+            boundary = (count << 48) - (1 << 47)
+            below = rng.randint(0, 1)
+            interval = -(-boundary // recip) - below
+            assert model.ui_count(interval, recip) == count - below
+            stamp = (stamp + interval) & model.MASK48
+            level ^= 1
+            edges.append((stamp, level))
+        streams[channel] = with_last(edges, [256, 44], last_on_full=True)
+    number = case.block(streams, order="random")
+    worst = max(abs(r.tie) for n, c, r in case.results if n == number)
+    case.log.append(f"rounding block: worst TIE {worst / PS:.1f} ps")
+    group = case.group()
+    case.expect_sums(group)
+    for channel in range(CHANNELS):
+        case.expect(group, RB_DDJ, channel, 5)
     return case
 
 
@@ -370,6 +404,29 @@ def case_histogram(seed):
                 case.expect(group, RB_HIST, channel, word, CHECK_AT_MOST, bound)
             else:
                 case.expect(group, RB_HIST, channel, word)
+
+    # Spread every channel over all bins, so that no word of either SRAM is zero before the clear
+    spread_start = 400000.0
+    case.config(ref_config(ui, ui, spread_start, shift=12))
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, ui, spread_start, jitter_uniform(9.0))
+        streams[channel] = with_last(source.edges_from_start(6 * model.SEGMENT_EDGES),
+                                     [model.SEGMENT_EDGES] * 6, last_on_full=True)
+    case.block(streams, order="round")
+    empty = [(channel, word) for channel in range(CHANNELS) for word in range(128)
+             if case.alofi.hist[channel][2 * word] + case.alofi.hist[channel][2 * word + 1] == 0]
+    assert not empty, f"histogram: words without counts before the clear: {empty}"
+    group = case.group()
+    for channel in range(CHANNELS):
+        for word in (3, 40, 64, 101):
+            case.expect(group, RB_HIST, channel, word)
+
+    case.clear()
+    group = case.group()
+    for channel in range(CHANNELS):
+        case.expect(group, RB_HIST, channel, 9)
     return case
 
 
@@ -389,6 +446,33 @@ def case_backpressure(seed):
         time, polarity, _ = streams[channel][-1]
         streams[channel][-1] = (time, polarity, True)
     case.block(streams, order="random", gap_chance=0.3)
+    group = case.group()
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 0)
+        case.expect(group, RB_LSQ, channel, 1)
+
+    # Hold rec_tvalid high through long and short segments, uneven between channels.
+    # The bench then drains results slowly, so that the short segments' backward
+    # passes run while other channels' forward passes hold every credit.
+    streams = {}
+    for channel in range(CHANNELS):
+        lengths = [256] + [rng.randint(2, 40) for _ in range(5)] + [256] + [rng.randint(2, 40) for _ in range(4)]
+        source = SerialSource(rng, ui * (1 + rng.uniform(-500, 500) * 1e-6), 2.0e6, jitter_gauss(1.0))
+        streams[channel] = with_last(source.edges(sum(lengths)), lengths, last_on_full=channel % 2 == 0)
+    case.block(streams, order="random")
+    group = case.group()
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 0)
+        case.expect(group, RB_LSQ, channel, 3)
+
+    # Fill the result queue (FIFO and output register, 17 results) with one segment while
+    # res_tready is low, so that the next segment's backward pass runs without credits. The
+    # one-record segment moves that pass to the channel's other bank.
+    for channel in range(CHANNELS):
+        for flip in (0, 1):
+            lengths = [1] * flip + [17 - flip, 40]
+            source = SerialSource(rng, ui, 3.0e6 + 2.0e5 * (2 * channel + flip), jitter_gauss(1.0))
+            case.block({channel: with_last(source.edges(sum(lengths)), lengths)}, order="round")
     group = case.group()
     for channel in range(CHANNELS):
         case.expect(group, RB_LSQ, channel, 0)
@@ -649,6 +733,29 @@ def case_commands(seed):
     traffic(30, closed=True)
     group = case.group()
     case.expect_sums(group)
+
+    # Stream in the reference mode, whose results do not depend on where a STOP cuts the segments.
+    # The other channels leave a short segment open while one channel streams alone, and each
+    # round flips their fill banks, so that STOP closes open segments in both banks of each.
+    stop_start = 3.0e6
+    case.config(ref_config(ui, ui, stop_start))
+    for round_number, streaming in enumerate([3, 3, 0, 0]):
+        case.start()
+        counts = [12 + 3 * round_number if c != streaming else 600 for c in range(CHANNELS)]
+        streams = {}
+        for channel in range(CHANNELS):
+            source = SerialSource(rng, ui, stop_start, jitter_gauss(0.7))
+            streams[channel] = [(time, polarity, False) for time, polarity in source.edges_from_start(counts[channel])]
+        before = copy.deepcopy(case.alofi)
+        short = min(counts)
+        number = case.block(streams, order=list(range(CHANNELS)) * short + [streaming] * (600 - short), close=True)
+        for channel, stream in streams.items():
+            cut = [stream[k:k + 37] for k in range(0, len(stream), 37)]
+            again = [result for segment in cut
+                     for result in before.replay(channel, [(t, p) for t, p, _ in segment])]
+            expected = [result for n, c, result in case.results if n == number and c == channel]
+            assert [(r.tie, r.period) for r in again] == [(r.tie, r.period) for r in expected], \
+                f"commands: reference results of channel {channel} depend on the segments"
     case.clear()
     group = case.group()
     for channel in (2, 3, 0, 1):
