@@ -36,7 +36,7 @@ SCRIPT_7_place := flow/detail_place.tcl
 
 # Continuous integration
 .PHONY: ci model-test bench-signoff
-ci: model-test bench-signoff ci-flow
+ci: model-test bench-signoff four-state ci-flow
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
 	$(MAKE) --no-print-directory early
 
@@ -48,7 +48,7 @@ bench-signoff:
 
 .PHONY: all floorplan place ci-flow picture slice-check floorplan-check layout-checks early clean-layout FORCE
 
-all: place picture
+all: place scan-check picture
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -103,6 +103,14 @@ floorplan-check: $(PNR_DIR)/$(CHECKPOINT).odb
 
 early: $(PNR_DIR)/6_slice_place.odb
 	signoff run signoff/alofi_tie.toml --early $(PNR_DIR)/6_slice_place.def
+
+# Project checks by simulation
+.PHONY: four-state scan-check
+four-state:
+	scripts/four_state_check.sh $(RTL_FILES)
+
+scan-check: $(PNR_DIR)/7_place.odb
+	scripts/scan_shift_check.py $(PNR_DIR)/7_place.v $(PNR_DIR)/scan_chains.txt
 
 # Picture of the placed floorplan
 $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Four-state reset check
+
+set -u
+
+# Take the RTL from the arguments, or the design's file list
+if [ $# -gt 0 ]; then
+  rtl_files=("$@")
+else
+  read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+fi
+
+# Find the simulator, which the make include exports
+if [ -z "${SIM:-}" ]; then
+  echo "four-state: SIM is not set; run this through make"
+  echo "four-state: FAIL"
+  exit 1
+fi
+
+for file in "${rtl_files[@]}" tests/four_state_tb.sv tests/models/fakeram_256x64.v tests/models/icg_asap7.v; do
+  if [ ! -f "$file" ]; then
+    echo "four-state: missing $file"
+    echo "four-state: FAIL"
+    exit 1
+  fi
+done
+
+work=${FOUR_STATE_DIR:-build/four_state}
+mkdir -p "$work"
+log=$work/simulation.log
+echo "four-state: ${#rtl_files[@]} RTL files, log in $log"
+
+# Simulate and echo the harness's progress
+$SIM "${rtl_files[@]}" tests/models/fakeram_256x64.v tests/models/icg_asap7.v tests/four_state_tb.sv \
+  > "$log" 2>&1 &
+simulation=$!
+tail -n +1 -f --pid=$simulation "$log" | grep --line-buffered '^four-state:' | grep -v -E '^four-state: (PASS|FAIL)$'
+wait $simulation
+status=$?
+
+# Pass only on the harness's own verdict and a clean exit
+if [ $status -ne 0 ]; then
+  echo "four-state: the simulation ended with status $status, see $log"
+  echo "four-state: FAIL"
+  exit 1
+fi
+verdict=$(grep -E '^four-state: (PASS|FAIL)$' "$log" | tail -n 1)
+if [ "$verdict" != "four-state: PASS" ]; then
+  [ -z "$verdict" ] && echo "four-state: the harness gave no verdict, see $log"
+  echo "four-state: FAIL"
+  exit 1
+fi
+echo "four-state: PASS"
