@@ -645,8 +645,8 @@ testbench must accept either outcome.
      - The CLEAR rides in a configuration snapshot and the readback in its own
        handshake, and both can start on the same ``ring_clk`` edge. When
        RB_SEL is written before PENDING returns to 0, the answer may hold the
-       count from before the clear or zero, and which is free. Write RB_SEL
-       after PENDING is 0 to read the cleared value.
+       count from before the clear or the count since it, and which is
+       free. Write RB_SEL after PENDING is 0 to read counts since the clear.
    * - Configuration write while edges are in flight
      - The snapshot takes effect at once. An edge in the pipeline may see the
        old or new value of each field.
