@@ -149,8 +149,8 @@ Pending means that nothing covers the row yet.
      - A clock gate in front of flops with a reset value is enabled while
        ``rst_q`` is asserted, and ``rst_q`` lasts at least two edges. Flops
        that START clears may be cleared through their gate's enable instead.
-     - ``test=reset_clk``, ``test=reset_both``. The four-state simulation
-       after reset is pending.
+     - ``test=reset_clk``, ``test=reset_both``, and the four-state
+       simulation in CI (``make four-state``).
    * - 14
      - serious
      - Records arrive at one per cycle. START reaches the ``clk`` domain at
@@ -244,7 +244,8 @@ Pending means that nothing covers the row yet.
        do not shift. Found by the floorplan check.
      - The scan swap moves the SE pin of every clock gate onto ``scan_en``.
      - Floorplan check in CI (scan chains), run record Floorplan and scan
-       checks. The scan shift simulation through every chain is pending.
+       checks, and the scan shift simulation through every chain
+       (``make scan-check``).
    * - 23
      - serious
      - First placement of the full netlist at the slow corner with ideal
