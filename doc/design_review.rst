@@ -182,7 +182,10 @@ Pending means that nothing covers the row yet.
        from before the reset, or X in simulation.
      - After ``rst_n`` no readback is answered until the state clear that
        follows the first snapshot has taken effect.
-     - pending
+     - ``test=reset_clk``, which writes RB_SEL in the first ring cycles
+       after a reset of minimum length, before CONFIGURED rises, and expects
+       the cleared sums. Seen to fail on a copy of the RTL that takes the
+       request before the clear.
    * - 17
      - minor
      - You write CLEAR while ``rst_n`` is low. If the ring node starts the
@@ -190,7 +193,10 @@ Pending means that nothing covers the row yet.
        is lost although it never reached the ``clk`` domain.
      - No transfer starts while the other domain is seen in reset. Commands
        written meanwhile ride in the first snapshot after it.
-     - pending
+     - ``test=reset_clk``, which writes CLEAR once the ring node has seen
+       the reset, reads every bin as 0 after the first snapshot, and reads
+       exact counts after a later snapshot. Seen to fail on a copy of the
+       RTL that starts the transfer in reset.
    * - 18
      - minor
      - With ``NUM_CHANNELS`` = 2, RB_SEL selects the least-squares sums of
@@ -220,7 +226,9 @@ Pending means that nothing covers the row yet.
        unit test of the interval stage against the model.
      - The carry-save rows and the adder hold product bits 72 to 8, so the
        carry past bit 71 is kept, and *q* = 2^24 saturates to 255.
-     - pending. No bench case uses *R* above 2^32 - 128.
+     - ``test=saturation``, with *R* = 2^32 - 1 and 2^32 - 127 and
+       intervals up to 2^40 - 1 in PLL mode. Seen to fail on a copy of the
+       interval stage whose sum is kept to 72 bits.
    * - 21
      - serious
      - Records for channels with free banks arrive in every cycle. The

@@ -272,12 +272,13 @@ module alofi_tie_tb;
   endtask
 
   // Hold for the minimum length, then access each port in its first cycle
-  task automatic reset_pulse(bit main, bit ring, int next_block = -1);
+  task automatic reset_pulse(bit main, bit ring, int next_block = -1, bit clear_inside = 1'b0);
     beat_t back;
     int saved_percent;
     saved_percent = u_check.ready_percent;
     assert_resets(main, ring);
     if (main) u_check.ready_percent = 50;
+    if (clear_inside) clear_in_reset();
     #(reset_length);
     clear_of_edges();
     if (main) begin
@@ -303,6 +304,25 @@ module alofi_tie_tb;
         fail($sformatf("STATUS %h as the clock-domain reset ends", back.data));
       end
     end
+  endtask
+
+  // Write CLEAR once the ring node has seen the clock domain in reset. The
+  // caller clears CLK_RESET first, so that the bit shows the node's view.
+  task automatic clear_in_reset();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read_reg(REG_STATUS, status);
+      if (++polls > 20) fatal($sformatf("ring node never saw rst_n, STATUS %h", status));
+    end while (!status[STATUS_CLK_RESET]);
+    command(CMD_CLEAR);
+    u_ring.read_reg(REG_STATUS, status);
+    if (rst_n !== 1'b0) fatal("rst_n ended before the CLEAR was written");
+    if (status[STATUS_CONFIGURED] !== 1'b0 || status[STATUS_PENDING] !== 1'b1) begin
+      fail($sformatf("STATUS %h after a CLEAR written in reset", status));
+    end
+    note($sformatf("CLEAR written %0d clk cycles into rst_n", clk_low_edges));
   endtask
 
   function automatic logic [31:0] params_id();
@@ -956,6 +976,8 @@ module alofi_tie_tb;
   task automatic test_reset_clk();
     int config_set;
     int limit;
+    int raced;
+    bit unconfigured;
     logic [31:0] status;
     beat_t back;
     bring_up(0, 1'b0);
@@ -1014,6 +1036,70 @@ module alofi_tie_tb;
     end
     note($sformatf("rst_n at each of %0d cycles of a readback", limit + 1));
     check_group(1);
+
+    // Race a readback against the state clear after a reset of minimum length
+    raced = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      race_readback(offset, unconfigured);
+      raced += unconfigured;
+      run_block(3);
+    end
+    note($sformatf("%0d of 8 readbacks written while unconfigured", raced));
+    if (raced == 0) fail("no readback was written between the reset and CONFIGURED");
+
+    // Send a CLEAR written in reset with the first snapshot, and never again.
+    // The handshake timing above left HIST_SHIFT at 7, so restore it first.
+    // This reset lasts longer than the minimum, because the CLEAR must reach
+    // the node after it has seen the clock domain in reset.
+    u_ring.write_reg(REG_HIST_SHIFT, configs[7]);
+    settle();
+    u_ring.write_reg(REG_STATUS, 32'h1 << STATUS_CLK_RESET);
+    reset_pulse(1'b1, 1'b0, -1, 1'b1);
+    settle();
+    wait_clear();
+    check_group(3);
+    run_block(4);
+    u_ring.write_reg(REG_HIST_SHIFT, configs[7]);
+    settle();
+    check_group(4);
+  endtask
+
+  // Write RB_SEL some ring cycles after rst_n ends. A write that the node takes
+  // while it still sees the reset starts nothing and is repeated later.
+  task automatic race_readback(int offset, output bit unconfigured);
+    beat_t beats [$];
+    logic [31:0] replies [$];
+    logic [31:0] data [3];
+    logic [31:0] status;
+    logic [15:0] sel;
+    int index;
+    int polls;
+    sel = selector(RB_LSQ, offset % NUM_CHANNELS, offset % 5);
+    index = find_readback(2, sel);
+    if (index < 0) fatal($sformatf("no expected readback %h in group 2", sel));
+    reset_pulse(1'b1, 1'b0);
+    repeat (offset) @(posedge ring_clk);
+
+    // Follow the write with a STATUS read on the next ring cycle
+    beats = {u_ring.make_beat(1'b1, REG_RB_SEL, {16'h0, sel}), u_ring.make_beat(1'b0, REG_STATUS, 32'h0)};
+    u_ring.send_burst(beats, replies);
+    status = replies[1];
+    unconfigured = status[STATUS_RB_BUSY] === 1'b1 && status[STATUS_CONFIGURED] === 1'b0;
+    if (status[STATUS_RB_BUSY] !== 1'b1) begin
+      if (status[STATUS_RB_READY] !== 1'b0) fail($sformatf("STATUS %h after RB_SEL in reset", status));
+      note($sformatf("RB_SEL %0d ring cycles after rst_n taken in reset, STATUS %h", offset, status));
+      readback(sel, data);
+    end else begin
+      polls = 0;
+      do begin
+        u_ring.read_reg(REG_STATUS, status);
+        if (++polls > 500) fatal($sformatf("readback of %h never ready, STATUS %h", sel, status));
+      end while (status[STATUS_RB_BUSY] || !status[STATUS_RB_READY]);
+      u_ring.read_burst(REG_RB_DATA0, 3, data);
+      note($sformatf("RB_SEL %0d ring cycles after rst_n started a readback, CONFIGURED %b", offset,
+                     replies[1][STATUS_CONFIGURED]));
+    end
+    compare_line(index, data);
   endtask
 
   // Reset the ring domain alone
@@ -1118,14 +1204,16 @@ module alofi_tie_tb;
     check_group(0);
   endtask
 
-  // Saturate TIE and UI counts
+  // Saturate TIE and UI counts, the latter also with reciprocals near 2^32
   task automatic test_saturation();
     bring_up(0, 1'b1);
     run_block(0);
     check_group(0);
-    bring_up(1, 1'b0);
-    run_block(1);
-    check_group(1);
+    for (int set = 1; set < 4; set++) begin
+      bring_up(set, 1'b0);
+      run_block(set);
+      check_group(set);
+    end
   endtask
 
   // Issue STOP, START and CLEAR

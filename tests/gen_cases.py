@@ -584,6 +584,29 @@ def case_reset_clk(seed):
     group = case.group()
     for channel in range(CHANNELS):
         case.expect(group, RB_LSQ, channel, 0)
+
+    # Read the sums as the first snapshot after a reset arrives. The bench reruns
+    # the last sweep block between these readbacks.
+    case.start()
+    group = case.group()
+    case.expect_sums(group)
+
+    # Deliver a CLEAR written during the reset, count one block, then send a
+    # snapshot without it
+    case.start()
+    case.clear()
+    group = case.group()
+    for channel in range(CHANNELS):
+        for word in range(128):
+            case.expect(group, RB_HIST, channel, word)
+    case.block(short_streams(rng, ui, 64))
+    outside = sum(sum(row[:80]) + sum(row[176:]) for row in case.alofi.hist)
+    assert outside == 0, f"reset_clk: {outside} counts outside the words read back"
+    group = case.group()
+    for channel in range(CHANNELS):
+        for word in range(40, 88):
+            case.expect(group, RB_HIST, channel, word)
+    case.expect_sums(group)
     return case
 
 
@@ -691,6 +714,39 @@ def case_saturation(seed):
     case.block(streams, order="round")
     group = case.group()
     case.expect_sums(group)
+
+    # Take intervals just under 2^40 with reciprocals near 2^32, where the rounded
+    # product passes 2^72 and the UI count must still saturate
+    for recip, kp, ki in ((model.MASK32, 1, 0), ((1 << 32) - 127, 2, 3)):
+        near_ui = 2**32 / recip
+        case.config(model.Config(enable=0xF, ref=0, recip=recip, kp=kp, ki=ki, phase0=0,
+                                 period0=round(near_ui * 2**24), shift=16))
+        case.start()
+        lowest = -(-((1 << 72) - (1 << 47)) // recip)
+        streams = {}
+        passed = 0
+        for channel in range(CHANNELS):
+            stamp = rng.randint(0, model.MASK48)
+            level = rng.randint(0, 1)
+            edges = []
+            for position in range(160):
+                if (position == 100 and channel % 2 == 0) or rng.random() < 0.08:
+                    interval = rng.choice([lowest - 1, lowest, lowest + 1, model.MASK40,
+                                           rng.randint(lowest, model.MASK40)])
+                    assert model.ui_count(interval, recip) == 255
+                    passed += (interval * recip + (1 << 47)) >> 72
+                else:
+                    interval = round((rng.randint(1, 6) + rng.uniform(-0.1, 0.1)) * near_ui * PS)
+                stamp = (stamp + interval) & model.MASK48
+                level ^= 1
+                edges.append((stamp, level))
+            streams[channel] = with_last(edges, [100, 60], last_on_full=True)
+        case.block(streams, order="round")
+        case.log.append(f"reciprocal {recip:#x}: {passed} intervals whose rounded product passes 2^72, "
+                        f"from {model.MASK40 + 1 - lowest} units below 2^40")
+        group = case.group()
+        case.expect_sums(group)
+        case.expect_ddj(group)
     return case
 
 
