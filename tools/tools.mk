@@ -6,7 +6,8 @@ PNR := laypnr -threads 4 -no_splash -exit
 SIM := poppy sim --threads 4
 SIM_GATE := poppy sim --threads 4 -nospecify
 EQCHECK := eqcheck
-export SYNTH PNR SIM SIM_GATE EQCHECK
+PNR_HOOKS := tools/hooks
+export SYNTH PNR SIM SIM_GATE EQCHECK PNR_HOOKS
 
 # Design sources
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
