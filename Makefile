@@ -17,7 +17,9 @@ LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
 # Layout stages in order, with the files that each reads beside the one before
-STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_slice_place 7_place
+STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_slice_place 7_place \
+  8_cts 9_groute 10_route final
+LATE_COMMON := flow/corners.tcl flow/hooks.tcl
 INPUTS_1_floorplan := $(SYNTH_NETLIST) $(LAYOUT_SDC) constraints/func.sdc $(FLOW_COMMON) flow/floorplan.tcl
 INPUTS_2_scan_swap := $(STAMP_DIR)/1_floorplan.sum $(FLOW_COMMON) flow/scan_swap.tcl
 INPUTS_3_pdn := $(STAMP_DIR)/2_scan_swap.sum $(FLOW_COMMON) flow/pdn.tcl
@@ -26,6 +28,10 @@ INPUTS_5_scan_stitch := $(STAMP_DIR)/4_global_place.sum $(FLOW_COMMON) flow/scan
 INPUTS_6_slice_place := $(STAMP_DIR)/5_scan_stitch.sum $(FLOW_COMMON) flow/slice_place.tcl \
   flow/slice_slots.tcl flow/slice_registers.tsv
 INPUTS_7_place := $(STAMP_DIR)/6_slice_place.sum $(FLOW_COMMON) flow/detail_place.tcl
+INPUTS_8_cts := $(STAMP_DIR)/7_place.sum $(FLOW_COMMON) $(LATE_COMMON) flow/cts.tcl $(wildcard $(PNR_HOOKS)/*cts*.tcl)
+INPUTS_9_groute := $(STAMP_DIR)/8_cts.sum $(FLOW_COMMON) $(LATE_COMMON) flow/global_route.tcl $(wildcard $(PNR_HOOKS)/*groute*.tcl)
+INPUTS_10_route := $(STAMP_DIR)/9_groute.sum $(FLOW_COMMON) $(LATE_COMMON) flow/detail_route.tcl
+INPUTS_final := $(STAMP_DIR)/10_route.sum $(FLOW_COMMON) $(LATE_COMMON) flow/final.tcl $(wildcard $(PNR_HOOKS)/post_route*.tcl)
 SCRIPT_1_floorplan := flow/floorplan.tcl
 SCRIPT_2_scan_swap := flow/scan_swap.tcl
 SCRIPT_3_pdn := flow/pdn.tcl
@@ -33,6 +39,10 @@ SCRIPT_4_global_place := flow/place.tcl
 SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_6_slice_place := flow/slice_place.tcl
 SCRIPT_7_place := flow/detail_place.tcl
+SCRIPT_8_cts := flow/cts.tcl
+SCRIPT_9_groute := flow/global_route.tcl
+SCRIPT_10_route := flow/detail_route.tcl
+SCRIPT_final := flow/final.tcl
 
 # Continuous integration
 .PHONY: ci model-test bench-signoff
@@ -119,6 +129,86 @@ $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/floorplan_picture.tcl \
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 	convert $(PNR_DIR)/floorplan.png -resize 720x -colors 48 $@
+
+# Routed layout, GDS and picture
+.PHONY: route gds layout-picture
+GDS := $(PNR_DIR)/final.gds
+CELL_GDS := $(wildcard $(ASAP7_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+route: $(PNR_DIR)/final.odb
+
+gds: $(GDS)
+
+$(GDS): $(PNR_DIR)/final.odb scripts/stream_gds.py
+	@echo "gds: streaming $(PNR_DIR)/final.def"
+	@python3 scripts/stream_gds.py --def $(PNR_DIR)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --cells ,$(CELL_GDS)) \
+	  --allow-empty '^fakeram_256x64$$' --top $(DESIGN_TOP) --out $@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(LOG_DIR)/gds.log
+
+LAYOUT_PICTURE := doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
+	@echo "picture of $(PNR_DIR)/final.def"
+	@PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$(PNR_DIR)/layout.png PICTURE_WIDTH=1800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/layout_picture.log; exit 1; }
+	convert $(PNR_DIR)/layout.png -resize 720x -colors 64 $@
+
+# Sign-off
+# The command judges the routed database, and the project's own scripts judge
+# the targets that it does not measure. Every script runs even when one before
+# it fails, and the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff/alofi_tie
+OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state floorplan-check-final
+
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff: $(GDS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/alofi_tie.toml --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-tree-check: $(PNR_DIR)/final.odb
+	@for corner in slow fast; do \
+	  echo "clock tree check at corner $$corner"; \
+	  CLOCK_DEF=$(PNR_DIR)/final.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(LOG_DIR)/clock_tree_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock)' $(LOG_DIR)/clock_tree_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+layer-check: $(PNR_DIR)/final.odb
+	@echo "layer check on $(PNR_DIR)/final.def"
+	@LAYERS_DEF=$(PNR_DIR)/final.def $(OPENROAD) scripts/check_layers.tcl > $(LOG_DIR)/layers.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|layer)' $(LOG_DIR)/layers.log; exit $$status
+
+vt-check: $(PNR_DIR)/final.odb
+	@echo "threshold voltage check on $(PNR_DIR)/final.def"
+	@VT_DEF=$(PNR_DIR)/final.def $(OPENROAD) scripts/check_vt_share.tcl > $(LOG_DIR)/vt_share.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|vt|cells)' $(LOG_DIR)/vt_share.log; exit $$status
+
+slice-check-final: $(PNR_DIR)/final.odb
+	@echo "slice check on $(PNR_DIR)/final.def"
+	@SLICE_DEF=$(PNR_DIR)/final.def SLICE_RECORD=$(PNR_DIR)/slice_slots.tsv \
+	  $(OPENROAD) flow/slice_check.tcl > $(LOG_DIR)/slice_check_final.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|slice|u_)' $(LOG_DIR)/slice_check_final.log; exit $$status
+
+scan-check-final: $(PNR_DIR)/final.odb
+	scripts/scan_shift_check.py $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt
+
+floorplan-check-final: $(PNR_DIR)/final.odb
+	@$(MAKE) --no-print-directory floorplan-check CHECKPOINT=final PLACED_STAGE=detail
 
 FORCE:
 

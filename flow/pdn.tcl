@@ -30,7 +30,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns \
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch [list $cut_pitch $cut_pitch]
+# Its cuts take the same columns and row as the V8 cuts of the stacks below
+# them, because two arrays that only overlap break the cut spacing.
+add_pdn_connect -grid mesh -layers {M8 M9} -max_columns $stack_columns -max_rows 1 \
+  -cut_pitch [list $cut_pitch $cut_pitch]
 
 # Stack vias from the M9 straps to the SRAM pins on M4
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \

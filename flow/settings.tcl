@@ -78,3 +78,26 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set datapath_span {0.40 0.80}
 set slice_tolerance 1.0
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set setup_margin 15
+set hold_margin 10
+set route_threads 8
+
+# Routing
+# M2 carries the rails' stripes and most pin access, so it keeps the least
+# capacity for signals.
+set route_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+# Each flavour fills next to its own implant.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/alofi_tie.v"
-def = "build/pnr/7_place.def"
+def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 [[macro]]
