@@ -15,7 +15,14 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 003   Slice register list and bit pitch      detailed placement  -78.8      -8.54     -5.3       0.099      n/a    13,680       abb4428
 004   Floorplan and scan checks              global placement    n/a        n/a       n/a        n/a        n/a    n/a          abb4428
 005   Retimed datapath placed                detailed placement  +33.2      0         -2.0       0.0996     n/a    14,360       d01ec32
+006   First routed pass and whole sign-off   sign-off            +26.8      0         +5.9       516 (a)    0      15,102       4e4625c
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
+From run 006 on, timing is sign-off's on extracted wires (setup at SS, hold at
+the worse of SS and FF) and DRC counts the router's markers.
+
+(a) Tracks over the global router's adjusted capacity, all with free tracks
+below the real capacity.
+
 The synthesis cell counts by unit are in the record of the first synthesis.

@@ -13,11 +13,14 @@ read_def $::env(PICTURE_DEF)
 # Show signal wiring and macros, and hide fill and the top straps
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M1" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
