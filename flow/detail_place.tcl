@@ -4,6 +4,9 @@ source flow/load.tcl
 load_checkpoint 6_slice_place
 set_thread_count $place_threads
 
+# Put a buffer at every port, so that no port pin drives or loads logic directly
+buffer_ports -inputs -outputs
+
 # Buffer long and high fanout nets, scan_en among them
 estimate_parasitics -placement
 repair_design

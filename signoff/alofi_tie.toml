@@ -49,12 +49,6 @@ from = ["u_ring_node.snapshot_q", "u_ring_node.sel_kind_q", "u_ring_node.sel_cha
 modes = ["func"]
 reason = "configuration snapshot, readback selector and readback answer, held until the acknowledge returns"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "u_ring_node.*", "u_clk_ctrl.*"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, and no scan chain holds flops of both clocks"
-
 # Record bits 63:49 are reserved and never read
 [[allow]]
 what = "unread_input"
