@@ -7,8 +7,10 @@ began, by working concrete cases through it and recomputing its budgets. Each
 fault below was shown with a failing case, and the specification now carries
 its fix. Rows 12 to 19 came up while the specification and the interface
 specification were written, and rows 20 to 23 were found in the RTL and the
-layout flow after that. A fault is serious when it gives wrong results, loses
-data, stops the block or misses a target, and minor otherwise.
+layout flow after that. Rows 24 to 29 came from a second review of the
+specification, made in the same way. A fault is serious when it gives wrong
+results, loses data, stops the block or misses a target, and minor otherwise.
+A case that the specification already handled is marked none.
 
 The "covered by" column names the testbench run (by its ``test=`` plusarg),
 the model's unit tests, the check in CI or the run record that shows the fix.
@@ -269,6 +271,74 @@ Pending means that nothing covers the row yet.
      - Run record Retimed datapath placed: worst setup slack +33.2 ps at
        the slow corner after detailed placement, with no clock-model path
        among the five worst.
+   * - 24
+     - serious
+     - Reference mode at a UI of 100 ps with a gap of 300 UI between two
+       edges. The UI count saturates at 255, so the prediction falls 45 UI
+       short. Every later TIE of the acquisition reads 4,500 ps high, and
+       *N* loses 45 UI, which also skews the fitted period.
+     - The UI count is the full 32-bit rounded product of the 48-bit
+       interval and *R*, with no saturation, and the reference prediction
+       uses it in full. In PLL mode a count above 255 restarts the phase at
+       the edge, with TIE 0 and *T* unchanged. Bank read to TIE output grows
+       to 15 cycles. The full product also takes over the fix of row 20.
+     - The model's unit tests of long gaps, seen to fail with the count
+       saturated at 255, and ``test=saturation``, whose reference channel
+       skips 256 to 400 UI
+   * - 25
+     - serious
+     - PLL mode, an acquisition of 257 edges whose last record comes alone
+       with ``rec_tlast``, 5 ps late. Its backward pass puts *phi* on that
+       edge and the forward edge predicts with a count of 0, so its TIE reads
+       0. Every short segment is measured against a clock set by its own few
+       edges.
+     - A short segment of a channel that has had a forward edge since its
+       last state clear is held. Its backward pass makes no update, and its
+       first forward edge predicts with the gap count from the previous
+       segment. The replay unit tags its reads with a hold bit.
+     - The model's unit test of a one-record last segment (+5 ps), seen to
+       fail without held segments, and ``test=backpressure`` and
+       ``test=commands``, which hold short PLL segments
+   * - 26
+     - none
+     - CLEAR written in one ring cycle and START in the next, with no idle
+       beat between them, or a configuration write followed directly by
+       START. The second write arrives while the first snapshot is in flight.
+     - None needed. The snapshot is a separate register, loaded when a
+       transfer starts and held until its acknowledge. Writes and commands
+       during a transfer update the ring registers and ride in the next
+       snapshot, and every write is acknowledged.
+     - Pending bench case
+   * - 27
+     - none
+     - ``rst_n`` falls and the first synchronizer stage goes metastable. If
+       ``rec_tready`` and ``res_tvalid`` were cleared from that stage, a
+       port handshake would see an unsettled level.
+     - None needed. Both are cleared from the second stage (``rst_early``),
+       and the first stage feeds nothing but the second.
+     - Crossing check at sign-off, and ``test=reset_clk``
+   * - 28
+     - none
+     - Records of one acquisition half fill a bank, STOP is written, and then
+       START with a new configuration. It was unclear whether the records are
+       lost, whether ``rec_tready`` stays high, and which state the new
+       acquisition starts from.
+     - None needed. A stopped block holds ``rec_tready`` low. START closes
+       the partly filled segments and replays them with the old state, then
+       loads *phi0* and *T0* in both modes and clears the rest of the channel
+       state before intake reopens.
+     - ``test=commands``
+   * - 29
+     - serious
+     - Reference mode after a fit. The least-squares sums count *tau* from
+       the first forward timestamp *t0*, which could not be read back, so the
+       fitted intercept is relative. Loaded as the start time of an
+       acquisition that begins at 7.34 us, it saturates every TIE.
+     - Readback kind 2, index 5 returns *t0* and *has_t0*, and you load
+       *phi0* = (*t0* << 16) + *a*.
+     - The model's unit test that rebuilds a zero-TIE reference run from the
+       fit and *t0*, seen to fail without the readback, and ``test=ring``,
+       which reads index 5
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

@@ -277,7 +277,7 @@ result stay unchanged until the transfer, except in reset.
 Each forward-pass edge gives one result. Results of one channel leave
 in the order of their records. Results of different channels interleave in the
 order in which the block processed them. When the result FIFO is empty and
-``res_tready`` is high, a result reaches the pins 12 cycles after its bank
+``res_tready`` is high, a result reaches the pins 15 cycles after its bank
 read, within the limit of 16. A low ``res_tready`` stops forward replay once
 the 16 FIFO entries are committed, and no result is lost or repeated.
 
@@ -379,8 +379,14 @@ The registers reset to 0 with ``ring_rst_n`` and keep their values through
      - Readback data, word 2
 
 *phi0* has 32 fraction bits (ps) and *T0* has 24 fraction bits (ps), the
-formats of the clock model's phase and period. A gain code of 0 disables its
-term, and code *k* shifts the error by *k*.
+formats of the clock model's phase and period. START loads both into every
+channel in both modes. A gain code of 0 disables its term, and code *k* shifts
+the error by *k*.
+
+In the reference mode *phi0* is an absolute phase. You form it from the fit
+of an earlier acquisition and that acquisition's time origin *t0* (readback
+kind 2, index 5), as given in section Acquisition control of the Alofi-TIE
+specification, because the fitted intercept alone is relative to *t0*.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -440,7 +446,8 @@ results, change the configuration between acquisitions.
        and counts are cleared, *phi* and *T* load *phi0* and *T0*, and intake
        resumes.
    * - STOP
-     - Record intake stops, and partly filled segments close and are replayed.
+     - Record intake stops, and ``rec_tready`` stays low until the next START.
+       Partly filled segments close and are replayed.
    * - CLEAR
      - All histogram counts of both SRAMs become 0. Edges whose histogram
        update falls inside the clear are not counted.
@@ -503,6 +510,11 @@ cycles when every bank is full, and longer while ``res_tready`` is low.
      - sum [31:0]
      - sum [63:32], 0 for S1
      - sum [79:64] in [15:0], 0 for S1
+   * - 2, least-squares
+     - 5, time origin *t0*
+     - *t0* [31:0]
+     - *t0* [47:32] in [15:0]
+     - *has_t0* in bit 0
    * - 3, status
      - 0 drop counter, 1 state word
      - value
@@ -510,7 +522,9 @@ cycles when every bank is full, and longer while ``res_tready`` is low.
      - 0
 
 The DDJ pattern holds the three bit levels before the edge, the newest in bit
-0. Least-squares indices 5 to 127 and status indices 2 to 127 read 0. For a
+0. The time origin *t0* is the channel's first forward timestamp since its
+state was last cleared, and until that edge both *t0* and *has_t0* read 0.
+Least-squares indices 6 to 127 and status indices 2 to 127 read 0. For a
 channel at or above ``NUM_CHANNELS`` the DDJ and least-squares kinds read 0,
 and the histogram kind reads SRAM words that no channel updates. The status
 kind ignores the channel.

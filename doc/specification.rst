@@ -108,8 +108,9 @@ Units
        Writes each record into its channel's filling bank and drops records
        of absent or disabled channels.
    * - ``replay``
-     - Bank states, slot scheduler, backward and forward addresses, the read
-       mux across eight banks, and result credits.
+     - Bank states, slot scheduler, backward and forward addresses, the hold
+       tag of short segments, the read mux across eight banks, and result
+       credits.
    * - ``interval``
      - Interval from the previous edge of the same pass, multiplied by the
        programmed reciprocal and rounded to the UI count.
@@ -124,7 +125,7 @@ Units
      - Histograms in two SRAMs, and DDJ sums and counts of each channel and
        pattern.
    * - ``res_egress``
-     - Result FIFO of 16 entries and the result stream.
+     - Result FIFO of 18 entries and the result stream.
    * - ``ring_node``
      - Ring protocol, configuration and command registers, readback window.
    * - ``clk_ctrl``
@@ -159,14 +160,14 @@ the RTL and the reference model agree bit for bit.
    * - interval *d*
      - 48 bits. Forward pass *t* - *t_prev*, backward pass *t_prev* - *t*,
        both mod 2^48.
-   * - UI count *n*
-     - Unsigned, 8 bits.
+   * - UI count *n*, gap count *g*
+     - Unsigned, 32 bits.
    * - phase *phi*
      - 64 bits mod 2^64, 32 fraction bits.
    * - period *T*
      - Unsigned, 40 bits mod 2^40, 24 fraction bits.
    * - *n* x *T* in phase units
-     - (*n* x *T*) << 8.
+     - (*n* x *T*) << 8 mod 2^64, with the product formed exactly (72 bits).
    * - error *e*
      - *t64* - *p* mod 2^64, read as signed.
    * - TIE
@@ -205,7 +206,7 @@ block is half up, in the UI count.
    * - Quantity
      - Behaviour at its limit
    * - UI count
-     - Saturates at 255.
+     - Never saturates or wraps (section Interval stage).
    * - TIE
      - Saturates to the 32-bit signed range, -32,768 ps to just under
        +32,768 ps.
@@ -227,33 +228,32 @@ Interval stage
 ==============
 
 The interval stage subtracts each edge's timestamp from the previous one of the
-same pass, in the direction of the pass, and converts the interval to a UI
-count.
+same pass, in the direction of the pass, and converts the interval *d* to a UI
+count
 
-* If *d*\ [47:40] is not zero, the interval is 2^24 ps (16.8 us) or more and
-  *n* = 255.
-* Otherwise *P* = *d*\ [39:0] x *R* (72 bits), *q* = (*P* + 2^47) >> 48, and
-  *n* = min(*q*, 255).
+*n* = (*d* x *R* + 2^47) >> 48.
 
-The sum *P* + 2^47 is formed without wrap. It reaches 2^72 only when *R* is
-above 2^32 - 128 (a UI of about 1 ps) and *d* is close to 2^40, and *q* is
-then 2^24, so *n* = 255.
-
-The first edge of every pass has no previous edge in that pass, so its UI
-count is 0. A gap of more than 255 UI between two edges is counted as 255 UI.
-Keep data with longer idle periods out of one acquisition.
+The product and the sum are formed without wrap. Because *d* is below 2^48
+and *R* below 2^32, *n* is below 2^32 and is never saturated, so a gap of any
+length between two edges is counted in full. The first edge of every pass has
+no previous edge in that pass, so its UI count is 0.
 
 The stage runs from edge 2 to edge 6 of the pipeline and keeps a copy of *R*
-in a register beside the multiplier. At edge 3 *d*\ [39:0] is multiplied by
-each byte of *R*, which gives four 40 x 8 products. At edge 4 carry-save levels
-reduce them, with the rounding half 2^47 folded in as one more row, to a sum
-row and a carry row that hold product bits 72 to 8. The low byte of the first
-product is not kept, because nothing else adds into it. At edge 5 one adder
-adds the two rows and leaves *q* in bits 72 to 48. At edge 6 the count is
-saturated and set to 0 for a first edge, and the stage also forms the clock
-model's signed step count from it. The step count is 0 for the first forward
-edge in PLL mode and is negated in the forward pass, so that the clock model
-subtracts the step in both passes.
+in a register beside the multiplier. At edge 3 *d* is multiplied by each byte
+of *R*, which gives four 48 x 8 products. At edge 4 carry-save levels reduce
+them, with the rounding half 2^47 folded in as one more row, to a sum row and
+a carry row that hold product bits 79 to 8. The low byte of the first product
+is not kept, because nothing else adds into it. At edge 5 one adder adds the
+two rows and leaves the 32-bit count in bits 79 to 48.
+
+At edge 6 the count is set to 0 for a first edge that has no gap count, and
+the stage forms three values for the clock model from the edge's prediction
+count (section Segment and pass rules):
+
+* the restart flag, set in PLL mode when the prediction count is above 255;
+* the PLL's signed step count (9 bits), which is negated in the forward pass
+  so that the clock model subtracts the step in both passes;
+* the reference count, the full 32-bit prediction count.
 
 
 Segment and pass rules
@@ -266,6 +266,19 @@ takes its gap count *g* from *t* - *last_t*, so *N* and the bit history run on
 across segment boundaries. In the reference mode the same gap count also
 advances the prediction. In PLL mode the first forward edge predicts with a
 count of 0, because the backward pass has left *phi* at that edge.
+
+A segment is short when it closed with fewer than 256 records, whether at
+``rec_tlast``, START or STOP. A channel is continued once one of its forward
+reads has been issued since its last state clear (by START, or after a
+``clk`` reset). In PLL mode a short segment of a continued channel is held.
+Its backward pass makes no state update, as in the reference mode, and its
+first forward edge predicts with the gap count *g* from the previous
+segment. A few edges cannot settle the PLL, so a held segment is measured
+against the clock recovered from the segments before it. The replay unit
+knows both facts when the segment's backward pass starts, and it tags every
+read of a held segment with a hold bit that travels down the pipeline. The
+first segment of an acquisition and every full segment keep the backward
+pass.
 
 .. list-table:: Counts used by each edge
    :header-rows: 1
@@ -285,7 +298,7 @@ count of 0, because the backward pass has left *phi* at that edge.
      - unchanged
    * - forward, first, *has_last* = 1
      - UI count of *t* - *last_t*
-     - *g* in the reference mode, 0 in PLL mode
+     - *g* in the reference mode and in a held segment, otherwise 0
      - advance by *g*
    * - forward, first, *has_last* = 0
      - 0
@@ -297,7 +310,7 @@ count of 0, because the backward pass has left *phi* at that edge.
      - advance by *g*
 
 The gap count of a forward first edge uses the same conversion as the interval
-stage, including its saturation at 255.
+stage.
 
 
 Clock model
@@ -307,7 +320,8 @@ The clock model keeps a phase *phi* and a period *T* for each channel and
 predicts each edge from them.
 
 * The prediction is *p* = *phi* + ((*n_pred* x *T*) << 8) in a forward
-  pass and *p* = *phi* - ((*n_pred* x *T*) << 8) in a backward pass.
+  pass and *p* = *phi* - ((*n_pred* x *T*) << 8) in a backward pass, where
+  *n_pred* is the edge's prediction count and *T* the channel's own period.
 * The error is *e* = *t64* - *p*, and TIE = sat32(*e* >>> 16).
 * TIE and a result are produced for forward edges only.
 
@@ -322,6 +336,12 @@ predicts each edge from them.
      - *phi* := *p* + *pterm*, *T* := *T* + *iterm*
      - First edge: *phi* := *t64* before the prediction, so *e* = 0. Then
        *phi* := *p* + *pterm* and *T* := *T* - *iterm*.
+   * - PLL, held segment
+     - As PLL
+     - no update
+   * - PLL, prediction count above 255
+     - *phi* := *t64*, *T* unchanged, TIE 0
+     - *phi* := *t64*, *T* unchanged
    * - reference
      - *phi* := *p*, *T* unchanged
      - no update
@@ -331,27 +351,50 @@ A gain code of 0 makes its term zero. With code *k* the phase moves by *e* /
 of error. In a backward pass a late edge means that the period is too long, so
 the period term is subtracted there.
 
+The PLL steps by a signed 9-bit count, so in PLL mode an edge whose
+prediction count is above 255 restarts the channel's phase instead. It sets
+*phi* := *t64* and *e* := 0, so its TIE and both terms are 0, and it leaves *T*
+unchanged. This holds for backward edges after the first and for forward
+edges. A forward edge that restarts still gives its result, with TIE 0 and
+the result period *T*\ [39:8]. The reference mode uses every count in full
+and never restarts.
+
 In the reference mode the block compares each edge with the constant clock
 *phi0* + *N* x *T0*, where *phi0* and *T0* are the fitted start time and period
-that you load into START_LO, START_HI, PERIOD_LO and PERIOD_HI. The gains have
-no effect in this mode.
+that you load into START_LO, START_HI, PERIOD_LO and PERIOD_HI (section
+Acquisition control). The gains have no effect in this mode, and the period
+register is never written.
+
+The reference product *n_pred* x *T* takes three edges of its own, ahead of
+the state loop.
+
+* At edge 7 the reference count is multiplied by each byte of the period,
+  read from the channel's period register at edge 6, which gives four 8 x 40
+  products.
+* At edge 8 carry-save levels reduce them to two rows.
+* At edge 9 one adder gives the product. Only its low 56 bits are kept,
+  because the shift by 8 leaves no more in the 64-bit phase.
 
 The state update of a channel closes in four cycles, one slot rotation,
-because the channel's next edge reads it. The loop runs from registers only.
+because the channel's next edge reads it. The loop runs from registers only,
+from edge 9 to edge 13.
 
-* At edge 6, beside the signed step count, the clock model selects the
-  period of that edge's channel into a register. When stage 10 writes the
-  same channel's period at that edge, the new period is forwarded instead.
-* Stage 7 multiplies the signed step count (9 bits) by that period (40 bits).
-* Stage 8 forms *p* = *phi* - step with the 64-bit phase and, beside it,
-  *e* = *t64* - *phi* + step through one carry-save level ahead of one
-  64-bit adder. The step arrives negated in the forward pass, so both passes
-  use the same subtract.
-* Stage 9 forms the saturated TIE and the shifted terms from copies of the
-  gain codes held in the clock model.
-* Stage 10 writes *phi* and *T*. The channel's next edge, four cycles
-  behind, takes the new *T* through the forwarding at its edge 6 and reads
-  the new *phi* at its edge 8.
+* At edge 9, beside the reference product, the clock model selects the
+  period of that edge's channel into a register for the PLL step. When edge
+  13 writes the same channel's period at that edge, the new period is
+  forwarded instead.
+* At edge 10 the step register takes the signed step count (9 bits) times
+  that period (40 bits) in PLL mode, or the reference product in the
+  reference mode. The step is held negated in the forward pass in both
+  modes.
+* At edge 11 the clock model forms *p* = *phi* - step with the 64-bit phase
+  and, beside it, *e* = *t64* - *phi* + step through one carry-save level
+  ahead of one 64-bit adder. A restart edge takes *t64* as *p* and 0 as *e*.
+* At edge 12 it forms the saturated TIE and the shifted terms from copies of
+  the gain codes held in the clock model.
+* At edge 13 it writes *phi* and *T*. The channel's next edge, four cycles
+  behind, takes the new *T* through the forwarding at its edge 9 and reads
+  the new *phi* at its edge 11.
 
 
 Bit pattern and UI index
@@ -416,7 +459,8 @@ multipliers. At edge 9 it forms the byte partial products of *N* x *tau* and
 channel's five sums. At edge 11 it writes all five 80-bit sums together, so a
 readback never sees one sum of an edge without the others. The channel's next
 edge reads the sums at its own edge 10, three cycles after that write.
-Firmware fits the start time and period from these sums.
+You fit the start time and period from these sums as given in section
+Acquisition control.
 
 The acquisition must stay short enough that no sum wraps. Take an acquisition
 of *K* edges that spans *N_max* UI of *u* ps, with at most one edge per UI, so
@@ -520,40 +564,50 @@ the bank's enable one edge earlier.
      - Mux register: read data of the selected bank, with its tags
    * - 2
      - ``interval``
-     - Interval *d*, and the channel, pass, first and last tags
+     - Interval *d*, and the channel, pass, first, last and hold tags
    * - 3
      - ``interval``
-     - Four 40 x 8 byte products of *d* x *R*
+     - Four 48 x 8 byte products of *d* x *R*
    * - 4
      - ``interval``
      - Carry-save sum and carry rows, rounding half included
    * - 5
      - ``interval``
-     - *q* from one adder
+     - 32-bit count from one adder
    * - 6
-     - ``interval``, ``clock_model``
-     - Saturated UI count *n*, signed step count, and the period for the step
+     - ``interval``
+     - Count *n* or *g*, restart flag, PLL signed step count (9 bits) and
+       reference count
    * - 7
      - ``clock_model``
-     - Step x *T*
+     - Four 8 x 40 byte products of reference count x *T*
    * - 8
      - ``clock_model``
-     - *p* and *e*
+     - Carry-save rows of the reference product
    * - 9
      - ``clock_model``
-     - Saturated TIE and shifted terms
+     - Reference product (low 56 bits), and the period for the PLL step
    * - 10
      - ``clock_model``
-     - *phi* and *T* written back, and the result register (TIE and period)
+     - Step: step count x *T* in PLL mode, or the reference product
    * - 11
+     - ``clock_model``
+     - *p* and *e*
+   * - 12
+     - ``clock_model``
+     - Saturated TIE and shifted terms
+   * - 13
+     - ``clock_model``
+     - *phi* and *T* written back, and the result register (TIE and period)
+   * - 14
      - ``res_egress``
      - Result FIFO entry
-   * - 12
+   * - 15
      - ``res_egress``
      - Result output register, when no older result waits in the FIFO and
        the register is empty or being taken
 
-Bank read to TIE output takes 12 cycles against a limit of 16. The units that
+Bank read to TIE output takes 15 cycles against a limit of 16. The units that
 do not feed results take their inputs from the same pipeline.
 
 .. list-table:: Units beside the result path
@@ -579,19 +633,19 @@ do not feed results take their inputs from the same pipeline.
      - 11
      - All five sums of the channel
    * - ``stats``, DDJ
-     - 11
+     - 14
      - Sum and count of the edge's channel and pattern, as read
    * -
-     - 12
+     - 15
      - Sum and count written back
    * - ``stats``, histograms
-     - 11
+     - 14
      - Bin and SRAM word address
    * -
-     - 12
+     - 15
      - The SRAM samples the read address
    * -
-     - 15
+     - 18
      - The SRAM samples the new word
 
 Synthesis aims at 85% of the period (756 ps). Its estimate of the layout
@@ -599,8 +653,12 @@ otherwise spends any spare time on area, and placement, scan flops and the
 clock tree then take more than it leaves.
 
 The replay unit issues a forward read only when the result FIFO has an entry
-for it, counting the results in flight (16 credits). A credit returns when the
-FIFO pops. Backward reads need no credit. A low ``res_tready`` therefore stops
+for it, counting the results in flight (18 credits). A credit returns when the
+FIFO pops. A credit is held for 17 edges from the read to its return at edge
+16, so 18 credits keep one forward read in every cycle while all four channels
+are in their forward pass and ``res_tready`` stays high. With 16 credits the
+workload run measured 235.5 edges per 1,000 cycles per channel, and with 18 it
+measured 250. Backward reads need no credit. A low ``res_tready`` therefore stops
 forward replay without losing a result. ``res_tready`` is the one ``clk`` port
 that is not registered at its pin. It drives the output register's load enable
 and the FIFO pop directly, because a registered ready could not tell whether
@@ -629,11 +687,30 @@ Three commands control an acquisition.
    * - CLEAR
      - Clears both histogram SRAMs as in section Histograms.
 
+``rec_tready`` is high only while the block is configured, RUN is 1, no
+START is pending and the skid entry is free. A stopped block therefore holds
+``rec_tready`` low, and the records wait in the controller.
+
 Clearing a channel's state sets *phi* := *phi0* (START_HI and START_LO),
 *T* := *T0* (PERIOD_HI and PERIOD_LO), *N* := 0, *h* := 0, *has_last* := 0
 and *has_t0* := 0, and zeroes its least-squares sums and its DDJ sums and
-counts. Histograms and the drop counter are left alone. START_LO, START_HI,
-PERIOD_LO and PERIOD_HI take effect only here.
+counts. *phi* and *T* are loaded in both modes, so a PLL acquisition starts
+from *phi0* and *T0* too. Histograms and the drop counter are left alone.
+START_LO, START_HI, PERIOD_LO and PERIOD_HI take effect only here.
+
+In the reference mode *phi0* is an absolute phase. You get it from an earlier
+acquisition of the same signal by fitting the line *tau* = *a* + *b* x *N* to
+its least-squares sums. Because *tau* counts from that acquisition's time
+origin *t0*, you read back *t0* as well (least-squares index 5) and load two
+values.
+
+* START_HI and START_LO take *phi0* = (*t0* << 16) + *a*, with the intercept
+  *a* in phase units (2^-32 ps).
+* PERIOD_HI and PERIOD_LO take *T0* = *b*, the slope in the period format
+  (2^-24 ps per UI).
+
+The intercept alone would place the reference clock near time 0, and every
+TIE would saturate.
 
 A record accepted before intake stops belongs to the old acquisition,
 including records still in the skid buffer, and the state is cleared only
@@ -1088,7 +1165,9 @@ placed in bit-sliced columns by a project script, after the first global
 placement and the scan stitching. The rest of the design is then placed round
 them. The script reads a register list that gives each register's name
 pattern, column and bit pitch, and it finds the registers by name, so the
-placement survives resynthesis.
+placement survives resynthesis. A pattern is matched against a register's
+name without its bit index, and each channel's copy of a register is declared
+in the channel's generate block (``g_channel[c]``), so each forms a lane.
 
 .. list-table::
    :header-rows: 1
@@ -1103,16 +1182,17 @@ placement survives resynthesis.
        ``u_interval.count_q``
    * - 1
      - Clock model state
-     - ``u_clock_model.phase_q*``, ``u_clock_model.period_q*``
+     - ``u_clock_model.g_channel*.phase_q``,
+       ``u_clock_model.g_channel*.period_q``
    * - 2
      - Clock model
      - ``u_clock_model.pred_q``, ``u_clock_model.error_q``
    * - 3
      - Least-squares
-     - ``u_lsq.sum_*_q*``
+     - ``u_lsq.g_channel*.sum_*_q``
    * - 4
      - DDJ
-     - ``u_stats.ddj_sum_q*``
+     - ``u_stats.g_channel*.ddj_sum_q``
 
 Every column has a bit pitch of 1.08 um (four rows). Each register of a
 column is a lane. Three lanes share an x position, one in each of three of the

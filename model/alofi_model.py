@@ -9,6 +9,7 @@ MASK64 = (1 << 64) - 1
 MASK80 = (1 << 80) - 1
 
 SEGMENT_EDGES = 256
+MAX_STEP_COUNT = 255
 HIST_BINS = 256
 PATTERNS = 8
 
@@ -31,11 +32,7 @@ def sat32(value):
 
 
 def ui_count(delta, recip):
-    delta &= MASK48
-    if delta >> 40:
-        return 255
-    product = delta * (recip & MASK32)
-    return min((product + (1 << 47)) >> 48, 255)
+    return ((delta & MASK48) * (recip & MASK32) + (1 << 47)) >> 48
 
 
 def hist_bin(tie, shift):
@@ -55,6 +52,11 @@ def update_history(history, gap, polarity):
 
 def selector(kind, channel, index):
     return (kind << 12) | (channel << 8) | index
+
+
+def absolute_start(time0, intercept):
+    """START_HI:START_LO from the read-back t0 and a fitted intercept in phase units."""
+    return ((time0 << 16) + intercept) & MASK64
 
 
 @dataclass
@@ -137,13 +139,19 @@ class AlofiModel:
     def clock_step(self, state, time, count, forward, first):
         cfg = self.config
         time64 = (time << 16) & MASK64
+        period_out = (state.period >> 8) & MASK32
+
+        # Restart the phase at the edge when the count does not fit the PLL's 9-bit signed step
+        if not cfg.ref and count > MAX_STEP_COUNT:
+            state.phase = time64
+            return 0, period_out
+
         if not cfg.ref and not forward and first:
             state.phase = time64
         step = (count * state.period) << 8
         predicted = (state.phase + step if forward else state.phase - step) & MASK64
         error = signed(time64 - predicted, 64)
         tie = sat32(error >> 16)
-        period_out = (state.period >> 8) & MASK32
         if cfg.ref:
             if forward:
                 state.phase = predicted
@@ -187,18 +195,24 @@ class AlofiModel:
         cfg = self.config
         state = self.channels[channel]
 
-        previous = None
-        for position, (time, _) in enumerate(reversed(records)):
-            count = 0 if position == 0 else ui_count(previous - time, cfg.recip)
-            self.clock_step(state, time, count, forward=False, first=position == 0)
-            previous = time
+        # Hold the PLL through a short segment of a channel that is already under way, and
+        # predict its first forward edge across the gap, because a few edges cannot settle it.
+        held = len(records) < SEGMENT_EDGES and state.has_last
+        keep_state = cfg.ref or held
+
+        if not keep_state:
+            previous = None
+            for position, (time, _) in enumerate(reversed(records)):
+                count = 0 if position == 0 else ui_count(previous - time, cfg.recip)
+                self.clock_step(state, time, count, forward=False, first=position == 0)
+                previous = time
 
         results = []
         previous = None
         for position, (time, polarity) in enumerate(records):
             if position == 0:
                 gap = ui_count(time - state.last_time, cfg.recip) if state.has_last else 0
-                count = gap if cfg.ref else 0
+                count = gap if keep_state else 0
             else:
                 gap = ui_count(time - previous, cfg.recip)
                 count = gap
@@ -228,7 +242,9 @@ class AlofiModel:
             pattern = index & 0b111
             total = state.ddj_sum[pattern]
             return total & MASK32, total >> 32, state.ddj_count[pattern]
-        if index > 4:
+        if index == 5:
+            return state.time0 & MASK32, (state.time0 >> 32) & 0xFFFF, int(state.has_time0)
+        if index > 5:
             return 0, 0, 0
         value = state.lsq[index]
         return value & MASK32, (value >> 32) & MASK32, value >> 64

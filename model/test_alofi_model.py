@@ -1,6 +1,7 @@
 # Alofi-TIE reference model tests
 
 import unittest
+from fractions import Fraction
 
 import alofi_model as model
 
@@ -38,13 +39,14 @@ class UiCount(unittest.TestCase):
         self.assertEqual(model.ui_count(320 * PS, recip), 2)
         self.assertEqual(model.ui_count(400 * PS, recip), 3)
 
-    def test_saturation(self):
+    def test_full_count(self):
         recip = 1 << 25
-        self.assertEqual(model.ui_count(300 * 128 * PS, recip), 255)
-        self.assertEqual(model.ui_count(254 * 128 * PS, recip), 254)
-        self.assertEqual(model.ui_count(1 << 40, 1), 255)
+        self.assertEqual(model.ui_count(300 * 128 * PS, recip), 300)
+        self.assertEqual(model.ui_count(256 * 128 * PS, recip), 256)
         self.assertEqual(model.ui_count((1 << 40) - 1, 1), 0)
-        self.assertEqual(model.ui_count(-PS, recip), 255)
+        self.assertEqual(model.ui_count(1 << 47, 1), 1)
+        self.assertEqual(model.ui_count(-PS, recip), 1 << 25)
+        self.assertEqual(model.ui_count(model.MASK48, model.MASK32), model.MASK32)
 
 
 class ClockStep(unittest.TestCase):
@@ -145,7 +147,10 @@ class Bookkeeping(unittest.TestCase):
         alofi.replay(1, [(1000 * PS, 1), (1256 * PS, 0)])
         self.assertEqual(alofi.readback(model.RB_DDJ, 1, 8 + 0b100), alofi.readback(model.RB_DDJ, 1, 0b100))
         self.assertEqual(alofi.readback(model.RB_LSQ, 1, 0), (2, 0, 0))
-        self.assertEqual(alofi.readback(model.RB_LSQ, 1, 5), (0, 0, 0))
+        self.assertEqual(alofi.readback(model.RB_LSQ, 1, 5), ((1000 * PS) & model.MASK32, 1000 * PS >> 32, 1))
+        self.assertEqual(alofi.readback(model.RB_LSQ, 1, 6), (0, 0, 0))
+        self.assertEqual(alofi.readback(model.RB_LSQ, 1, 127), (0, 0, 0))
+        self.assertEqual(alofi.readback(model.RB_LSQ, 2, 5), (0, 0, 0))
         self.assertEqual(alofi.readback(model.RB_STATUS, 3, 2), (0, 0, 0))
 
     def test_ddj_count_saturates(self):
@@ -217,6 +222,100 @@ class ReviewFindings(unittest.TestCase):
         results = alofi.replay(0, edges[:256])
         self.assertLess(max(abs(r.tie) for r in results), PS // 8)
         self.assertLess(abs(alofi.channels[0].period / 2**24 - 100.5), 1e-3)
+
+
+
+def grid_edges(start_ps, ui_ps, positions, offset_ps=0.0):
+    """Alternating edges at the given UI positions of an exact clock."""
+    return [(round((start_ps + position * ui_ps + offset_ps) * PS), position & 1) for position in positions]
+
+
+def fit_start(sums, time0):
+    """START and PERIOD of the least-squares line tau = a + b x N, as firmware loads them."""
+    count, total_n, total_nn, total_tau, total_ntau = (Fraction(value) for value in sums)
+    slope = (count * total_ntau - total_n * total_tau) / (count * total_nn - total_n ** 2)
+    intercept = (total_tau - slope * total_n) / count
+    return model.absolute_start(time0, round(intercept * 2**16)), round(slope * 2**8)
+
+
+class SecondReviewFindings(unittest.TestCase):
+    recip = round(2**32 / 100)
+
+    def test_reference_gap_over_255(self):
+        positions = list(range(100)) + list(range(399, 499))
+        edges = grid_edges(5000, 100, positions) + grid_edges(5000, 100, range(798, 848))
+        alofi = model.AlofiModel()
+        alofi.config = model.Config(ref=1, recip=self.recip, period0=100 << 24, phase0=edges[0][0] << 16)
+        alofi.start()
+        ties = [r.tie for r in alofi.replay(0, edges[:200]) + alofi.replay(0, edges[200:])]
+        self.assertEqual(set(ties), {0})
+        self.assertEqual(alofi.channels[0].index, 847)
+
+        # Show the TIE that a count saturated at 255 gives after the gap
+        state = model.Channel(phase=edges[99][0] << 16, period=100 << 24)
+        tie, _ = alofi.clock_step(state, edges[100][0], 255, True, False)
+        self.assertEqual(tie, 4500 * PS)
+
+    def test_pll_gap_over_255_restarts(self):
+        edges = grid_edges(9000, 100, range(60)) + grid_edges(9000, 100, range(360, 420), offset_ps=3.0)
+        alofi = model.AlofiModel()
+        alofi.config = model.Config(recip=self.recip, kp=2, ki=6, period0=100 << 24)
+        alofi.start()
+        results = alofi.replay(0, edges)
+        self.assertEqual([r.tie for r in results], [0] * len(edges))
+        self.assertEqual({r.period for r in results}, {100 << 16})
+        state = alofi.channels[0]
+        self.assertEqual(state.period, 100 << 24)
+        self.assertEqual(state.phase, edges[-1][0] << 16)
+        self.assertEqual(state.index, 419)
+
+        # Restart on the first edge of a held segment after a longer gap
+        late = grid_edges(9000, 100, [800], offset_ps=-7.0)
+        result = alofi.replay(0, late)[0]
+        self.assertEqual((result.tie, result.period), (0, 100 << 16))
+        self.assertEqual(state.phase, late[0][0] << 16)
+        self.assertEqual(state.index, 800)
+
+    def test_held_last_segment(self):
+        bits = [0] + [1, 0, 0, 1, 1, 1, 0, 1, 0, 1, 1, 0, 0, 0, 1] * 40
+        edges = edge_train(4000, 100, bits)[:257]
+        time, polarity = edges[-1]
+        edges[-1] = (time + 5 * PS, polarity)
+        alofi = model.AlofiModel()
+        alofi.config = model.Config(recip=self.recip, kp=2, ki=6, period0=round(100.3 * 2**24))
+        alofi.start()
+        alofi.replay(0, edges[:256])
+        period = alofi.channels[0].period
+        last = alofi.replay(0, edges[256:])[0]
+        self.assertLess(abs(last.tie - 5 * PS), PS // 20)
+        self.assertEqual(last.period, period >> 8)
+
+    def test_fitted_start_from_time_origin(self):
+        edges = grid_edges(7340000.25, 125, [k + (k // 7) for k in range(600)])
+        fitting = model.AlofiModel()
+        fitting.config = model.Config(recip=round(2**32 / 125), kp=2, ki=6, period0=125 << 24)
+        fitting.start()
+        for first in range(0, len(edges), 256):
+            fitting.replay(0, edges[first:first + 256])
+        words = [fitting.readback(model.RB_LSQ, 0, index) for index in range(6)]
+        sums = [low | (middle << 32) | (high << 64) for low, middle, high in words[:5]]
+        low, high, valid = words[5]
+        self.assertEqual(valid, 1)
+        time0 = low | (high << 32)
+        self.assertEqual(time0, edges[0][0])
+
+        phase0, period0 = fit_start(sums, time0)
+        checking = model.AlofiModel()
+        checking.config = model.Config(ref=1, recip=round(2**32 / 125), phase0=phase0, period0=period0)
+        checking.start()
+        ties = [r.tie for first in range(0, len(edges), 256) for r in checking.replay(0, edges[first:first + 256])]
+        self.assertEqual(set(ties), {0})
+
+        # Show that the intercept without the origin saturates every TIE
+        checking.config.phase0 = fit_start(sums, 0)[0]
+        checking.start()
+        ties = [r.tie for r in checking.replay(0, edges[:256])]
+        self.assertEqual(set(ties), {(1 << 31) - 1})
 
 
 if __name__ == "__main__":
