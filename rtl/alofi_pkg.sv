@@ -5,7 +5,7 @@ package alofi_pkg;
   // Channel slots
   localparam int MAX_CHANNELS = 4;
   localparam int SEGMENT_EDGES = 256;
-  localparam int RESULT_CREDITS = 16;
+  localparam int RESULT_CREDITS = 18;
 
   // Field widths
   localparam int TIME_W = 48;
@@ -13,7 +13,7 @@ package alofi_pkg;
   localparam int PERIOD_W = 40;
   localparam int RECIP_W = 32;
   localparam int GAIN_W = 6;
-  localparam int COUNT_W = 8;
+  localparam int COUNT_W = 32;
   localparam int INDEX_W = 32;
   localparam int TIE_W = 32;
   localparam int SUM_W = 80;

@@ -101,6 +101,7 @@ module alofi_tie
   logic                  mux_forward;
   logic                  mux_first;
   logic                  mux_seg_last;
+  logic                  mux_hold;
   logic [TIME_W-1:0]     mux_time;
   logic                  mux_polarity;
 
@@ -108,11 +109,13 @@ module alofi_tie
   logic                  iv_valid;
   logic [1:0]            iv_channel;
   logic                  iv_forward;
-  logic                  iv_first;
   logic                  iv_seg_last;
+  logic                  iv_hold;
+  logic                  iv_restart;
   logic [TIME_W-1:0]     iv_time;
   logic                  iv_polarity;
   logic [COUNT_W-1:0]    iv_count;
+  logic [COUNT_W-1:0]    iv_ref_count;
   logic signed [8:0]     iv_step_count;
   logic [1:0]            iv_next_channel;
 
@@ -122,6 +125,7 @@ module alofi_tie
   logic [2:0]            pt_pattern;
   logic [INDEX_W-1:0]    pt_index;
   logic [TIME_W-1:0]     pt_tau;
+  logic [TIME_W:0]       origin_rb_data;
 
   // Clock model results
   logic                  cm_valid;
@@ -282,6 +286,7 @@ module alofi_tie
     .in_last      (in_last),
     .in_ready     (in_ready),
     .drain        (!intake),
+    .acq_start    (acq_start),
     .fifo_pop     (fifo_pop),
     .replay_idle  (replay_idle),
     .mux_valid    (mux_valid),
@@ -289,6 +294,7 @@ module alofi_tie
     .mux_forward  (mux_forward),
     .mux_first    (mux_first),
     .mux_seg_last (mux_seg_last),
+    .mux_hold     (mux_hold),
     .mux_time     (mux_time),
     .mux_polarity (mux_polarity)
   );
@@ -308,16 +314,19 @@ module alofi_tie
     .mux_forward     (mux_forward),
     .mux_first       (mux_first),
     .mux_seg_last    (mux_seg_last),
+    .mux_hold        (mux_hold),
     .mux_time        (mux_time),
     .mux_polarity    (mux_polarity),
     .iv_valid        (iv_valid),
     .iv_channel      (iv_channel),
     .iv_forward      (iv_forward),
-    .iv_first        (iv_first),
     .iv_seg_last     (iv_seg_last),
+    .iv_hold         (iv_hold),
+    .iv_restart      (iv_restart),
     .iv_time         (iv_time),
     .iv_polarity     (iv_polarity),
     .iv_count        (iv_count),
+    .iv_ref_count    (iv_ref_count),
     .iv_step_count   (iv_step_count),
     .iv_next_channel (iv_next_channel)
   );
@@ -326,21 +335,23 @@ module alofi_tie
   pattern #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_pattern (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .acq_start   (acq_start),
-    .iv_valid    (iv_valid),
-    .iv_channel  (iv_channel),
-    .iv_forward  (iv_forward),
-    .iv_time     (iv_time),
-    .iv_polarity (iv_polarity),
-    .iv_count    (iv_count),
-    .pt_valid    (pt_valid),
-    .pt_channel  (pt_channel),
-    .pt_pattern  (pt_pattern),
-    .pt_index    (pt_index),
-    .pt_tau      (pt_tau)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .acq_start      (acq_start),
+    .iv_valid       (iv_valid),
+    .iv_channel     (iv_channel),
+    .iv_forward     (iv_forward),
+    .iv_time        (iv_time),
+    .iv_polarity    (iv_polarity),
+    .iv_count       (iv_count),
+    .pt_valid       (pt_valid),
+    .pt_channel     (pt_channel),
+    .pt_pattern     (pt_pattern),
+    .pt_index       (pt_index),
+    .pt_tau         (pt_tau),
+    .rb_channel     (rb_channel),
+    .origin_rb_data (origin_rb_data)
   );
 
   // Clock model
@@ -359,9 +370,11 @@ module alofi_tie
     .iv_valid        (iv_valid),
     .iv_channel      (iv_channel),
     .iv_forward      (iv_forward),
-    .iv_first        (iv_first),
     .iv_seg_last     (iv_seg_last),
+    .iv_hold         (iv_hold),
+    .iv_restart      (iv_restart),
     .iv_time         (iv_time),
+    .iv_ref_count    (iv_ref_count),
     .iv_step_count   (iv_step_count),
     .iv_next_channel (iv_next_channel),
     .cm_valid        (cm_valid),
@@ -375,17 +388,18 @@ module alofi_tie
   lsq_accum #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_lsq (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .acq_start   (acq_start),
-    .pt_valid    (pt_valid),
-    .pt_channel  (pt_channel),
-    .pt_index    (pt_index),
-    .pt_tau      (pt_tau),
-    .rb_channel  (rb_channel),
-    .rb_index    (rb_index),
-    .lsq_rb_data (lsq_rb_data)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .acq_start      (acq_start),
+    .pt_valid       (pt_valid),
+    .pt_channel     (pt_channel),
+    .pt_index       (pt_index),
+    .pt_tau         (pt_tau),
+    .rb_channel     (rb_channel),
+    .rb_index       (rb_index),
+    .origin_rb_data (origin_rb_data),
+    .lsq_rb_data    (lsq_rb_data)
   );
 
   // Histograms and DDJ sums

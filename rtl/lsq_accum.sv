@@ -17,19 +17,18 @@ module lsq_accum
 
   input  logic [1:0]         rb_channel,
   input  logic [6:0]         rb_index,
+  input  logic [TIME_W:0]    origin_rb_data,
   output logic [SUM_W-1:0]   lsq_rb_data
 );
 
   localparam int CHANNEL_W = $clog2(NUM_CHANNELS);
 
-  // Each channel's entry has its own gated clock
-  /* verilator lint_off MULTIDRIVEN */
-  logic [INDEX_W-1:0] sum_count_q [NUM_CHANNELS];
-  logic [SUM_W-1:0]   sum_index_q [NUM_CHANNELS];
-  logic [SUM_W-1:0]   sum_square_q [NUM_CHANNELS];
-  logic [SUM_W-1:0]   sum_tau_q [NUM_CHANNELS];
-  logic [SUM_W-1:0]   sum_index_tau_q [NUM_CHANNELS];
-  /* verilator lint_on MULTIDRIVEN */
+  // Channel sums, one gated register set each
+  logic [INDEX_W-1:0] channel_count [NUM_CHANNELS];
+  logic [SUM_W-1:0]   channel_index [NUM_CHANNELS];
+  logic [SUM_W-1:0]   channel_square [NUM_CHANNELS];
+  logic [SUM_W-1:0]   channel_tau [NUM_CHANNELS];
+  logic [SUM_W-1:0]   channel_index_tau [NUM_CHANNELS];
 
   logic [10:8]        valid_q;
   logic [1:0]         channel_q [10:8];
@@ -88,11 +87,11 @@ module lsq_accum
   assign prior_channel = channel_q[9][CHANNEL_W-1:0];
 
   always_ff @(posedge clk) begin
-    prior_count_q <= sum_count_q[prior_channel];
-    prior_index_q <= sum_index_q[prior_channel];
-    prior_square_q <= sum_square_q[prior_channel];
-    prior_tau_q <= sum_tau_q[prior_channel];
-    prior_index_tau_q <= sum_index_tau_q[prior_channel];
+    prior_count_q <= channel_count[prior_channel];
+    prior_index_q <= channel_index[prior_channel];
+    prior_square_q <= channel_square[prior_channel];
+    prior_tau_q <= channel_tau[prior_channel];
+    prior_index_tau_q <= channel_index_tau[prior_channel];
   end
 
   always_ff @(posedge clk) begin
@@ -105,7 +104,12 @@ module lsq_accum
 
   // Accumulate at edge 11 into the channel's own sums
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic sum_clk;
+    logic               sum_clk;
+    logic [INDEX_W-1:0] sum_count_q;
+    logic [SUM_W-1:0]   sum_index_q;
+    logic [SUM_W-1:0]   sum_square_q;
+    logic [SUM_W-1:0]   sum_tau_q;
+    logic [SUM_W-1:0]   sum_index_tau_q;
 
     clock_gate u_sum_gate (
       .clk     (clk),
@@ -116,19 +120,25 @@ module lsq_accum
 
     always_ff @(posedge sum_clk) begin
       if (acq_start) begin
-        sum_count_q[c] <= '0;
-        sum_index_q[c] <= '0;
-        sum_square_q[c] <= '0;
-        sum_tau_q[c] <= '0;
-        sum_index_tau_q[c] <= '0;
+        sum_count_q <= '0;
+        sum_index_q <= '0;
+        sum_square_q <= '0;
+        sum_tau_q <= '0;
+        sum_index_tau_q <= '0;
       end else begin
-        sum_count_q[c] <= prior_count_q + 1'b1;
-        sum_index_q[c] <= prior_index_q + SUM_W'(index_q[10]);
-        sum_square_q[c] <= prior_square_q + SUM_W'(index_square_q);
-        sum_tau_q[c] <= prior_tau_q + SUM_W'(tau_q[10]);
-        sum_index_tau_q[c] <= prior_index_tau_q + index_tau_q;
+        sum_count_q <= prior_count_q + 1'b1;
+        sum_index_q <= prior_index_q + SUM_W'(index_q[10]);
+        sum_square_q <= prior_square_q + SUM_W'(index_square_q);
+        sum_tau_q <= prior_tau_q + SUM_W'(tau_q[10]);
+        sum_index_tau_q <= prior_index_tau_q + index_tau_q;
       end
     end
+
+    assign channel_count[c] = sum_count_q;
+    assign channel_index[c] = sum_index_q;
+    assign channel_square[c] = sum_square_q;
+    assign channel_tau[c] = sum_tau_q;
+    assign channel_index_tau[c] = sum_index_tau_q;
   end
 
   // Select the readback word
@@ -140,11 +150,12 @@ module lsq_accum
     lsq_rb_data = '0;
     if (int'(rb_channel) < NUM_CHANNELS) begin
       case (rb_index)
-        7'd0:    lsq_rb_data = SUM_W'(sum_count_q[read_channel]);
-        7'd1:    lsq_rb_data = sum_index_q[read_channel];
-        7'd2:    lsq_rb_data = sum_square_q[read_channel];
-        7'd3:    lsq_rb_data = sum_tau_q[read_channel];
-        7'd4:    lsq_rb_data = sum_index_tau_q[read_channel];
+        7'd0:    lsq_rb_data = SUM_W'(channel_count[read_channel]);
+        7'd1:    lsq_rb_data = channel_index[read_channel];
+        7'd2:    lsq_rb_data = channel_square[read_channel];
+        7'd3:    lsq_rb_data = channel_tau[read_channel];
+        7'd4:    lsq_rb_data = channel_index_tau[read_channel];
+        7'd5:    lsq_rb_data = {15'b0, origin_rb_data[TIME_W], 16'b0, origin_rb_data[TIME_W-1:0]};
         default: lsq_rb_data = '0;
       endcase
     end

@@ -21,17 +21,18 @@ module pattern
   output logic [1:0]         pt_channel,
   output logic [2:0]         pt_pattern,
   output logic [INDEX_W-1:0] pt_index,
-  output logic [TIME_W-1:0]  pt_tau
+  output logic [TIME_W-1:0]  pt_tau,
+
+  input  logic [1:0]         rb_channel,
+  output logic [TIME_W:0]    origin_rb_data
 );
 
   localparam int CHANNEL_W = $clog2(NUM_CHANNELS);
 
-  // Each channel's entry has its own gated clock
-  /* verilator lint_off MULTIDRIVEN */
-  logic [INDEX_W-1:0] index_q [NUM_CHANNELS];
-  logic [2:0]         history_q [NUM_CHANNELS];
-  logic [TIME_W-1:0]  origin_q [NUM_CHANNELS];
-  /* verilator lint_on MULTIDRIVEN */
+  // Channel state, one gated register set each
+  logic [INDEX_W-1:0] channel_index [NUM_CHANNELS];
+  logic [2:0]         channel_history [NUM_CHANNELS];
+  logic [TIME_W-1:0]  channel_origin [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] has_origin_q;
 
   logic               valid_q;
@@ -49,35 +50,38 @@ module pattern
   // Advance the UI index
   logic [INDEX_W-1:0] index_next;
 
-  assign index_next = index_q[channel] + INDEX_W'(iv_count);
+  assign index_next = channel_index[channel] + iv_count;
 
   // Shift the level before the edge into the history once per UI
   logic [2:0] history;
   logic [2:0] history_next;
   logic       level;
 
-  assign history = history_q[channel];
+  assign history = channel_history[channel];
   assign level = !iv_polarity;
 
   always_comb begin
     case (iv_count)
-      8'd0:    history_next = history;
-      8'd1:    history_next = {history[1:0], level};
-      8'd2:    history_next = {history[0], level, level};
-      default: history_next = {3{level}};
+      COUNT_W'(0): history_next = history;
+      COUNT_W'(1): history_next = {history[1:0], level};
+      COUNT_W'(2): history_next = {history[0], level, level};
+      default:     history_next = {3{level}};
     endcase
   end
 
   // Measure from the first forward edge of the acquisition
   logic [TIME_W-1:0] tau;
 
-  assign tau = has_origin_q[channel] ? iv_time - origin_q[channel] : '0;
+  assign tau = has_origin_q[channel] ? iv_time - channel_origin[channel] : '0;
 
   // Update the channel state
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic select;
-    logic state_clk;
-    logic origin_clk;
+    logic               select;
+    logic               state_clk;
+    logic               origin_clk;
+    logic [INDEX_W-1:0] index_q;
+    logic [2:0]         history_q;
+    logic [TIME_W-1:0]  origin_q;
 
     assign select = forward_edge && iv_channel == 2'(c);
 
@@ -97,17 +101,21 @@ module pattern
 
     always_ff @(posedge state_clk) begin
       if (acq_start) begin
-        index_q[c] <= '0;
-        history_q[c] <= '0;
+        index_q <= '0;
+        history_q <= '0;
       end else begin
-        index_q[c] <= index_next;
-        history_q[c] <= history_next;
+        index_q <= index_next;
+        history_q <= history_next;
       end
     end
 
     always_ff @(posedge origin_clk) begin
-      origin_q[c] <= iv_time;
+      origin_q <= iv_time;
     end
+
+    assign channel_index[c] = index_q;
+    assign channel_history[c] = history_q;
+    assign channel_origin[c] = origin_q;
   end
 
   always_ff @(posedge clk) begin
@@ -132,6 +140,16 @@ module pattern
     pattern_q <= history_next;
     pattern_index_q <= index_next;
     tau_q <= tau;
+  end
+
+  // Read back the time origin, 0 until the channel has one
+  always_comb begin
+    origin_rb_data = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (rb_channel == 2'(c) && has_origin_q[c]) begin
+        origin_rb_data = {1'b1, channel_origin[c]};
+      end
+    end
   end
 
   assign pt_valid   = valid_q;

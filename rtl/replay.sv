@@ -16,6 +16,7 @@ module replay
   output logic [3:0]        in_ready,
 
   input  logic              drain,
+  input  logic              acq_start,
   input  logic              fifo_pop,
   output logic              replay_idle,
 
@@ -24,6 +25,7 @@ module replay
   output logic              mux_forward,
   output logic              mux_first,
   output logic              mux_seg_last,
+  output logic              mux_hold,
   output logic [TIME_W-1:0] mux_time,
   output logic              mux_polarity
 );
@@ -52,6 +54,9 @@ module replay
   logic [7:0]          address_q [BANKS];
   logic [7:0]          address_next [BANKS];
   logic [7:0]          last_q [BANKS];
+  logic [BANKS-1:0]    hold_q;
+  logic [BANKS-1:0]    hold_next;
+  logic [3:0]          continued_q;
   logic [BANKS-1:0]    enable_q;
   logic [BANKS-1:0]    write_q;
   logic [BANKS-1:0]    bank_open;
@@ -61,6 +66,7 @@ module replay
   logic [BANKS-1:0]    issue_forward;
   logic [BANKS-1:0]    issue_first;
   logic [BANKS-1:0]    issue_end;
+  logic [BANKS-1:0]    issue_hold;
   logic [3:0]          fill_toggle;
   logic [3:0]          read_toggle;
 
@@ -76,10 +82,12 @@ module replay
   logic                issue_forward_q;
   logic                issue_first_q;
   logic                issue_end_q;
+  logic                issue_hold_q;
   logic [BANKS-1:0]    data_select_q;
   logic                read_forward_q;
   logic                read_first_q;
   logic                read_end_q;
+  logic                read_hold_q;
   logic                read_valid;
   logic                mux_clk;
   logic [RECORD_W-1:0] selected;
@@ -88,6 +96,7 @@ module replay
   logic                mux_forward_q;
   logic                mux_first_q;
   logic                mux_seg_last_q;
+  logic                mux_hold_q;
   logic [RECORD_W-1:0] mux_record_q;
 
   logic                all_empty;
@@ -126,6 +135,8 @@ module replay
       issue_forward[b] = 1'b0;
       issue_first[b] = 1'b0;
       issue_end[b] = 1'b0;
+      issue_hold[b] = 1'b0;
+      hold_next[b] = hold_q[b];
       state_next[b] = state_q[b];
       address_next[b] = address_q[b];
 
@@ -142,9 +153,11 @@ module replay
         write[b] = 1'b1;
         address_next[b] = next_address;
         close[b] = in_last || drain || &next_address;
+        hold_next[b] = !(&next_address);
         state_next[b] = close[b] ? FULL : FILL;
       end else if (state_q[b] == FILL && drain) begin
         close[b] = 1'b1;
+        hold_next[b] = 1'b1;
         state_next[b] = FULL;
       end
 
@@ -153,19 +166,24 @@ module replay
         if (state_q[b] == FULL) begin
           issue[b] = 1'b1;
           issue_first[b] = 1'b1;
+          issue_hold[b] = hold_q[b] && continued_q[channel];
+          hold_next[b] = issue_hold[b];
           state_next[b] = BACKWARD;
         end else if (state_q[b] == BACKWARD && address_q[b] != 8'd0) begin
           issue[b] = 1'b1;
+          issue_hold[b] = hold_q[b];
           address_next[b] = next_address;
         end else if (state_q[b] == BACKWARD && credit_ok) begin
           issue[b] = 1'b1;
           issue_forward[b] = 1'b1;
           issue_first[b] = 1'b1;
+          issue_hold[b] = hold_q[b];
           issue_end[b] = last_q[b] == 8'd0;
           state_next[b] = issue_end[b] ? EMPTY : FORWARD;
         end else if (state_q[b] == FORWARD && credit_ok) begin
           issue[b] = 1'b1;
           issue_forward[b] = 1'b1;
+          issue_hold[b] = hold_q[b];
           issue_end[b] = next_address == last_q[b];
           address_next[b] = next_address;
           state_next[b] = issue_end[b] ? EMPTY : FORWARD;
@@ -204,6 +222,27 @@ module replay
         state_q[b] <= state_next[b];
         enable_q[b] <= write[b] || issue[b];
         write_q[b] <= write[b];
+      end
+    end
+  end
+
+  // Mark a short segment at its close, and keep the mark through replay
+  // only if its channel is continued when the backward pass starts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= hold_next;
+    end
+  end
+
+  // Mark channels that have issued a forward read since the state clear
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
+      if (rst || acq_start) begin
+        continued_q[c] <= 1'b0;
+      end else if (issue_forward[2 * c] || issue_forward[2 * c + 1]) begin
+        continued_q[c] <= 1'b1;
       end
     end
   end
@@ -322,6 +361,7 @@ module replay
     issue_forward_q <= |issue_forward;
     issue_first_q <= |issue_first;
     issue_end_q <= |issue_end;
+    issue_hold_q <= |issue_hold;
   end
 
   // Register the select while the banks read
@@ -337,6 +377,7 @@ module replay
     read_forward_q <= issue_forward_q;
     read_first_q <= issue_first_q;
     read_end_q <= issue_end_q;
+    read_hold_q <= issue_hold_q;
   end
 
   // Read mux
@@ -381,6 +422,7 @@ module replay
     mux_forward_q <= read_forward_q;
     mux_first_q <= read_first_q;
     mux_seg_last_q <= read_end_q;
+    mux_hold_q <= read_hold_q;
   end
 
   assign mux_valid = mux_valid_q;
@@ -388,6 +430,7 @@ module replay
   assign mux_forward = mux_forward_q;
   assign mux_first = mux_first_q;
   assign mux_seg_last = mux_seg_last_q;
+  assign mux_hold = mux_hold_q;
   assign mux_time = mux_record_q[TIME_W-1:0];
   assign mux_polarity = mux_record_q[TIME_W];
 

@@ -23,11 +23,13 @@ module res_egress
 );
 
   localparam int DEPTH = RESULT_CREDITS;
-  localparam int POINTER_W = 4;
+  localparam int POINTER_W = $clog2(DEPTH);
   localparam int ENTRY_W = 3 + 32 + TIE_W;
 
-  logic [POINTER_W:0]   write_pointer_q;
-  logic [POINTER_W:0]   read_pointer_q;
+  logic [POINTER_W-1:0] write_pointer_q;
+  logic [POINTER_W-1:0] read_pointer_q;
+  logic                 write_lap_q;
+  logic                 read_lap_q;
   logic [DEPTH-1:0]     entry_load;
   logic [ENTRY_W-1:0]   entry [DEPTH];
   logic [ENTRY_W-1:0]   head;
@@ -43,7 +45,7 @@ module res_egress
   // Write results into gated entries
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_load[i] = cm_valid && write_pointer_q[POINTER_W-1:0] == POINTER_W'(i);
+      entry_load[i] = cm_valid && write_pointer_q == POINTER_W'(i);
     end
   end
 
@@ -69,19 +71,43 @@ module res_egress
   // res_tready is not registered: it enables the output register and the pop
   // directly, because a registered ready cannot tell whether the beat on the
   // pins was just taken.
-  assign head = entry[read_pointer_q[POINTER_W-1:0]];
-  assign empty = write_pointer_q == read_pointer_q;
+  assign head = entry[read_pointer_q];
+  assign empty = write_pointer_q == read_pointer_q && write_lap_q == read_lap_q;
   assign load = !res_tvalid_q || res_tready;
   assign pop = load && !empty;
+
+  // Step the pointers round the entries. The depth is not a power of two,
+  // so each pointer wraps at the last entry and flips its lap bit.
+  logic write_wrap;
+  logic read_wrap;
+
+  assign write_wrap = write_pointer_q == POINTER_W'(DEPTH - 1);
+  assign read_wrap = read_pointer_q == POINTER_W'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer_q <= '0;
+      write_lap_q <= 1'b0;
+    end else if (cm_valid) begin
+      write_pointer_q <= write_wrap ? '0 : write_pointer_q + 1'b1;
+      write_lap_q <= write_lap_q ^ write_wrap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       read_pointer_q <= '0;
+      read_lap_q <= 1'b0;
+    end else if (pop) begin
+      read_pointer_q <= read_wrap ? '0 : read_pointer_q + 1'b1;
+      read_lap_q <= read_lap_q ^ read_wrap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       fifo_pop_q <= 1'b0;
     end else begin
-      write_pointer_q <= write_pointer_q + (POINTER_W + 1)'(cm_valid);
-      read_pointer_q <= read_pointer_q + (POINTER_W + 1)'(pop);
       fifo_pop_q <= pop;
     end
   end

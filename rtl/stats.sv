@@ -294,21 +294,19 @@ module stats
     end
   end
 
-  // Delay the pattern to its TIE
-  logic [2:0] pattern_delay_q [3];
+  // Delay the pattern from edge 7 to its TIE at edge 13
+  logic [2:0] pattern_delay_q [6];
 
   always_ff @(posedge clk) begin
     pattern_delay_q[0] <= pt_pattern;
-    pattern_delay_q[1] <= pattern_delay_q[0];
-    pattern_delay_q[2] <= pattern_delay_q[1];
+    for (int e = 1; e < 6; e++) begin
+      pattern_delay_q[e] <= pattern_delay_q[e - 1];
+    end
   end
 
   // Select the DDJ entry
-  // Each channel and pattern has its own gated clock
-  /* verilator lint_off MULTIDRIVEN */
-  logic [63:0] ddj_sum_q [NUM_CHANNELS][PATTERNS];
-  logic [31:0] ddj_count_q [NUM_CHANNELS][PATTERNS];
-  /* verilator lint_on MULTIDRIVEN */
+  logic [63:0] group_sum [NUM_CHANNELS][PATTERNS];
+  logic [31:0] group_count [NUM_CHANNELS][PATTERNS];
   logic [63:0] select_sum;
   logic [31:0] select_count;
 
@@ -317,9 +315,9 @@ module stats
     select_count = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int p = 0; p < PATTERNS; p++) begin
-        if (cm_channel == 2'(c) && pattern_delay_q[2] == 3'(p)) begin
-          select_sum = select_sum | ddj_sum_q[c][p];
-          select_count = select_count | ddj_count_q[c][p];
+        if (cm_channel == 2'(c) && pattern_delay_q[5] == 3'(p)) begin
+          select_sum = select_sum | group_sum[c][p];
+          select_count = select_count | group_count[c][p];
         end
       end
     end
@@ -350,7 +348,7 @@ module stats
 
   always_ff @(posedge ddj_stage_clk) begin
     ddj_channel_q <= cm_channel;
-    ddj_pattern_q <= pattern_delay_q[2];
+    ddj_pattern_q <= pattern_delay_q[5];
     ddj_tie_q <= cm_tie;
     ddj_old_sum_q <= select_sum;
     ddj_old_count_q <= select_count;
@@ -367,8 +365,10 @@ module stats
 
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     for (genvar p = 0; p < PATTERNS; p++) begin : g_pattern
-      logic group_enable;
-      logic group_clk;
+      logic        group_enable;
+      logic        group_clk;
+      logic [63:0] ddj_sum_q;
+      logic [31:0] ddj_count_q;
 
       assign group_enable = acq_start || (ddj_write && ddj_channel_q == 2'(c) && ddj_pattern_q == 3'(p));
 
@@ -380,9 +380,12 @@ module stats
       );
 
       always_ff @(posedge group_clk) begin
-        ddj_sum_q[c][p] <= ddj_new_sum;
-        ddj_count_q[c][p] <= ddj_new_count;
+        ddj_sum_q <= ddj_new_sum;
+        ddj_count_q <= ddj_new_count;
       end
+
+      assign group_sum[c][p] = ddj_sum_q;
+      assign group_count[c][p] = ddj_count_q;
     end
   end
 
@@ -392,7 +395,7 @@ module stats
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       for (int p = 0; p < PATTERNS; p++) begin
         if (rb_channel == 2'(c) && rb_index[2:0] == 3'(p)) begin
-          ddj_rb_data = ddj_rb_data | {ddj_count_q[c][p], ddj_sum_q[c][p]};
+          ddj_rb_data = ddj_rb_data | {group_count[c][p], group_sum[c][p]};
         end
       end
     end
