@@ -92,7 +92,7 @@ set route_threads 8
 # Routing
 # M2 carries the rails' stripes and most pin access, so it keeps the least
 # capacity for signals.
-set route_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 # Each flavour fills next to its own implant.
 set fill_cells {}
 foreach vt {L SL R} {
