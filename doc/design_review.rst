@@ -283,8 +283,9 @@ Pending means that nothing covers the row yet.
        the edge, with TIE 0 and *T* unchanged. Bank read to TIE output grows
        to 15 cycles. The full product also takes over the fix of row 20.
      - The model's unit tests of long gaps, seen to fail with the count
-       saturated at 255, and ``test=saturation``, whose reference channel
-       skips 256 to 400 UI
+       saturated at 255, and ``test=reference`` (gaps of 300, 100,000 and
+       250,000 UI), ``test=pll_offset`` (PLL restarts) and
+       ``test=saturation``, each seen to fail on the old RTL
    * - 25
      - serious
      - PLL mode, an acquisition of 257 edges whose last record comes alone
@@ -297,8 +298,9 @@ Pending means that nothing covers the row yet.
        first forward edge predicts with the gap count from the previous
        segment. The replay unit tags its reads with a hold bit.
      - The model's unit test of a one-record last segment (+5 ps), seen to
-       fail without held segments, and ``test=backpressure`` and
-       ``test=commands``, which hold short PLL segments
+       fail without held segments, and ``test=pll_offset`` (a one-record
+       last segment reads +5.14 ps, and a ten-edge tail), seen to read 0 on
+       the old RTL
    * - 26
      - none
      - CLEAR written in one ring cycle and START in the next, with no idle
@@ -308,7 +310,9 @@ Pending means that nothing covers the row yet.
        transfer starts and held until its acknowledge. Writes and commands
        during a transfer update the ring registers and ride in the next
        snapshot, and every write is acknowledged.
-     - Pending bench case
+     - ``test=ring`` (CLEAR and START on consecutive beats, then eight
+       configuration writes and START as nine back-to-back beats), seen to
+       fail on a copy whose START is lost at a snapshot launch
    * - 27
      - none
      - ``rst_n`` falls and the first synchronizer stage goes metastable. If
@@ -316,7 +320,9 @@ Pending means that nothing covers the row yet.
        port handshake would see an unsettled level.
      - None needed. Both are cleared from the second stage (``rst_early``),
        and the first stage feeds nothing but the second.
-     - Crossing check at sign-off, and ``test=reset_clk``
+     - Crossing check at sign-off (structure), and ``test=reset_clk``
+       (port timeline), seen to fail on a copy that clears the ports from the
+       first stage
    * - 28
      - none
      - Records of one acquisition half fill a bank, STOP is written, and then
@@ -327,7 +333,10 @@ Pending means that nothing covers the row yet.
        the partly filled segments and replays them with the old state, then
        loads *phi0* and *T0* in both modes and clears the rest of the channel
        state before intake reopens.
-     - ``test=commands``
+     - ``test=commands`` (``rec_tready`` low in every stopped cycle, the
+       partial segment replayed with ``res_tlast``, then a new reference
+       acquisition), seen to fail on copies that ignore RUN at the intake or
+       keep *has_last* over START
    * - 29
      - serious
      - Reference mode after a fit. The least-squares sums count *tau* from
@@ -337,8 +346,9 @@ Pending means that nothing covers the row yet.
      - Readback kind 2, index 5 returns *t0* and *has_t0*, and you load
        *phi0* = (*t0* << 16) + *a*.
      - The model's unit test that rebuilds a zero-TIE reference run from the
-       fit and *t0*, seen to fail without the readback, and ``test=ring``,
-       which reads index 5
+       fit and *t0*, seen to fail without the readback, and
+       ``test=reference``, which reads index 5 and runs a reference
+       acquisition from the absolute fitted start time
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

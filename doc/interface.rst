@@ -279,7 +279,7 @@ in the order of their records. Results of different channels interleave in the
 order in which the block processed them. When the result FIFO is empty and
 ``res_tready`` is high, a result reaches the pins 15 cycles after its bank
 read, within the limit of 16. A low ``res_tready`` stops forward replay once
-the 16 FIFO entries are committed, and no result is lost or repeated.
+the 18 FIFO entries are committed, and no result is lost or repeated.
 
 
 Register ring

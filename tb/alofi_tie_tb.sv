@@ -273,18 +273,23 @@ module alofi_tie_tb;
 
   // Hold for the minimum length, then access each port in its first cycle
   task automatic reset_pulse(bit main, bit ring, int next_block = -1, bit clear_inside = 1'b0);
-    beat_t back;
     int saved_percent;
     saved_percent = u_check.ready_percent;
     assert_resets(main, ring);
     if (main) u_check.ready_percent = 50;
     if (clear_inside) clear_in_reset();
     #(reset_length);
+    release_resets(main, ring, next_block, saved_percent);
+  endtask
+
+  // Release, start the next block at once and read the ring in its first cycle
+  task automatic release_resets(bit main, bit ring, int next_block, int ready_percent);
+    beat_t back;
     clear_of_edges();
     if (main) begin
       rst_n = 1'b1;
       u_check.flush();
-      u_check.ready_percent = saved_percent;
+      u_check.ready_percent = ready_percent;
       if (next_block >= 0) begin
         u_check.expect_block(next_block);
         u_source.start(next_block, 1'b1);
@@ -585,6 +590,21 @@ module alofi_tie_tb;
     bring_up(1, 1'b0);
     run_block(1);
     check_group(1);
+
+    // Cross idle gaps far above 255 UI
+    bring_up(2, 1'b0);
+    run_block(2);
+    check_group(2);
+
+    // Fit a PLL acquisition, then measure it against the fitted absolute start time
+    bring_up(3, 1'b0);
+    run_block(3);
+    check_group(3);
+    note($sformatf("fitted start %h_%h, period %h_%h", configs[8 * 4 + 4], configs[8 * 4 + 3], configs[8 * 4 + 6],
+                   configs[8 * 4 + 5]));
+    bring_up(4, 1'b0);
+    run_block(4);
+    check_group(4);
   endtask
 
   // Start the PLL off its period
@@ -600,6 +620,11 @@ module alofi_tie_tb;
                      params[1]));
     end
     check_group(0);
+
+    // Hold the PLL through short segments and restart it after long gaps
+    bring_up(1, 1'b0);
+    run_block(1);
+    check_group(1);
   endtask
 
   // Storm one bin and clear in mid-traffic
@@ -767,10 +792,10 @@ module alofi_tie_tb;
   endtask
 
   // Time the first result of a segment whose backward pass ran while res_tready was low.
-  // Backward reads need no credit, so once ready rises only the 17 queued results
-  // (FIFO and output register), a slot of 4 cycles and the 12-cycle read-to-pin
-  // latency stand before it.
-  localparam int HELD_LATENCY = 17 + 4 + 12;
+  // Backward reads need no credit, so once ready rises only the 19 queued results
+  // (18 FIFO entries and the output register), a slot of 4 cycles and the 15-cycle
+  // read-to-pin latency stand before it.
+  localparam int HELD_LATENCY = 19 + 4 + 15;
 
   task automatic held_backward(int number);
     int channel;
@@ -783,7 +808,9 @@ module alofi_tie_tb;
     u_check.ready_percent = 0;
     start_block(number);
     while (!u_source.finished) @(posedge clk);
-    repeat (600) @(posedge clk);
+
+    // Leave time for the backward pass of a full segment, 1,024 cycles
+    repeat (1500) @(posedge clk);
     u_check.ready_percent = 100;
     released = u_check.cycle;
     cycles = 0;
@@ -825,6 +852,7 @@ module alofi_tie_tb;
     logic [31:0] again [3];
     logic [31:0] status;
     logic [31:0] replies [$];
+    bit acked [$];
     beat_t back;
     beat_t burst [$];
 
@@ -904,7 +932,7 @@ module alofi_tie_tb;
              u_ring.make_beat(1'b1, REG_GAIN, 32'h0203), u_ring.make_beat(1'b0, REG_GAIN, 32'h0),
              u_ring.make_beat(1'b0, REG_ID, 32'h0), u_ring.make_beat(1'b1, REG_CTRL, 32'h3, 4'h2),
              u_ring.make_beat(1'b0, REG_CTRL, 32'h0)};
-    u_ring.send_burst(burst, replies);
+    u_ring.send_burst(burst, replies, acked);
     if (replies[1] !== 32'h0A || replies[3] !== 32'h0203 || replies[4] !== params[0] || replies[6] !== 32'h0A) begin
       fail($sformatf("burst replies %p", replies));
     end
@@ -926,6 +954,45 @@ module alofi_tie_tb;
     repeat (2) @(posedge clk);
     note($sformatf("clk back at %0.3f ns", clk_period));
     check_group(0);
+
+    // Write CLEAR and START on consecutive ring cycles
+    burst = {u_ring.make_beat(1'b1, REG_COMMAND, CMD_CLEAR), u_ring.make_beat(1'b1, REG_COMMAND, CMD_START)};
+    send_acknowledged(burst, "CLEAR and START");
+    settle();
+    wait_clear();
+    wait_state(STATE_RUNNING);
+    check_group(1);
+    run_block(1);
+    check_group(2);
+
+    // Write every configuration register and then START, one beat per ring cycle
+    burst = {};
+    for (int index = 0; index < 8; index++) begin
+      burst.push_back(u_ring.make_beat(1'b1, CONFIG_OFFSETS[index], configs[8 + index]));
+    end
+    burst.push_back(u_ring.make_beat(1'b1, REG_COMMAND, CMD_START));
+    send_acknowledged(burst, "configuration and START");
+    settle();
+    wait_state(STATE_RUNNING);
+    for (int index = 0; index < 8; index++) begin
+      u_ring.read_reg(CONFIG_OFFSETS[index], value);
+      if (value !== (configs[8 + index] & CONFIG_MASKS[index])) begin
+        fail($sformatf("register %h reads %h after the burst, expected %h", CONFIG_OFFSETS[index], value,
+                       configs[8 + index]));
+      end
+    end
+    run_block(2);
+    check_group(3);
+  endtask
+
+  task automatic send_acknowledged(beat_t burst [$], string what);
+    logic [31:0] replies [$];
+    bit acked [$];
+    u_ring.send_burst(burst, replies, acked);
+    foreach (acked[index]) begin
+      if (!acked[index]) fail($sformatf("%s: beat %0d of %0d not acknowledged", what, index, burst.size()));
+    end
+    note($sformatf("%s: %0d writes on consecutive ring cycles", what, burst.size()));
   endtask
 
   // Reset the clock domain alone
@@ -1062,6 +1129,47 @@ module alofi_tie_tb;
     u_ring.write_reg(REG_HIST_SHIFT, configs[7]);
     settle();
     check_group(4);
+
+    reset_timeline(5, 6, 7);
+    check_group(5);
+  endtask
+
+  // Follow rec_tready and res_tvalid edge by edge after rst_n falls, with one block's
+  // result held at the port and the next block streaming in. Both ports must stay open
+  // through the second edge and be closed after the third.
+  task automatic reset_timeline(int held_block, int streaming_block, int next_block);
+    realtime fallen;
+    bit open;
+    u_check.ready_percent = 0;
+    start_block(held_block);
+    while (!u_source.finished || res_tvalid !== 1'b1) @(posedge clk);
+    start_block(streaming_block);
+    while (u_source.accepted < u_source.records_in(streaming_block) / 4) @(posedge clk);
+    #(clk_period * 0.4);
+    if (rec_tready !== 1'b1 || res_tvalid !== 1'b1) begin
+      fail($sformatf("before the timed reset: rec_tready %b res_tvalid %b", rec_tready, res_tvalid));
+    end
+    rst_n = 1'b0;
+    fallen = $realtime;
+
+    // Check each edge from the first after the pin falls
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      @(posedge clk);
+      #(clk_period * 0.2);
+      open = edge_number < 3;
+      if (rec_tready !== open || res_tvalid !== open) begin
+        fail($sformatf("after edge %0d of rst_n: rec_tready %b res_tvalid %b, expected %b", edge_number, rec_tready,
+                       res_tvalid, open));
+      end
+    end
+    note($sformatf("rst_n with a result held and %0d records streamed: ports closed after edge 3",
+                   u_source.accepted));
+
+    u_source.scramble();
+    #(fallen + reset_length - $realtime);
+    release_resets(1'b1, 1'b0, next_block, 100);
+    wait_block(next_block);
+    note($sformatf("block %0d matched after the timed reset", next_block));
   endtask
 
   // Write RB_SEL some ring cycles after rst_n ends. A write that the node takes
@@ -1069,6 +1177,7 @@ module alofi_tie_tb;
   task automatic race_readback(int offset, output bit unconfigured);
     beat_t beats [$];
     logic [31:0] replies [$];
+    bit acked [$];
     logic [31:0] data [3];
     logic [31:0] status;
     logic [15:0] sel;
@@ -1082,7 +1191,7 @@ module alofi_tie_tb;
 
     // Follow the write with a STATUS read on the next ring cycle
     beats = {u_ring.make_beat(1'b1, REG_RB_SEL, {16'h0, sel}), u_ring.make_beat(1'b0, REG_STATUS, 32'h0)};
-    u_ring.send_burst(beats, replies);
+    u_ring.send_burst(beats, replies, acked);
     status = replies[1];
     unconfigured = status[STATUS_RB_BUSY] === 1'b1 && status[STATUS_CONFIGURED] === 1'b0;
     if (status[STATUS_RB_BUSY] !== 1'b1) begin
@@ -1204,7 +1313,7 @@ module alofi_tie_tb;
     check_group(0);
   endtask
 
-  // Saturate TIE and UI counts, the latter also with reciprocals near 2^32
+  // Saturate TIE, and take UI counts of up to 32 bits with reciprocals near 2^32
   task automatic test_saturation();
     bring_up(0, 1'b1);
     run_block(0);
@@ -1264,6 +1373,56 @@ module alofi_tie_tb;
     settle();
     wait_clear();
     check_group(4);
+
+    stop_and_restart(8, 9);
+  endtask
+
+  // Stop acquisition A with a half-filled bank, present B's records while stopped,
+  // then write B's configuration and START
+  bit watch_stopped = 1'b0;
+  int stopped_cycles;
+
+  task automatic stop_and_restart(int first_block, int second_block);
+    bring_up(2, 1'b0);
+    start_block(first_block);
+    while (!u_source.finished) @(posedge clk);
+    repeat (64) @(posedge clk);
+    if (u_check.pending() != u_check.block_results(first_block)) fail("results of A before its segments closed");
+    command(CMD_STOP);
+    settle();
+
+    // Watch rec_tready until START is written
+    stopped_cycles = 0;
+    watch_stopped = 1'b1;
+    fork
+      while (watch_stopped) begin
+        @(posedge clk);
+        if (watch_stopped && rec_tready !== 1'b0) fail($sformatf("rec_tready %b while stopped", rec_tready));
+        stopped_cycles++;
+      end
+    join_none
+
+    wait_block(first_block);
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (!u_check.last_seen[channel]) fail($sformatf("channel %0d: last result of A without res_tlast", channel));
+    end
+    note($sformatf("block %0d: STOP replayed the half-filled banks", first_block));
+    check_group(5);
+
+    u_check.expect_block(second_block);
+    u_source.start(second_block);
+    repeat (300) @(posedge clk);
+    load_config(3);
+    settle();
+    if (u_source.accepted != 0) fail($sformatf("%0d records of B accepted while stopped", u_source.accepted));
+    watch_stopped = 1'b0;
+    note($sformatf("rec_tready low for all %0d cycles while stopped", stopped_cycles));
+
+    command(CMD_START);
+    settle();
+    wait_block(second_block);
+    note($sformatf("block %0d matched from the cleared state of the new configuration", second_block));
+    check_group(6);
   endtask
 
   // Stop one channel's full-rate stream while the others hold open segments,

@@ -19,7 +19,7 @@ module intake_monitor (
   localparam int SEGMENT_RECORDS = 256;
 
   // Cycles that rec_tready may stay low after the last full channel frees a
-  // bank. The bank empties at its last forward read, at least 12 cycles
+  // bank. The bank empties at its last forward read, at least 15 cycles
   // before that segment's last result reaches the pins, so 2 is a margin.
   localparam int RECOVERY_CYCLES = 2;
 

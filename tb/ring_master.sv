@@ -158,8 +158,9 @@ module ring_master #(
   endtask
 
   // Send beats on consecutive cycles, each checked by the monitor above
-  task automatic send_burst(beat_t beats_in [$], output logic [31:0] data [$]);
+  task automatic send_burst(beat_t beats_in [$], output logic [31:0] data [$], output bit acked [$]);
     data = {};
+    acked = {};
     for (int beat = 0; beat <= beats_in.size(); beat++) begin
       @(posedge ring_clk);
       #1;
@@ -172,6 +173,7 @@ module ring_master #(
         @(negedge ring_clk);
         #1;
         data.push_back(returned.data);
+        acked.push_back(served && returned.ack);
       end
     end
   endtask

@@ -6,6 +6,7 @@ import copy
 import pathlib
 import random
 import sys
+from fractions import Fraction
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
@@ -16,6 +17,9 @@ from alofi_model import RB_DDJ, RB_HIST, RB_LSQ, RB_STATUS  # noqa: E402
 PS = 1 << 16
 CHANNELS = 4
 END_MARK = 0xFF
+
+# Result FIFO entries and the output register
+RESULT_QUEUE = 18 + 1
 
 CHECK_EXACT = 0
 CHECK_AT_MOST = 1
@@ -298,6 +302,7 @@ def case_reference(seed):
     case.expect_sums(group)
     case.expect_ddj(group)
     for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
         for word in range(48, 80):
             case.expect(group, RB_HIST, channel, word)
 
@@ -329,6 +334,69 @@ def case_reference(seed):
     case.expect_sums(group)
     for channel in range(CHANNELS):
         case.expect(group, RB_DDJ, channel, 5)
+
+    # Leave idle gaps above 255 UI inside a segment and across a segment boundary.
+    # The second gap of channel 3 is longer than 2^24 ps, so the interval uses all 48 bits.
+    gap_ui = 100.0
+    gap_start = 6.0e5
+    case.config(ref_config(gap_ui, gap_ui, gap_start))
+    case.start()
+    gaps = {0: (100, 300), 1: (256, 300), 2: (60, 100000), 3: (256, 250000)}
+    streams = {}
+    for channel, (position, gap) in gaps.items():
+        source = SerialSource(rng, gap_ui, gap_start, jitter_gauss(1.0))
+        edges = source.edges_from_start(position)
+        edges += [source.edge(run=gap)] + source.edges(511 - position)
+        streams[channel] = with_last(edges, [256, 256], last_on_full=True)
+    number = case.block(streams, order="random")
+    for channel, (position, gap) in gaps.items():
+        ties = [r.tie for n, c, r in case.results if n == number and c == channel]
+        worst = max(abs(tie) for tie in ties[position:])
+        assert worst < 5 * PS, f"reference: TIE {worst / PS:.1f} ps after the {gap}-UI gap of channel {channel}"
+        case.log.append(f"channel {channel}: {gap}-UI gap before edge {position}, worst later TIE {worst / PS:.2f} ps")
+    group = case.group()
+    case.expect_sums(group)
+    case.expect_ddj(group)
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
+
+    # Fit start time and period from a PLL acquisition, as firmware does from the sums and
+    # the time origin that it reads back, and measure the same edges against the fit
+    fit_ui = 100.0 * (1 + 150e-6)
+    fit_start = 7.3e6
+    case.config(pll_config(100.0))
+    case.start()
+    lengths = [256, 200]
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, fit_ui, fit_start, jitter_gauss(1.5))
+        streams[channel] = with_last(source.edges_from_start(sum(lengths)), lengths, last_on_full=True)
+    case.block(streams, order="random")
+    group = case.group()
+    case.expect_sums(group)
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
+
+    words = [case.alofi.readback(RB_LSQ, 0, index) for index in range(6)]
+    count, total_n, total_nn, total_tau, total_ntau = [low | (mid << 32) | (high << 64) for low, mid, high in words[:5]]
+    time0 = words[5][0] | (words[5][1] << 32)
+    slope = Fraction(count * total_ntau - total_n * total_tau, count * total_nn - total_n * total_n)
+    intercept = (total_tau - slope * total_n) / count
+    phase0 = model.absolute_start(time0, round(intercept * 2**16))
+    period0 = round(slope * 2**8)
+    case.config(model.Config(enable=0xF, ref=1, recip=round(2**32 / 100.0), phase0=phase0, period0=period0,
+                             shift=12))
+    case.start()
+    number = case.block(streams, order="random")
+    worst = max(abs(r.tie) for n, c, r in case.results if n == number)
+    assert worst < 6 * PS, f"reference: TIE {worst / PS:.2f} ps against the fitted clock"
+    case.log.append(f"fitted start {phase0 / 2**32:.3f} ps from t0 {time0 / PS:.3f} ps, period "
+                    f"{period0 / 2**24:.6f} ps, worst TIE {worst / PS:.2f} ps")
+    group = case.group()
+    case.expect_sums(group)
+    case.expect_ddj(group, channels=[0])
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
     return case
 
 
@@ -353,6 +421,38 @@ def case_pll_offset(seed):
     case.params = [1, bound]
     group = case.group()
     case.expect_sums(group, channels=[1])
+
+    # Close a one-record segment on a late edge after a full one, then send a ten-edge tail.
+    # Channel 1 sends the lone edge on time, channel 2 after a 300-UI gap, and channel 3
+    # leaves gaps of 300 and 100,000 UI inside full segments.
+    held_ui = 100.0
+    case.config(pll_config(held_ui, kp=7, ki=9))
+    case.start()
+    streams = {}
+    for channel, (late, gap) in enumerate([(5.0, None), (0.0, None), (0.0, 300)]):
+        source = SerialSource(rng, held_ui, 70000.0 + 19.0 * channel, jitter_uniform(0.5))
+        edges = source.edges(256)
+        source.jitter = jitter_choice([late])
+        edges.append(source.edge(run=gap))
+        source.jitter = jitter_uniform(0.5)
+        edges += source.edges(10)
+        streams[channel] = with_last(edges, [256, 1, 10])
+    source = SerialSource(rng, held_ui, 70000.0, jitter_uniform(0.5))
+    edges = source.edges(100) + [source.edge(run=300)] + source.edges(199)
+    edges += [source.edge(run=100000)] + source.edges(221)
+    streams[3] = with_last(edges, [256, 256, 10])
+    number = case.block(streams, order="round")
+
+    ties = {channel: [r.tie for n, c, r in case.results if n == number and c == channel] for channel in range(CHANNELS)}
+    assert abs(ties[0][256] - 5 * PS) < 2 * PS, f"pll_offset: late lone edge gave TIE {ties[0][256] / PS:.2f} ps"
+    assert ties[2][256] == 0 and ties[3][100] == 0 and ties[3][300] == 0, "pll_offset: no restart after a long gap"
+    case.log.append(f"lone edges: TIE {ties[0][256] / PS:.2f} ps (5 ps late), {ties[1][256] / PS:.2f} ps (on time); "
+                    f"tails from {ties[0][257] / PS:.2f} and {ties[1][257] / PS:.2f} ps")
+    group = case.group()
+    case.expect_sums(group)
+    case.expect_ddj(group, channels=[0, 3])
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
     return case
 
 
@@ -465,12 +565,13 @@ def case_backpressure(seed):
         case.expect(group, RB_LSQ, channel, 0)
         case.expect(group, RB_LSQ, channel, 3)
 
-    # Fill the result queue (FIFO and output register, 17 results) with one segment while
-    # res_tready is low, so that the next segment's backward pass runs without credits. The
-    # one-record segment moves that pass to the channel's other bank.
+    # Fill the result queue with one segment while res_tready is low, so that the next
+    # segment's backward pass runs without credits. That segment is full, because a short
+    # one would be held and have no backward pass. The one-record segment moves that pass
+    # to the channel's other bank.
     for channel in range(CHANNELS):
         for flip in (0, 1):
-            lengths = [1] * flip + [17 - flip, 40]
+            lengths = [1] * flip + [RESULT_QUEUE - flip, model.SEGMENT_EDGES]
             source = SerialSource(rng, ui, 3.0e6 + 2.0e5 * (2 * channel + flip), jitter_gauss(1.0))
             case.block({channel: with_last(source.edges(sum(lengths)), lengths)}, order="round")
     group = case.group()
@@ -549,6 +650,40 @@ def case_ring(seed):
     case.expect(group, RB_DDJ, 0, 8 + 5)
     case.expect(group, RB_DDJ, 1, 120 + 2)
     case.params = [0x71E00100 | CHANNELS]
+
+    # Take CLEAR and START written on consecutive ring cycles, then run the same configuration
+    case.clear()
+    case.start()
+    group = case.group()
+    for channel in range(3):
+        case.expect(group, RB_HIST, channel, 64)
+        case.expect(group, RB_LSQ, channel, 0)
+        case.expect(group, RB_LSQ, channel, 5)
+    case.block(short_streams(rng, ui, 40, start_ps=60000.0), order="round")
+    group = case.group()
+    for channel in range(3):
+        case.expect(group, RB_HIST, channel, 64)
+    case.expect_sums(group, channels=range(3))
+
+    # Write every configuration register with START on the next ring cycle
+    second_ui = nominal_ui(rng)
+    second_start = 150000.0
+    second = ref_config(second_ui, second_ui, second_start, shift=11)
+    second.kp = 5
+    second.ki = 20
+    case.config(second)
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, second_ui, second_start, jitter_gauss(0.7))
+        streams[channel] = with_last(source.edges_from_start(60), [60])
+    case.block(streams, order="round")
+    group = case.group()
+    for channel in range(CHANNELS):
+        case.expect(group, RB_HIST, channel, 64)
+        case.expect(group, RB_LSQ, channel, 5)
+    case.expect_sums(group)
+    case.expect_ddj(group, channels=[3])
     return case
 
 
@@ -607,6 +742,18 @@ def case_reset_clk(seed):
         for word in range(40, 88):
             case.expect(group, RB_HIST, channel, word)
     case.expect_sums(group)
+
+    # Reset with one block's results held at the port and the next block streaming in.
+    # Both are lost, and the block after the reset starts from cleared state.
+    case.block(short_streams(rng, ui, 24, start_ps=200000.0))
+    case.block(short_streams(rng, ui, 64, start_ps=300000.0))
+    case.start()
+    case.block(short_streams(rng, ui, 32, start_ps=400000.0))
+    group = case.group()
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 0)
+        case.expect(group, RB_LSQ, channel, 1)
+        case.expect(group, RB_LSQ, channel, 5)
     return case
 
 
@@ -668,7 +815,7 @@ def case_reset_both(seed):
     return case
 
 
-# Saturate TIE and UI counts, wrap the timestamp, stretch the period
+# Saturate TIE, count long gaps in full, wrap the timestamp, stretch the period
 def case_saturation(seed):
     case = Case("saturation", seed)
     rng = case.rng
@@ -715,26 +862,30 @@ def case_saturation(seed):
     group = case.group()
     case.expect_sums(group)
 
-    # Take intervals just under 2^40 with reciprocals near 2^32, where the rounded
-    # product passes 2^72 and the UI count must still saturate
+    # Take long intervals with reciprocals near 2^32, so that the UI count needs all 32 bits,
+    # each one unit below or at a rounding point. Counts of 255 still step the PLL and
+    # counts from 256 restart it.
     for recip, kp, ki in ((model.MASK32, 1, 0), ((1 << 32) - 127, 2, 3)):
         near_ui = 2**32 / recip
         case.config(model.Config(enable=0xF, ref=0, recip=recip, kp=kp, ki=ki, phase0=0,
                                  period0=round(near_ui * 2**24), shift=16))
         case.start()
-        lowest = -(-((1 << 72) - (1 << 47)) // recip)
         streams = {}
-        passed = 0
+        top = model.ui_count(model.MASK48, recip)
+        wide = 0
+        restarts = 0
         for channel in range(CHANNELS):
             stamp = rng.randint(0, model.MASK48)
             level = rng.randint(0, 1)
             edges = []
             for position in range(160):
                 if (position == 100 and channel % 2 == 0) or rng.random() < 0.08:
-                    interval = rng.choice([lowest - 1, lowest, lowest + 1, model.MASK40,
-                                           rng.randint(lowest, model.MASK40)])
-                    assert model.ui_count(interval, recip) == 255
-                    passed += (interval * recip + (1 << 47)) >> 72
+                    count = rng.choice([255, 256, 257, 1 << 24, rng.randint(256, top), top])
+                    below = rng.randint(0, 1)
+                    interval = -(-((count << 48) - (1 << 47)) // recip) - below
+                    assert model.ui_count(interval, recip) == count - below
+                    wide += interval >> 40 != 0
+                    restarts += count - below > 255
                 else:
                     interval = round((rng.randint(1, 6) + rng.uniform(-0.1, 0.1)) * near_ui * PS)
                 stamp = (stamp + interval) & model.MASK48
@@ -742,8 +893,7 @@ def case_saturation(seed):
                 edges.append((stamp, level))
             streams[channel] = with_last(edges, [100, 60], last_on_full=True)
         case.block(streams, order="round")
-        case.log.append(f"reciprocal {recip:#x}: {passed} intervals whose rounded product passes 2^72, "
-                        f"from {model.MASK40 + 1 - lowest} units below 2^40")
+        case.log.append(f"reciprocal {recip:#x}: {restarts} counts above 255, {wide} intervals of 2^40 units or more")
         group = case.group()
         case.expect_sums(group)
         case.expect_ddj(group)
@@ -816,6 +966,37 @@ def case_commands(seed):
     group = case.group()
     for channel in (2, 3, 0, 1):
         case.expect(group, RB_HIST, channel, 65)
+
+    # Half fill a bank in acquisition A and stop it, then start B with another configuration
+    first_ui = nominal_ui(rng)
+    case.config(pll_config(first_ui, kp=3, ki=8))
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, first_ui, 5.0e5 + 9.0 * channel, jitter_gauss(0.7))
+        streams[channel] = [(time, polarity, False) for time, polarity in source.edges(100)]
+    case.block(streams, order="round", close=True)
+    group = case.group()
+    case.expect_sums(group)
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
+
+    second_ui = nominal_ui(rng)
+    second_start = 9.0e5
+    case.config(ref_config(second_ui, second_ui * (1 - 80e-6), second_start, shift=14))
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, second_ui * (1 - 80e-6), second_start, jitter_gauss(0.7))
+        streams[channel] = with_last(source.edges_from_start(300), [256, 44], last_on_full=True)
+    number = case.block(streams, order="round")
+    worst = max(abs(r.tie) for n, c, r in case.results if n == number)
+    assert worst < 4 * PS, f"commands: TIE {worst / PS:.2f} ps after the second START"
+    group = case.group()
+    case.expect_sums(group)
+    case.expect_ddj(group, channels=[0])
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
     return case
 
 
