@@ -1,0 +1,270 @@
+# Clock tree target check
+
+source flow/settings.tcl
+source flow/corners.tcl
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set sram_count 10
+
+set failures 0
+proc judge {name count detail} {
+  if {$count == 0} {
+    puts [format "PASS %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-22s %d: %s" $name $count $detail]
+    incr ::failures
+  }
+}
+
+# Pick the corner and the source of parasitics
+set corner $::env(CLOCK_CORNER)
+if {$corner eq "slow"} {
+  set libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set libs $fast_libs
+} else {
+  error "CLOCK_CORNER is '$corner', not slow or fast"
+}
+set parasitics extract
+if {[info exists ::env(CLOCK_PARASITICS)]} {
+  set parasitics $::env(CLOCK_PARASITICS)
+}
+if {$parasitics ni {extract placement}} {
+  error "CLOCK_PARASITICS is '$parasitics', not extract or placement"
+}
+set_thread_count 4
+
+# Read the layout with the corner's views
+puts "reading $corner corner views and $::env(CLOCK_DEF)"
+foreach lib $libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_def $::env(CLOCK_DEF)
+set block [ord::get_db_block]
+
+# Trace the clk network from its port
+# Each entry of the frontier is a net, its driver, whether a clock gate lies
+# above it, and whether the path to it inverts.
+set port [$block findBTerm clk]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  judge "clk port" 1 "no clk port or net in $::env(CLOCK_DEF)"
+  exit 1
+}
+set frontier [list [list [$port getNet] clk 0 0]]
+set clock_nets {}
+set drivers {}
+set sinks {}
+set gates 0
+set buffers 0
+set inverters 0
+set strays {}
+for {set level 0} {$level < 64 && [llength $frontier] > 0} {incr level} {
+  set next {}
+  foreach entry $frontier {
+    lassign $entry net driver gated inverted
+    lappend clock_nets $net
+    lappend drivers $driver
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin_name "[$inst getName]/[$mterm getName]"
+      if {[$master isBlock] && [$mterm getSigType] eq "CLOCK"} {
+        lappend sinks [list sram $pin_name $inverted]
+      } elseif {[$master findMTerm GCLK] ne "NULL" && [$mterm getName] eq "CLK"} {
+        incr gates
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend next [list $output "[$inst getName]/GCLK" 1 $inverted]
+        }
+      } elseif {[$mterm getSigType] eq "CLOCK"} {
+        lappend sinks [list [expr {$gated ? "gated" : "register"}] $pin_name $inverted]
+      } elseif {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} [$master getName]] && [$mterm getName] eq "A"} {
+        set flip [regexp {^(INV|CKINV)} [$master getName]]
+        incr [expr {$flip ? "inverters" : "buffers"}]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next [list $output "[$inst getName]/Y" $gated [expr {$inverted ^ $flip}]]
+        }
+      } else {
+        lappend strays $pin_name
+      }
+    }
+  }
+  set frontier $next
+}
+foreach kind {register gated sram} {
+  set count($kind) 0
+}
+foreach sink $sinks {
+  incr count([lindex $sink 0])
+}
+puts "clk reaches $count(register) registers on the tree, $count(gated) registers behind $gates clock gates\
+  and $count(sram) SRAM clock pins, through $buffers buffers and $inverters inverters"
+foreach pin [lrange $strays 0 9] {
+  puts "  clk also reaches $pin, which is not followed"
+}
+
+# Check that the wires are routed
+set unrouted 0
+foreach net $clock_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# Extract parasitics from the routed wires, or estimate them from placement
+# The extraction rules hold no via resistance, so the kit's values are set on
+# the cut layers first. The timer does not see the extracted parasitics until
+# they are written to SPEF and read back.
+if {$parasitics eq "extract"} {
+  puts "extracting parasitics"
+  source $rc_script
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  close [file tempfile spef .spef]
+  write_spef $spef
+  set spef_error [catch {read_spef $spef} spef_message]
+  file delete $spef
+  if {$spef_error} {
+    judge "clock parasitics" 1 "the extracted SPEF does not read back: $spef_message"
+    exit 1
+  }
+} else {
+  puts "estimating parasitics from placement"
+  source $rc_script
+  estimate_parasitics -placement
+}
+
+# Check that every clock net has parasitics
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach driver $drivers {
+  set pin [sta::find_pin $driver]
+  if {$pin eq "NULL" || [lsearch -exact [split $annotation \n] " [get_full_name $pin]"] >= 0} {
+    incr unannotated
+  }
+}
+
+# Read the constraints with the tree in place
+puts "reading $::env(CLOCK_SDC)"
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Remove the OCV derates
+# The targets are nominal, so the constraints' derates are taken out. Early and
+# late arrivals still differ by the Liberty pin capacitance ranges, so both
+# limits are judged on late arrivals and the early spread is only reported.
+unset_timing_derate
+
+# Read the arrival of the rising clk edge at every sink
+# Arrivals count from the edge at the port, so the delay of the constraints'
+# driving cell at clk is part of the insertion delay, as in the timing reports.
+set ps [sta::time_sta_ui 1e-12]
+set missing {}
+set arrivals {}
+foreach sink $sinks {
+  lassign $sink kind pin_name inverted
+  set pin [sta::find_pin $pin_name]
+  set edge [expr {$inverted ? "fall" : "rise"}]
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    lappend missing $pin_name
+    continue
+  }
+  lappend arrivals [list $kind [get_full_name $pin] [expr {$early / $ps}] [expr {$late / $ps}]]
+}
+
+# Report the extremes of each kind of sink
+foreach kind {register gated sram all} {
+  set group [expr {$kind eq "all" ? $arrivals : [lsearch -all -inline -index 0 $arrivals $kind]}]
+  if {[llength $group] == 0} {
+    puts [format "%-8s %6d sinks" $kind 0]
+    continue
+  }
+  set by_late [lsort -real -index 3 $group]
+  set first [lindex $by_late 0]
+  set last [lindex $by_late end]
+  set early_min [lindex [lsort -real -index 2 $group] 0 2]
+  puts [format "%-8s %6d sinks, late arrival %.1f to %.1f ps, early arrival from %.1f ps" \
+    $kind [llength $group] [lindex $first 3] [lindex $last 3] $early_min]
+  puts "  earliest [lindex $first 1]"
+  puts "  latest   [lindex $last 1]"
+  set extremes($kind) [list $first $last $early_min]
+}
+
+# Compare the sinks with the registers that the timer clocks on clk
+set timed {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set timed [get_full_name $pin] 1
+}
+set traced {}
+foreach entry $arrivals {
+  dict set traced [lindex $entry 1] 1
+}
+set uncovered 0
+foreach name [dict keys $timed] {
+  if {![dict exists $traced $name]} {
+    if {$uncovered < 10} {
+      puts "  $name is clocked by clk but not found on the traced network"
+    }
+    incr uncovered
+  }
+}
+set extra 0
+foreach name [dict keys $traced] {
+  if {![dict exists $timed $name]} {
+    if {$extra < 10} {
+      puts "  $name is on the traced network but not a register of clk"
+    }
+    incr extra
+  }
+}
+foreach name [lrange $missing 0 9] {
+  puts "  $name has no clk arrival"
+}
+
+# Judge the targets
+if {$parasitics eq "extract"} {
+  judge "clock routing" [expr {$unrouted + $unannotated}] \
+    "[llength $clock_nets] clk nets, $unrouted without wires, $unannotated without extracted parasitics"
+} else {
+  puts "  parasitics are estimated from placement, not extracted from wires"
+  judge "clock parasitics" $unannotated "[llength $clock_nets] clk nets, $unannotated without estimated parasitics"
+}
+set srams [lsearch -all -inline -index 0 $arrivals sram]
+set misnamed [llength [lsearch -all -inline -not -regexp -index 1 $srams {^u_[^/]*\.u_ram/clk$}]]
+judge "sram clock pins" [expr {abs([llength $srams] - $sram_count) + $misnamed}] \
+  "[llength $srams] found on the tree, $sram_count expected as u_*.u_ram/clk"
+judge "sink coverage" [expr {$uncovered + $extra + [llength $missing] + [llength $strays] + ($count(register) == 0)}] \
+  "[llength $arrivals] sinks timed, [dict size $timed] clk registers in the timer, [llength $strays] other loads of the network"
+if {![info exists extremes(all)]} {
+  judge "insertion delay" 1 "no clk sink found"
+  judge "skew" 1 "no clk sink found"
+} else {
+  lassign $extremes(all) first last early_min
+  set insertion [lindex $last 3]
+  set skew [expr {[lindex $last 3] - [lindex $first 3]}]
+  judge "insertion delay" [expr {$insertion > $insertion_limit}] \
+    [format "%.1f ps at %s, corner %s, limit %.0f ps" $insertion [lindex $last 1] $corner $insertion_limit]
+  judge "skew" [expr {$skew > $skew_limit}] \
+    [format "%.1f ps from %s to %s, corner %s, limit %.0f ps (%.1f ps against the earliest early arrival)" \
+      $skew [lindex $first 1] [lindex $last 1] $corner $skew_limit [expr {$insertion - $early_min}]]
+}
+
+if {$failures > 0} {
+  puts "clock tree check FAIL ($failures) at corner $corner"
+  exit 1
+}
+puts "clock tree check PASS at corner $corner"
