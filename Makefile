@@ -54,7 +54,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
 bench-signoff:
-	signoff run signoff/alofi_tie.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/alofi_tie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 .PHONY: all floorplan place ci-flow picture slice-check floorplan-check layout-checks early clean-layout FORCE
 
