@@ -951,10 +951,13 @@ Floorplan
 Sizes
 -----
 
-The floorplan script derives the core from the synthesized netlist. It sums
-the area of the standard cells and the SRAMs, divides it by the 54% starting
-utilization, and shapes the result at 2:1 with the height rounded to an even
-number of 0.27 um rows. The first full netlist gives the sizes below.
+The outline was derived from the netlist of RTL freeze and is now fixed. The
+floorplan script summed the area of the standard cells and the SRAMs, divided
+it by the 54% starting utilization, and shaped the result at 2:1 with the
+height rounded to an even number of 0.27 um rows. The settings now hold that
+outline (``frozen_core``), and the script keeps it for every later netlist, so
+that a change of the netlist shows as a change of the starting utilization,
+which the floorplan check holds to 54% within half a point.
 
 .. list-table::
    :header-rows: 1
@@ -962,25 +965,24 @@ number of 0.27 um rows. The first full netlist gives the sizes below.
 
    * - Item
      - Size
-   * - Standard cells
-     - 32,946 cells, 9,626 of them registers, 5,627 um²
+   * - Standard cells at RTL freeze
+     - 41,996 cells, 11,472 of them registers, 6,969 um²
    * - SRAMs
      - 10 x 16.72 x 42.00 um = 7,022 um²
    * - Cells and SRAMs
-     - 12,649 um²
-   * - Core at 54% starting utilization
-     - 23,424 um², so 216.00 x 108.00 um (400 rows) at 2:1
+     - 13,992 um²
+   * - Core
+     - 227.88 x 113.94 um (422 rows, 25,965 um²), 53.9% full at the start
    * - Die
-     - Core plus 1.08 um on each side, 218.16 x 110.16 um
+     - Core plus 1.08 um on each side, 230.04 x 116.10 um
    * - Bank column height
-     - 42 + 24 + 42 = 108 um
+     - 42 + 29.94 + 42 = 113.94 um
    * - Bank block width
      - 2 x (2 x 16.72 + 8) + 2 = 84.88 um
 
-The core is 54.2% full at the start, slightly above 54% because its height is
-rounded to whole row pairs. The plan's estimate of 6,500 um² of cells gave
-224 x 112 um, and each later netlist moves the outline by a few microns. The
-outline is fixed at RTL freeze, which has not yet happened.
+The core is 53.9% full at the start, slightly under 54% because its height is
+rounded to whole row pairs. The first full netlist gave 216.00 x 108.00 um,
+and the netlist of the second plan review grew it to the outline above.
 
 The bank column sets a floor on the core. Two SRAM rows of 42 um need a
 central channel of at least 20 um between them, so the core height is at least
@@ -1108,21 +1110,50 @@ Signals route on M2 to M7, and M1 is left to the cells' own pins, so that
 signal wires stay on M1 to M7. Clocks route on M4 to M7. Supply wires use M1,
 M2, M8 and M9 only.
 
+The M8 straps connect to M9 with the same two cut columns and single row as
+the stacks beneath them, so that the two V8 arrays at a crossing coincide.
+Offset by half a cut pitch, they broke the V8 cut spacing at 900 places.
+
 Static IR drop must stay within 3% on each rail, with 1.5 mW assumed for each
 SRAM (15 mW for the ten) and the cells' power taken from the workload run's
-activity. No IR analysis has run on this grid yet, so the strap widths and
-pitches are not yet shown to meet it.
+activity. Sign-off feeds each rail over its supply pins on the M9 straps.
 
 
 Clock tree
 ==========
 
-The ``clk`` root is the pin at the centre of the south edge. The ten SRAM
-clock pins hang on the register tree with no branch of their own, and the tree
-meets an insertion delay of at most 350 ps and a skew of at most 80 ps, so that
-the single-cycle neighbours see a matching clock. The farthest sinks are the
-north banks' clock pins, about 200 um from the root. ``ring_clk`` gets its own
-small tree from the north edge with no insertion target.
+The ``clk`` root is the pin at the centre of the south edge. One tree serves
+every ``clk`` sink: the registers, the registers behind the clock gates and
+the ten SRAM clock pins. An SRAM clock pin loads 25 fF, so the tree builder
+gives each SRAM a leaf buffer of its own, one or two levels below a node that
+also clocks registers. The SRAMs are not taken off the net and given a macro
+tree, because hung onto leaf nets afterwards they were clocked 130 ps after
+the registers (see the runs' record of the first routed pass).
+
+The tree uses LVT buffers of drive 4, 8 and 12, with BUFx12 at the root, up to
+24 sinks per leaf within 30 um, and wires valued as M5 while it is built. Its
+skew is bounded at 40 ps. Clock nets route on M4 to M7. The tree must meet an
+insertion delay of at most 350 ps and a skew of at most 80 ps at each corner,
+so that the single-cycle neighbours see a matching clock. The project's
+clock-tree check measures both on the routed, extracted design without
+derates.
+
+.. list-table:: Clock tree at RTL freeze (routed)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - Latest ``clk`` arrival
+     - 280.5 ps
+     - 162.1 ps
+   * - Skew over every sink
+     - 40.6 ps
+     - 20.9 ps
+
+``ring_clk`` gets its own small tree from the north edge with no insertion
+target.
 
 The SRAM views are typical only, so SRAM timing figures at the slow and
 fast corners are estimates. The read data arrives 218 ps after the clock and
@@ -1151,10 +1182,11 @@ no register stops shifting when its functional enable is low.
 Threshold voltages
 ==================
 
-SLVT cells make up at most 28% of the placed cells. LVT and RVT cells are not
-restricted. Synthesis uses LVT and SLVT cells and holds the SLVT share below
-the limit (11.3% in the first full netlist). Repair in the layout flow, as far
-as it runs now, adds LVT cells only.
+SLVT cells make up at most 28% of the placed logic cells (taps, fillers and
+decaps left out). LVT and RVT cells are not restricted. Synthesis uses LVT and
+SLVT cells and holds the SLVT share below the limit (16.2% at RTL freeze). The
+layout flow bars SLVT and RVT cells, so every cell that repair resizes or adds
+is LVT, and the routed design of RTL freeze holds 0.8% SLVT cells.
 
 
 Bit-slice placement

@@ -39,6 +39,15 @@ set core_rows [expr {2 * round($core_height / $row_height / 2.0)}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {round($core_height * $core_aspect / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+
+# Keep the outline that was fixed at RTL freeze
+# A later netlist then shows as a change of starting utilization, which the
+# floorplan check judges, and not as a new outline.
+if {[info exists frozen_core]} {
+  puts [format "core from the netlist would be %.3f x %.3f um" $core_width $core_height]
+  lassign $frozen_core core_width core_height
+  set core_rows [expr {round($core_height / $row_height)}]
+}
 set central_channel [expr {$core_height - $bank_row_height}]
 puts [format "core %.3f x %.3f um, %d rows, central channel %.2f um" \
   $core_width $core_height $core_rows $central_channel]

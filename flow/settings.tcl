@@ -34,6 +34,7 @@ set site_width 0.054
 # Floorplan
 set core_utilization 0.54
 set core_aspect 2.0
+set frozen_core {227.880 113.940}
 set core_margin 1.08
 set macro_halo 2.0
 set bank_pin_channel 8.0
