@@ -27,8 +27,8 @@ Flow
 The netlist grew by 4,518 cells, most of them in the clock model's reference
 product, and the core grew to 227.88 x 113.94 um at 53.9%. After the tree,
 setup repair left -26.6 ps at the flow's placement estimate, and -9.6 ps at
-global routing. Routed repair on extracted wires closed it to +21.8 ps by the
-flow's own timing. Hold repair added 5,595 buffers after the tree and 718 at
+global routing. Routed repair on extracted wires closed it to +21.8 ps setup and
++5.7 ps hold by the flow's own timing. Hold repair added 5,595 buffers after the tree and 718 at
 global routing. Global routing ended with 697 tracks on 686 gcell edges over
 the adjusted capacity, all below the real capacity, and the tightest gcell at
 105% of what detailed routing can fill, near (136, 80) um. Detailed routing
@@ -39,7 +39,6 @@ ended with no marker.
    sram clock u_replay.u_bank2.u_ram joins the register tree 2 levels up, at clknet_leaf_13_clk with 686 registers below
    sram clock u_stats.u_hist_a.u_ram joins the register tree 1 levels up, at clknet_5_26__f_clk with 27 registers below
    [INFO DRT-0199]   Number of violations = 0.
-   [INFO RCX-0910] Routed: setup slack 21.849, total 0.000, hold slack 5.740, pins at or over limits 0.
 
 Sign-off
 --------

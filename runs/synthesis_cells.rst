@@ -53,10 +53,9 @@ Timing at the slow corner
 -------------------------
 
 Synthesis reports the clock met by its estimate of the layout, which counts
-wires, a clock tree and the buffers that layout will put on heavy nets::
-
-  Note: [FLOW-040] 32449 cells, 9803 of them registers, area 12507.6; the clock
-  of 889 ps is met with 0 ps to spare, by an estimate of the layout
+wires, a clock tree and the buffers that layout will put on heavy nets: 32,449
+cells, 9,803 of them registers, an area of 12,507.6 um², and the clock of
+889 ps met with 0 ps to spare. The log line is quoted in ``tools/README.rst``.
 
 The same netlist timed with ideal clocks and no buffering of heavy nets gives a
 worst setup slack of -78.9 ps and a total of -15.9 ns over 602 endpoints. The
