@@ -146,6 +146,24 @@ $(GDS): $(PNR_DIR)/final.odb scripts/stream_gds.py
 	  || { tail -n 20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $(LOG_DIR)/gds.log
 
+# Hand-off views: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF and SDC
+VIEW_DIR := $(PNR_DIR)/views
+.PHONY: views
+views: $(GDS) $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib
+
+$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: $(PNR_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: slow corner, log in $(LOG_DIR)/views_slow.log"
+	@VIEW_CORNER=slow SDC=constraints/func.sdc $(PNR) flow/views.tcl > $(LOG_DIR)/views_slow.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/views_slow.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP)_FF.lib: $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib
+	@echo "views: fast corner, log in $(LOG_DIR)/views_fast.log"
+	@VIEW_CORNER=fast SDC=constraints/func.sdc $(PNR) flow/views.tcl > $(LOG_DIR)/views_fast.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/views_fast.log; exit 1; }
+	@cp $(GDS) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
 LAYOUT_PICTURE := doc/layout.png
 layout-picture: $(LAYOUT_PICTURE)
 
