@@ -223,7 +223,7 @@ slice-check-final: $(PNR_DIR)/final.odb
 	  status=$$?; grep -E '^(FAIL|slice|u_)' $(LOG_DIR)/slice_check_final.log; exit $$status
 
 scan-check-final: $(PNR_DIR)/final.odb
-	scripts/scan_shift_check.py $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt
+	scripts/scan_shift_check.py $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains_cts.txt
 
 floorplan-check-final: $(PNR_DIR)/final.odb
 	@$(MAKE) --no-print-directory floorplan-check CHECKPOINT=final PLACED_STAGE=detail
