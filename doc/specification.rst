@@ -1138,7 +1138,7 @@ so that the single-cycle neighbours see a matching clock. The project's
 clock-tree check measures both on the routed, extracted design without
 derates.
 
-.. list-table:: Clock tree at RTL freeze (routed)
+.. list-table:: Clock tree of the routed design (run 008)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1146,11 +1146,11 @@ derates.
      - SS
      - FF
    * - Latest ``clk`` arrival
-     - 280.5 ps
-     - 162.1 ps
+     - 275.3 ps
+     - 159.0 ps
    * - Skew over every sink
-     - 40.6 ps
-     - 20.9 ps
+     - 39.7 ps
+     - 19.4 ps
 
 ``ring_clk`` gets its own small tree from the north edge with no insertion
 target.
@@ -1167,7 +1167,12 @@ The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
 and chain 15 the ``ring_clk`` flops, so no chain crosses a clock. The longest
 of chains 0 to 14 is at most 10% longer than the shortest. Flops are swapped
 to ``SDFHx*`` cells after the floorplan and stitched by location after the
-first global placement. The SDFH cell's output is QN, so a chain inverts at
+first global placement. Once the clock tree stands, each chain keeps its flops
+but visits the flops of one leaf buffer together, with its last flop in
+place. A scan link between two leaf buffers takes a hold buffer in most cases,
+and one under a single leaf buffer needs none, so the new order removes about
+4,000 hold buffers. The order after the tree is recorded in
+``scan_chains_cts.txt`` beside the layout. The SDFH cell's output is QN, so a chain inverts at
 each flop. No chain ends on a synchronizer's first stage, because that stage
 may feed nothing but the second. The RTL carries the scan ports with
 ``scan_out`` tied low.
@@ -1186,7 +1191,7 @@ SLVT cells make up at most 28% of the placed logic cells (taps, fillers and
 decaps left out). LVT and RVT cells are not restricted. Synthesis uses LVT and
 SLVT cells and holds the SLVT share below the limit (16.2% at RTL freeze). The
 layout flow bars SLVT and RVT cells, so every cell that repair resizes or adds
-is LVT, and the routed design of RTL freeze holds 0.8% SLVT cells.
+is LVT, and the routed design (run 008) holds 0.8% SLVT cells.
 
 
 Bit-slice placement

@@ -17,6 +17,7 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 005   Retimed datapath placed                detailed placement  +33.2      0         -2.0       0.0996     n/a    14,360       d01ec32
 006   First routed pass and whole sign-off   sign-off            +26.8      0         +5.9       516 (a)    0      15,102       4e4625c
 007   RTL freeze, routed and signed off      sign-off            +28.7      0         +4.0       697 (a)    0      16,034       b9d7044
+008   Scan chains restitched by clock leaf   sign-off            +34.7      0         +9.0       220 (a)    0      15,777       3da8c4c
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
