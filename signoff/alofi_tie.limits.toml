@@ -63,3 +63,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_edges_per_kcycle_per_channel"
 min = 245
+
+# outline fixed at RTL freeze: a 230.04 x 116.10 um die around a 227.88 x 113.94 um core, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26707
+max = 26708
