@@ -43,6 +43,45 @@ proc registers_below {net} {
   return $count
 }
 
+# Lift each SRAM's own clock branch up the tree
+# The SRAM inputs need 50 ps of hold, and their launching registers sit at the
+# same depth, so each input needed hold buffers. The SRAM's own branch is fed
+# from further up, which makes its clock earlier by one buffer per level. Its
+# inputs and read data have hundreds of ps of setup slack to spare.
+proc sram_branch_top {pin} {
+  set net [$pin getNet]
+  set top NULL
+  while {[registers_below $net] == 0} {
+    set top [[$net getFirstOutput] getInst]
+    set net [[$top findITerm A] getNet]
+  }
+  return $top
+}
+
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set top [sram_branch_top [$inst findITerm clk]]
+  if {$top eq "NULL"} {
+    continue
+  }
+  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+    set input [$top findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [$driver getInst]
+    set upper [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr lifted
+  }
+}
+puts "sram clock branches lifted by $lifted levels in all"
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -56,12 +95,12 @@ foreach inst [$block getInsts] {
   puts "sram clock [$inst getName] joins the register tree $levels levels up, at [$net getName] with [registers_below $net] registers below"
 }
 
-# Restitch each chain in clock-leaf order
+# Restitch the chains leaf by leaf
 # A scan path between flops under two different leaf buffers needed a hold
 # buffer in most cases, and one under a single leaf buffer never did (run 007:
-# 5,101 of 9,007 against 0 of 2,449). Each chain therefore visits the flops of
-# one leaf together, in their old order. The last flop keeps its place, so no
-# chain comes to end on a synchronizer's first stage.
+# 5,101 of 9,007 against 0 of 2,449). The chains of each clock are therefore
+# cut again from the clock tree, which they follow leaf by leaf in depth-first
+# order. Each chain keeps its scan_in and scan_out pins and its length.
 proc remove_dead_buffer {inst} {
   if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
     return
@@ -97,58 +136,153 @@ proc output_net {flop} {
   return $net
 }
 
-set chains {}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Find the pin that takes the chain's last bit toward scan_out
+proc scan_out_sink {block chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set sink $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $sink
+    }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+}
+
+# Move a synchronizer's first stage away from the end of a chain
+proc keep_meta_from_end {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *meta_q* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "chain holds only synchronizer first stages"
+  }
+  set flop [lindex $chain $index]
+  return [linsert [lreplace $chain $index $index] end $flop]
+}
+
+# List the clock nets below a net depth first, siblings from west to east
+# Two leaves under one parent differ only in their leaf buffers, so a scan link
+# between them sees little skew and variation, while one between leaves that
+# part at the root sees the variation of the whole tree.
+proc tree_order {net} {
+  set order [list $net]
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend children [list [$output getNet] {*}[centre $inst]]
+      }
+    }
+  }
+  foreach child [lsort -real -index 1 $children] {
+    lappend order {*}[tree_order [lindex $child 0]]
+  }
+  return $order
+}
+
+# Read the chains of the placement stage
+set chains [dict create]
+set chain_clock [dict create]
 set file [open $pnr_dir/scan_chains.txt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> chain clock count]} {
-    lappend chains [list $chain $clock {}]
+    dict set chains $chain {}
+    dict set chain_clock $chain $clock
   } elseif {[string trim $line] ne ""} {
     set name [string trim $line]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "scan flop $name of the chain record is not in the design"
     }
-    lset chains end 2 [linsert [lindex $chains end 2] end $inst]
+    dict lappend chains $chain $inst
   }
 }
 close $file
 
+# Note each chain's first and last connection
+set start_nets {}
+dict for {chain flops} $chains {
+  set start($chain) [[[lindex $flops 0] findITerm SI] getNet]
+  set finish($chain) [scan_out_sink $block $chain]
+  lappend start_nets $start($chain)
+}
+
+# Cut each clock's chains again from its leaves
 set removed_buffers 0
 set same_leaf 0
-set record [open $pnr_dir/scan_chains_cts.txt w]
-foreach entry $chains {
-  lassign $entry chain clock flops
-  set start [[[lindex $flops 0] findITerm SI] getNet]
-  set last [lindex $flops end]
-
-  # Group the flops by leaf net
-  set groups [dict create]
-  foreach flop [lrange $flops 0 end-1] {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
-  }
-  set order [concat {*}[dict values $groups] [list $last]]
-
-  # Take the old links off, then link the new order
-  set old_nets {}
-  foreach flop $order {
-    set si [$flop findITerm SI]
-    lappend old_nets [$si getNet]
-    $si disconnect
-  }
-  set net $start
-  set previous ""
-  foreach flop $order {
-    [$flop findITerm SI] connect $net
-    if {$previous ne "" && [[$previous findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
-      incr same_leaf
+set new_chains [dict create]
+foreach clock [lsort -unique [dict values $chain_clock]] {
+  set members {}
+  set flops {}
+  dict for {chain clock_of} $chain_clock {
+    if {$clock_of eq $clock} {
+      set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      lappend members [list $chain [$box xMin]]
+      lappend flops {*}[dict get $chains $chain]
     }
-    set net [output_net $flop]
-    set previous $flop
   }
+  set members [lsort -integer -index 1 $members]
 
-  # Remove the buffers that only served the old links
-  foreach old $old_nets {
-    if {$old eq "NULL" || $old eq $start} {
+  # Order the flops by their leaf's place in the tree, and by x within a leaf
+  set rank [dict create]
+  set index 0
+  foreach net [tree_order [[$block findBTerm $clock] getNet]] {
+    dict set rank [$net getName] $index
+    incr index
+  }
+  set ranked {}
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $rank $leaf]} {
+      error "scan flop [$flop getName] is not below the $clock tree"
+    }
+    lappend ranked [list $flop [dict get $rank $leaf] [lindex [centre $flop] 0]]
+  }
+  set order [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $ranked]] {lindex $entry 0}]
+  set leaves [llength [lsort -unique [lmap entry $ranked {lindex $entry 1}]]]
+
+  # Give equal cuts to the chains in the order of their scan_in pins
+  set total [llength $order]
+  set index 0
+  foreach member $members {
+    set chain [lindex $member 0]
+    set first [expr {$index * $total / [llength $members]}]
+    set last [expr {($index + 1) * $total / [llength $members] - 1}]
+    dict set new_chains $chain [keep_meta_from_end [lrange $order $first $last]]
+    incr index
+  }
+  puts "clock $clock: $leaves leaves in [llength $members] chains"
+}
+
+# Take the old links off
+dict for {chain flops} $chains {
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    if {$old eq "NULL" || $old in $start_nets} {
       continue
     }
     if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
@@ -158,14 +292,45 @@ foreach entry $chains {
       }
     }
   }
+}
 
-  puts $record "chain $chain $clock [llength $order]"
+# Link the new chains from scan_in to scan_out
+set record [open $pnr_dir/scan_chains_cts.txt w]
+foreach chain [lsort -integer [dict keys $new_chains]] {
+  set order [dict get $new_chains $chain]
+  set net $start($chain)
+  set previous ""
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+      incr same_leaf
+    }
+    set net [output_net $flop]
+    set previous $flop
+  }
+  $finish($chain) disconnect
+  $finish($chain) connect $net
+
+  puts $record "chain $chain [dict get $chain_clock $chain] [llength $order]"
   foreach flop $order {
     puts $record "  [$flop getName]"
   }
 }
 close $record
-puts "scan chains restitched by leaf: $same_leaf links under one leaf buffer, $removed_buffers old link buffers removed"
+
+# Remove scan outputs that now drive nothing
+set unused 0
+dict for {chain flops} $chains {
+  foreach flop $flops {
+    set net [[$flop findITerm QN] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      [$flop findITerm QN] disconnect
+      odb::dbNet_destroy $net
+      incr unused
+    }
+  }
+}
+puts "scan chains restitched by leaf: $same_leaf links under one leaf buffer, $removed_buffers old link buffers removed, $unused unused scan outputs removed"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -178,7 +343,9 @@ report_corner_timing
 # Repair setup, then hold at both corners
 run_hook pre_cts_repair
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

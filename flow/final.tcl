@@ -8,7 +8,9 @@ set_thread_count $route_threads
 set_extraction_rules_file $rcx_rules
 
 # Repair the last violations on extracted wires
+unset_dont_use $hold_cells
 run_hook post_route_repair
+set_dont_use $hold_cells
 
 # Fill the rows
 unset_dont_use $fill_cells

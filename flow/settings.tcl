@@ -86,8 +86,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_cluster_size 24
 set clock_cluster_diameter 30
+set sram_clock_lift 1
 set setup_margin 15
 set hold_margin 10
+# Hold repair may use the kit's delay cells, which the placement list bars
+# with the other weak cells, so that one cell stands in for a string of buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set route_threads 8
 
 # Routing
