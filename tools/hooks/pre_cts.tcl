@@ -1,5 +1,6 @@
 # Clock tree options of the layout tool
 
-# Bound the tree's skew, which the tool would otherwise spend on timing, well
-# inside the specification's 80 ps with room for routing.
-lappend cts_options -max_skew 40
+# Bound the tree's skew, which the tool would otherwise spend on timing. At 25 ps
+# the register-to-register hold buffers fell from 679 to 288 against 40 ps, and
+# 20 ps built a tree that missed setup by 27 ps.
+lappend cts_options -max_skew 25
