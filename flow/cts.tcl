@@ -143,6 +143,9 @@ proc centre {inst} {
 }
 
 # Find the pin that takes the chain's last bit toward scan_out
+# The walk back from the port passes only buffers that serve the port alone. A
+# cell whose output also has functional loads, such as the inverter that gives
+# a swapped flop its Q, ends it.
 proc scan_out_sink {block chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set sink $bterm
@@ -153,7 +156,8 @@ proc scan_out_sink {block chain} {
       error "scan_out\[$chain\] has no driver"
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $loads != 1} {
       return $sink
     }
     set sink [$inst findITerm A]
