@@ -33,6 +33,12 @@ module cdc_answer (
     end
   end
 
+  // Check that a request raised before this domain's reset has fallen when the
+  // reset ends, so that the arming never has to hold one off. The check skips
+  // the first edges, where the reset synchronizer still leaves its start value.
+  assert property (@(posedge clk) $fell(rst) && $past(rst, 4) |-> !req_sync)
+    else $error("cdc_answer: a request from before the reset is still high as the reset ends");
+
   // Take a new request
   assign take = armed_q & !ack_q & req_sync & peer_alive & ready;
 

@@ -267,6 +267,12 @@ module clock_model
     end
   end
 
+  // Check that every forward edge writes its channel's state. The hold tag may
+  // stop the update of a backward edge only, so the tag of a forward read is
+  // never used here.
+  assert property (@(posedge clk) disable iff (rst) valid_q[11] && tag_q[11].forward |=> |update_q)
+    else $error("clock_model: a forward edge left its channel's state unchanged");
+
   // Write phase and period at edge 13, where the channel's next edge takes
   // them at its edges 9 and 11, four cycles later
   logic [PERIOD_W-1:0] period;

@@ -216,6 +216,12 @@ module interval
   assign predict_zero = tag_q[5].forward && tag_q[5].first && !tag_q[5].hold && !cfg_ref;
   assign predict_count = predict_zero ? '0 : count;
 
+  // Check that a forward edge after the first predicts with its own count.
+  // The hold tag may change only a first forward edge here, so the tag of a
+  // later forward read is never used.
+  assert property (@(posedge clk) valid_q[5] && tag_q[5].forward && !tag_q[5].first |-> predict_count == count)
+    else $error("interval: a forward edge after the first lost its prediction count");
+
   // Restart the PLL's phase where the count does not fit its 9-bit step,
   // and at the first edge of a backward pass. The step is zeroed there, so
   // that the clock model predicts the edge itself and its error is 0.
