@@ -164,8 +164,10 @@ Pending means that nothing covers the row yet.
      - Draining is a level. A segment that fills while the block drains
        closes at once, and the channel state is cleared only after all
        accepted records have been replayed.
-     - ``test=commands``, with a STOP in a full-rate stream. A START in a
-       stream of enabled channels is pending.
+     - ``test=commands``, with a STOP in a full-rate stream, and a START
+       written while all four channels stream at one record per cycle into
+       their first banks. Seen to fail on a copy whose segments close only in
+       the first cycle of the drain.
    * - 15
      - minor
      - You write CLEAR, wait until PENDING is 0, and read histogram word 127

@@ -19,6 +19,7 @@ module alofi_tie_tb;
   realtime reset_length;
   realtime last_clk_rise = 0.0;
   realtime last_ring_rise = 0.0;
+  realtime next_ring_rise;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -39,15 +40,91 @@ module alofi_tie_tb;
   end
 
   initial begin
+    realtime nominal;
+    nominal = RING_PHASE;
+    next_ring_rise = RING_PHASE;
     #(RING_PHASE);
     forever begin
       ring_clk = 1'b1;
       last_ring_rise = $realtime;
+      nominal += RING_PERIOD;
+      next_ring_rise = ring_rise_near(nominal);
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(next_ring_rise - $realtime);
     end
   end
+
+  // Model the first synchronizer stage settling either way
+  // Each reset edge, and each ring_clk edge, is placed a few ps before or after
+  // an edge of the receiving clock, as drawn from the seed. Before that edge
+  // the domain takes the new level there, after it one edge later. The ring
+  // offset is the smaller one, so that no reset edge or beat placed after a
+  // ring edge can coincide with it.
+  localparam realtime RING_SKEW = 0.002;
+  localparam realtime RESET_SKEW = 0.004;
+  bit settle_resets = 1'b0;
+  bit settle_ring = 1'b0;
+  int unsigned settle_state = 32'h1;
+  int settled [2][2];
+  int ring_before = 0;
+  int ring_after = 0;
+
+  function automatic bit settle_late();
+    settle_state ^= settle_state << 13;
+    settle_state ^= settle_state >> 17;
+    settle_state ^= settle_state << 5;
+    return settle_state[31];
+  endfunction
+
+  // Place a ring edge beside the clk edge nearest its nominal time, while clk runs at its own period
+  function automatic realtime ring_rise_near(realtime nominal);
+    realtime period;
+    realtime clk_edge;
+    period = clk_low + clk_high;
+    if (!settle_ring || period > clk_period + 1.0e-6 || period < clk_period - 1.0e-6) return nominal;
+    clk_edge = last_clk_rise + period * $rtoi((nominal - last_clk_rise) / period + 0.5);
+    if (settle_late()) begin
+      ring_after++;
+      return clk_edge + RING_SKEW;
+    end
+    ring_before++;
+    return clk_edge - RING_SKEW;
+  endfunction
+
+  // Wait until just before or just after the next edge of the receiving clock
+  task automatic settle_edge(bit ring, bit releasing);
+    realtime clk_edge;
+    bit late;
+    late = settle_late();
+    settled[releasing][late]++;
+    if (ring) begin
+      while (next_ring_rise - RESET_SKEW <= $realtime) @(posedge ring_clk);
+      clk_edge = next_ring_rise;
+    end else begin
+      clk_edge = last_clk_rise + clk_low + clk_high;
+      while (clk_edge - RESET_SKEW <= $realtime) clk_edge += clk_low + clk_high;
+    end
+    if (late) begin
+      #(clk_edge + RESET_SKEW - $realtime);
+    end else begin
+      #(clk_edge - RESET_SKEW - $realtime);
+    end
+  endtask
+
+  // Require both outcomes in every run that models them
+  task automatic settle_summary();
+    string events [2] = '{"assertions", "releases"};
+    if (settle_resets) begin
+      for (int releasing = 0; releasing < 2; releasing++) begin
+        note($sformatf("settling: %0d reset %s taken at the nearest clock edge, %0d one edge later",
+                       settled[releasing][0], events[releasing], settled[releasing][1]));
+        if (settled[releasing][0] == 0 || settled[releasing][1] == 0) fail("settling: a reset outcome never occurred");
+      end
+    end
+    note($sformatf("settling: %0d ring_clk edges just before a clk edge, %0d just after", ring_before, ring_after));
+    if (ring_before == 0 || ring_after == 0) fail("settling: a ring_clk edge outcome never occurred");
+  endtask
 
   // Connect the design and its drivers
   logic        rec_tvalid;
@@ -263,12 +340,16 @@ module alofi_tie_tb;
   endtask
 
   task automatic assert_resets(bit main, bit ring);
-    clear_of_edges();
+    if (!settle_resets) clear_of_edges();
     if (main) begin
+      if (settle_resets) settle_edge(1'b0, 1'b0);
       rst_n = 1'b0;
       u_source.scramble();
     end
-    if (ring) ring_rst_n = 1'b0;
+    if (ring) begin
+      if (settle_resets) settle_edge(1'b1, 1'b0);
+      ring_rst_n = 1'b0;
+    end
   endtask
 
   // Hold for the minimum length, then access each port in its first cycle
@@ -278,15 +359,26 @@ module alofi_tie_tb;
     assert_resets(main, ring);
     if (main) u_check.ready_percent = 50;
     if (clear_inside) clear_in_reset();
-    #(reset_length);
+    hold_reset();
     release_resets(main, ring, next_block, saved_percent);
+  endtask
+
+  // Hold a reset for the minimum length. The settled ring edges are not evenly
+  // spaced, so the edges of both clocks are counted as well.
+  task automatic hold_reset();
+    fork
+      #(reset_length);
+      if (settle_resets) repeat (4) @(posedge ring_clk);
+      if (settle_resets) repeat (8) @(posedge clk);
+    join
   endtask
 
   // Release, start the next block at once and read the ring in its first cycle
   task automatic release_resets(bit main, bit ring, int next_block, int ready_percent);
     beat_t back;
-    clear_of_edges();
+    if (!settle_resets) clear_of_edges();
     if (main) begin
+      if (settle_resets) settle_edge(1'b0, 1'b1);
       rst_n = 1'b1;
       u_check.flush();
       u_check.ready_percent = ready_percent;
@@ -298,6 +390,7 @@ module alofi_tie_tb;
       end
     end
     if (ring) begin
+      if (settle_resets) settle_edge(1'b1, 1'b1);
       ring_rst_n = 1'b1;
       u_ring.transfer(u_ring.make_beat(1'b0, REG_ID, 32'h0), back, 1'b1);
       if (back.data !== params_id()) begin
@@ -351,8 +444,14 @@ module alofi_tie_tb;
     end else begin
       u_source.scramble();
       #(reset_length + RING_PERIOD * 0.37);
-      clear_of_edges();
-      rst_n = 1'b1;
+      if (settle_resets) begin
+        settle_edge(1'b0, 1'b1);
+        rst_n = 1'b1;
+        settle_edge(1'b1, 1'b1);
+      end else begin
+        clear_of_edges();
+        rst_n = 1'b1;
+      end
       ring_rst_n = 1'b1;
       u_source.stop();
     end
@@ -943,7 +1042,10 @@ module alofi_tie_tb;
     run_block(0);
     check_group(0);
 
-    // Read back again with clk slower than ring_clk, so that each acknowledge outlasts several ring cycles
+    // Read back again with clk slower than ring_clk, so that each acknowledge outlasts several ring cycles.
+    // The ring edges keep their nominal times meanwhile.
+    settle_ring = 1'b0;
+    repeat (2) @(posedge ring_clk);
     clk_low = 25.0;
     clk_high = 25.0;
     repeat (2) @(posedge clk);
@@ -952,6 +1054,7 @@ module alofi_tie_tb;
     clk_high = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
     clk_low = clk_period - clk_high;
     repeat (2) @(posedge clk);
+    settle_ring = 1'b1;
     note($sformatf("clk back at %0.3f ns", clk_period));
     check_group(0);
 
@@ -1138,7 +1241,6 @@ module alofi_tie_tb;
   // result held at the port and the next block streaming in. Both ports must stay open
   // through the second edge and be closed after the third.
   task automatic reset_timeline(int held_block, int streaming_block, int next_block);
-    realtime fallen;
     bit open;
     u_check.ready_percent = 0;
     start_block(held_block);
@@ -1146,27 +1248,30 @@ module alofi_tie_tb;
     start_block(streaming_block);
     while (u_source.accepted < u_source.records_in(streaming_block) / 4) @(posedge clk);
     #(clk_period * 0.4);
+    if (settle_resets) settle_edge(1'b0, 1'b0);
     if (rec_tready !== 1'b1 || res_tvalid !== 1'b1) begin
       fail($sformatf("before the timed reset: rec_tready %b res_tvalid %b", rec_tready, res_tvalid));
     end
     rst_n = 1'b0;
-    fallen = $realtime;
 
     // Check each edge from the first after the pin falls
-    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
-      @(posedge clk);
-      #(clk_period * 0.2);
-      open = edge_number < 3;
-      if (rec_tready !== open || res_tvalid !== open) begin
-        fail($sformatf("after edge %0d of rst_n: rec_tready %b res_tvalid %b, expected %b", edge_number, rec_tready,
-                       res_tvalid, open));
+    fork
+      hold_reset();
+      begin
+        for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+          @(posedge clk);
+          #(clk_period * 0.2);
+          open = edge_number < 3;
+          if (rec_tready !== open || res_tvalid !== open) begin
+            fail($sformatf("after edge %0d of rst_n: rec_tready %b res_tvalid %b, expected %b", edge_number,
+                           rec_tready, res_tvalid, open));
+          end
+        end
+        note($sformatf("rst_n with a result held and %0d records streamed: ports closed after edge 3",
+                       u_source.accepted));
+        u_source.scramble();
       end
-    end
-    note($sformatf("rst_n with a result held and %0d records streamed: ports closed after edge 3",
-                   u_source.accepted));
-
-    u_source.scramble();
-    #(fallen + reset_length - $realtime);
+    join
     release_resets(1'b1, 1'b0, next_block, 100);
     wait_block(next_block);
     note($sformatf("block %0d matched after the timed reset", next_block));
@@ -1375,6 +1480,87 @@ module alofi_tie_tb;
     check_group(4);
 
     stop_and_restart(8, 9);
+    start_in_stream(10, 11);
+  endtask
+
+  // Write START while every channel streams at one record per cycle, and CTRL = 0 on the
+  // next ring cycle. That second snapshot arrives while the drain replays, so the records
+  // after the cut are dropped, and the next block runs from the state that START cleared.
+  task automatic start_in_stream(int streamed_block, int next_block);
+    logic [31:0] data [3];
+    logic [31:0] dropped;
+    beat_t beats [$];
+    int taken [NUM_CHANNELS];
+    int cycles;
+    int full_rate;
+    int previous;
+    bit sent;
+    bring_up(4, 1'b0);
+    for (int index = 3; index < 7; index++) u_ring.write_reg(CONFIG_OFFSETS[index], configs[8 * 5 + index]);
+    settle();
+    readback(selector(RB_STATUS, 0, 0), data);
+    dropped = data[0];
+
+    // Let the stream run, then write START and follow the intake until it closes
+    start_block(streamed_block);
+    u_check.ignore_last = 1'b1;
+    while (u_source.accepted < 48 * NUM_CHANNELS) @(posedge clk);
+    #(clk_period * 0.2);
+    beats = {u_ring.make_beat(1'b1, REG_COMMAND, CMD_START), u_ring.make_beat(1'b1, REG_CTRL, configs[8 * 4] & ~32'hF)};
+    sent = 1'b0;
+    fork
+      begin
+        send_acknowledged(beats, "START and CTRL in the stream");
+        sent = 1'b1;
+      end
+    join_none
+    cycles = 0;
+    full_rate = 0;
+    do begin
+      previous = u_source.accepted;
+      @(posedge clk);
+      #(clk_period * 0.2);
+      cycles++;
+      if (u_source.accepted == previous + 1) full_rate++;
+      if (cycles > 2000) fatal("rec_tready never fell after START");
+    end while (rec_tready === 1'b1);
+    repeat (8) @(posedge clk);
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) taken[channel] = u_source.accepted_channel[channel];
+    note($sformatf("block %0d: START in the stream, rec_tready fell after %0d records, %0d %0d %0d %0d per channel",
+                   streamed_block, u_source.accepted, taken[0], taken[1], taken[2], taken[3]));
+    if (full_rate != cycles) fail($sformatf("only %0d of %0d cycles took a record before intake closed", full_rate, cycles));
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (taken[channel] >= 256) fail($sformatf("channel %0d filled its first bank before the START", channel));
+      u_check.trim(channel, taken[channel]);
+    end
+
+    // Replay every record taken, each channel's last with res_tlast, then the state clear
+    wait (sent);
+    cycles = 0;
+    while (u_check.pending() != 0) begin
+      @(posedge clk);
+      if (++cycles > 20000) fatal($sformatf("%0d results before the START never arrived", u_check.pending()));
+    end
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (!u_check.last_seen[channel]) fail($sformatf("channel %0d: last result before START without res_tlast", channel));
+    end
+    u_check.ignore_last = 1'b0;
+    wait_state(STATE_RUNNING);
+    note($sformatf("block %0d: START drained %0d records and cleared the channels", streamed_block,
+                   taken[0] + taken[1] + taken[2] + taken[3]));
+    check_group(7);
+
+    // Drop the rest of the stream, then run the next block from the cleared state
+    while (!u_source.finished) @(posedge clk);
+    readback(selector(RB_STATUS, 0, 0), data);
+    if (data[0] - dropped != 32'(u_source.records_in(streamed_block) - (taken[0] + taken[1] + taken[2] + taken[3]))) begin
+      fail($sformatf("%0d records dropped after the START, expected %0d", data[0] - dropped,
+                     u_source.records_in(streamed_block) - (taken[0] + taken[1] + taken[2] + taken[3])));
+    end
+    u_ring.write_reg(REG_CTRL, configs[8 * 4]);
+    settle();
+    run_block(next_block);
+    check_group(8);
   endtask
 
   // Stop acquisition A with a half-filled bank, present B's records while stopped,
@@ -1509,6 +1695,9 @@ module alofi_tie_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    settle_state = 32'h2545_F491 ^ 32'(seed);
+    settle_resets = test_name == "reset_clk" || test_name == "reset_ring" || test_name == "reset_both";
+    settle_ring = settle_resets || test_name == "ring";
     load_case();
     power_on(test_name == "reset_both");
 
@@ -1530,6 +1719,7 @@ module alofi_tie_tb;
 
     repeat (20) @(posedge ring_clk);
     if (u_check.pending() != 0) fail($sformatf("%0d results never arrived", u_check.pending()));
+    if (settle_ring) settle_summary();
     note($sformatf("test %s done, %0d errors", test_name, errors));
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -997,6 +997,55 @@ def case_commands(seed):
     case.expect_ddj(group, channels=[0])
     for channel in range(CHANNELS):
         case.expect(group, RB_LSQ, channel, 5)
+
+    # Write START while all four channels stream at one record per cycle into their first
+    # banks. The bench keeps the results of the records taken before intake closes, which the
+    # reference mode makes independent of how the drain cuts the segments, and drops the rest.
+    # The START loads the start time and period of the next configuration, whose other
+    # registers are those of the streaming one.
+    stream_ui = nominal_ui(rng)
+    stream_start = 1.2e6
+    case.config(ref_config(stream_ui, stream_ui, stream_start))
+    case.start()
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, stream_ui, stream_start, jitter_gauss(0.7))
+        streams[channel] = [(time, polarity, False) for time, polarity in source.edges_from_start(400)]
+    before = copy.deepcopy(case.alofi)
+    number = case.block(streams, order="round", close=True)
+    for channel, stream in streams.items():
+        taken = rng.randint(40, 200)
+        cut = [stream[:taken], stream[taken:taken + 1], stream[taken + 1:taken + 2]]
+        again = [result for segment in cut
+                 for result in before.replay(channel, [(t, p) for t, p, _ in segment])]
+        expected = [result for n, c, result in case.results if n == number and c == channel][:taken + 2]
+        assert [(r.tie, r.period) for r in again] == [(r.tie, r.period) for r in expected], \
+            f"commands: streamed results of channel {channel} depend on the drain's cut"
+
+    restart_ui = stream_ui * (1 - 150e-6)
+    restart_start = 2.0e6
+    restart = ref_config(stream_ui, restart_ui, restart_start)
+    assert [restart.registers()[k] for k in (0, 1, 2, 7)] == [case.configs[-1].registers()[k] for k in (0, 1, 2, 7)]
+    case.config(restart)
+    case.start()
+    group = case.group()
+    case.expect_sums(group)
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
+
+    streams = {}
+    for channel in range(CHANNELS):
+        source = SerialSource(rng, restart_ui, restart_start, jitter_gauss(0.7))
+        streams[channel] = with_last(source.edges_from_start(300), [256, 44], last_on_full=True)
+    number = case.block(streams, order="round")
+    worst = max(abs(r.tie) for n, c, r in case.results if n == number)
+    assert worst < 4 * PS, f"commands: TIE {worst / PS:.2f} ps after the START in the stream"
+    case.log.append(f"block {number}: worst TIE {worst / PS:.2f} ps from the start time and period of the START")
+    group = case.group()
+    case.expect_sums(group)
+    case.expect_ddj(group, channels=[1])
+    for channel in range(CHANNELS):
+        case.expect(group, RB_LSQ, channel, 5)
     return case
 
 
