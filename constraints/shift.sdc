@@ -25,8 +25,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_case_analysis 1 [get_ports scan_en]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The hand-off views are written without them, so that a design that reads a
+# view counts its own drivers and loads once.
+if {![info exists ::view_boundary]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+}
 
 # Reference edges for the port budgets
 source /opt/signoff/sdc.tcl
