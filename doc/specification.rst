@@ -1083,8 +1083,7 @@ edges on M5.
    * - Scan
      - south
      - Between the bank block and the statistics pair, less one halo at each
-       end. Each chain's ``scan_in`` and ``scan_out`` pins lie together, in
-       chain order.
+       end. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side.
 
 Power grid and routing layers
 -----------------------------
@@ -1130,13 +1129,22 @@ also clocks registers. The SRAMs are not taken off the net and given a macro
 tree, because hung onto leaf nets afterwards they were clocked 130 ps after
 the registers (see the runs' record of the first routed pass).
 
+Once the tree stands, the clock tree stage feeds each SRAM's own branch from
+one level further up, so that the SRAM clock arrives one buffer delay (about
+35 ps at SS) before the registers that launch its inputs. The SRAM view asks
+50 ps of hold on every input, and its inputs and read data keep more than
+230 ps of setup slack at SS, so the earlier clock costs no setup and saves
+most of the hold buffers at the SRAM inputs. A second level would take the
+skew over 80 ps.
+
 The tree uses LVT buffers of drive 4, 8 and 12, with BUFx12 at the root, up to
 24 sinks per leaf within 30 um, and wires valued as M5 while it is built. Its
-skew is bounded at 40 ps. Clock nets route on M4 to M7. The tree must meet an
-insertion delay of at most 350 ps and a skew of at most 80 ps at each corner,
-so that the single-cycle neighbours see a matching clock. The project's
-clock-tree check measures both on the routed, extracted design without
-derates.
+skew is bounded at 25 ps among the registers, which halves the hold repair
+between registers against a bound of 40 ps. Clock nets route on M4 to M7. The
+tree must meet an insertion delay of at most 350 ps and a skew of at most
+80 ps at each corner, SRAM clock pins included, so that the single-cycle
+neighbours see a matching clock. The project's clock-tree check measures both
+on the routed, extracted design without derates.
 
 .. list-table:: Clock tree of the routed design (run 008)
    :header-rows: 1
@@ -1167,14 +1175,21 @@ The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
 and chain 15 the ``ring_clk`` flops, so no chain crosses a clock. The longest
 of chains 0 to 14 is at most 10% longer than the shortest. Flops are swapped
 to ``SDFHx*`` cells after the floorplan and stitched by location after the
-first global placement. Once the clock tree stands, each chain keeps its flops
-but visits the flops of one leaf buffer together, with its last flop in
-place. A scan link between two leaf buffers takes a hold buffer in most cases,
-and one under a single leaf buffer needs none, so the new order removes about
-4,000 hold buffers. The order after the tree is recorded in
+first global placement. Once the clock tree stands, the chains of each clock are cut again from the
+tree. The flops follow their leaf buffers in depth-first order of the tree,
+siblings from west to east, and each chain takes an equal share of that order
+with its own ``scan_in`` and ``scan_out`` pins. A scan link between two leaf
+buffers takes a hold buffer in most cases, and more so when the two leaves
+part near the root, while one under a single leaf buffer needs none. In
+depth-first order almost every link stays under one leaf, and the links that
+cross lie between neighbouring leaves, so the chains need about ten hold
+buffers in all. The order after the tree is recorded in
 ``scan_chains_cts.txt`` beside the layout. The SDFH cell's output is QN, so a chain inverts at
-each flop. No chain ends on a synchronizer's first stage, because that stage
-may feed nothing but the second. The RTL carries the scan ports with
+each flop. No chain ends on a synchronizer's first stage, because in functional
+mode that stage may feed nothing but the second. Every flop is on a chain,
+synchronizer first stages included. A first stage therefore also drives the
+scan input of the next flop in its chain, which is not selected while
+``scan_en`` is 0. The RTL carries the scan ports with
 ``scan_out`` tied low.
 
 Clock gates pass the clock in ``shift`` because their SE pin is ``scan_en``.
