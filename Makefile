@@ -46,7 +46,7 @@ SCRIPT_final := flow/final.tcl
 
 # Continuous integration
 .PHONY: ci model-test bench-signoff
-ci: model-test bench-signoff four-state ci-flow
+ci: model-test bench-signoff four-state channel-bench ci-flow
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
 	$(MAKE) --no-print-directory early
 
@@ -115,12 +115,40 @@ early: $(PNR_DIR)/6_slice_place.odb
 	signoff run signoff/alofi_tie.toml --early $(PNR_DIR)/6_slice_place.def
 
 # Project checks by simulation
-.PHONY: four-state scan-check
+.PHONY: four-state scan-check channel-bench
 four-state:
 	scripts/four_state_check.sh $(RTL_FILES)
 
 scan-check: $(PNR_DIR)/7_place.odb
 	scripts/scan_shift_check.py $(PNR_DIR)/7_place.v $(PNR_DIR)/scan_chains.txt
+
+# The sign-off command builds every bench against a netlist without parameters,
+# so the bench at two and three channels runs here. A first source file sets
+# the channel count and the case folder for the bench top.
+CHANNEL_DIR := build/channels
+CHANNEL_BENCH := tests/models/fakeram_256x64.v tests/models/icg_asap7.v tb/alofi_tb_pkg.sv tb/ring_master.sv \
+  tb/record_source.sv tb/result_checker.sv tb/alofi_channels_tb.sv
+channel-bench:
+	@status=0; \
+	for channels in 2 3; do \
+	  dir=$(CHANNEL_DIR)/n$$channels; log=$$dir/simulation.log; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  echo "channel bench: NUM_CHANNELS = $$channels, log in $$log"; \
+	  python3 tests/gen_channel_cases.py --channels $$channels --out $$dir > $$dir/cases.log 2>&1 \
+	    || { cat $$dir/cases.log; echo "channel bench: NUM_CHANNELS = $$channels FAILED"; status=1; continue; }; \
+	  printf '`define ALOFI_CHANNELS %s\n`define ALOFI_CASES "%s"\n' $$channels $$dir > $$dir/channels.sv; \
+	  : > $$log; \
+	  { timeout 600 $(SIM) $$dir/channels.sv $(RTL_FILES) $(CHANNEL_BENCH); echo "simulation exit $$?"; } >> $$log 2>&1 & \
+	  simulation=$$!; \
+	  tail -n +1 -f --pid=$$simulation $$log | grep --line-buffered -E '^(\[.*\] (ID|configured|block|intake|readback group|workload|channel)|FIGURE|ERROR|BENCH)'; \
+	  wait $$simulation; \
+	  if grep -q '^simulation exit 0$$' $$log && grep -q '^BENCH PASS$$' $$log; then \
+	    echo "channel bench: NUM_CHANNELS = $$channels passed"; \
+	  else \
+	    echo "channel bench: NUM_CHANNELS = $$channels FAILED"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Picture of the placed floorplan
 $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
@@ -219,7 +247,7 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
 # the targets that it does not measure. Every script runs even when one before
 # it fails, and the target fails at the end if any did.
 SIGNOFF_OUT := build/signoff/alofi_tie
-OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state floorplan-check-final \
+OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
   views-check views-compare
 
 SIGNOFF_FLAGS ?=

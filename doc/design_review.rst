@@ -209,7 +209,9 @@ Pending means that nothing covers the row yet.
      - DDJ and least-squares readbacks of an absent channel read 0, as do
        unused least-squares and status indices. The DDJ kind uses index bits
        [2:0].
-     - pending
+     - ``make channel-bench``, which reads both kinds at every index of each
+       absent channel at 2 and 3 channels. Seen to fail on a copy of the RTL
+       whose least-squares readback skips the channel check.
    * - 19
      - minor
      - ``ring_rst_n`` pulses during an acquisition. The ring registers read 0
