@@ -3,89 +3,212 @@ Alofi-TIE integration notes
 ===========================
 
 Alofi-TIE is a flat hard block in ASAP7 that sits between the deep-memory
-controller, which streams edge records into it from the west, and the
+controller, which streams edge records into its west edge, and the
 result-stream block, which takes TIE results from its east edge. Firmware
-reaches it over the register ring on its north edge. It holds ten SRAMs, and
-its outline comes from the synthesized area at 54% starting utilization. With
-the first full netlist the die is 218.16 x 110.16 um around a 216 x 108 um
-core. The outline is fixed at RTL freeze, which has not yet happened, so plan
-for a few microns of change until then. These notes give what you need to place
-and connect it. The ports and registers are specified in the Alofi-TIE
-interface specification.
+reaches it over the register ring on its north edge. The block holds ten
+SRAMs. Its outline was fixed at RTL freeze. The die is 230.04 x 116.10 um, and
+the core is 227.88 x 113.94 um, set in by 1.08 um on each side. Positions in
+these notes are in um from the lower left corner of the die, as in the LEF
+abstract. The ports and registers are specified in the Alofi-TIE interface
+specification.
+
+Figures that depend on the layout come from run 008, whose routed database
+passed the whole sign-off. They stand in the tables of ports, figures and
+scan chains below, and the release run will replace them.
 
 
-Ports and budgets
-=================
+Ports and pins
+==============
 
-.. list-table::
+.. list-table:: Ports and pin positions (run 008)
    :header-rows: 1
-   :widths: 24 10 14 52
+   :widths: 26 12 18 14 30
 
    * - Interface
-     - Edge
+     - Side, layer
+     - Position (um)
      - Clock
-     - Budget
-   * - Record input (``rec_*``)
-     - west
+     - Budget in ``func``
+   * - Record input: ``rec_tvalid``, ``rec_tready``, ``rec_tlast``,
+       ``rec_tid[1:0]``, ``rec_tdata[63:0]``
+     - west, M4
+     - y 45.12 to 70.97
      - ``clk``
      - Input delay 400 ps, output delay 355 ps (``rec_tready``)
-   * - Result output (``res_*``)
-     - east
+   * - Result output: ``res_tvalid``, ``res_tready``, ``res_tlast``,
+       ``res_tid[1:0]``, ``res_tdata[63:0]``
+     - east, M4
+     - y 84.86 to 102.94
      - ``clk``
      - Output delay 355 ps, input delay 400 ps (``res_tready``)
-   * - Register ring (``ring_in_*``, ``ring_out_*``)
-     - north
+   * - Register ring: ``ring_in_*``, ``ring_out_*``
+     - north, M5
+     - x 152.16 to 162.07
      - ``ring_clk``
      - Input and output delay 4.0 ns
-   * - ``clk``, ``rst_n``
-     - south, centre
-     -
-     - Reset asynchronous
    * - ``ring_clk``, ``ring_rst_n``
-     - north
+     - north, M5
+     - x 153.04, x 157.93
      -
      - Reset asynchronous
-   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
-     - south
-     - ``clk``, chain 15 on ``ring_clk``
-     - Input and output delay 4.0 ns in ``shift``
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - x 116.94, x 113.10
+     -
+     - Reset asynchronous
+   * - Scan chains: ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, M5
+     - x 89.57 to 92.57
+     - ``clk``, ``ring_clk`` for chain 15
+     - Input delay 400 ps, output delay 355 ps
+   * - ``scan_en``
+     - south, M5
+     - x 151.79
+     -
+     - Held at 0
+   * - ``VDD``, ``VSS``
+     - M9
+     - over the core
+     -
+     - See section Power
 
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. The record
-pins lie within a band of about 20 um in the middle of the west edge, between
-the block's two rows of edge banks. The result pins lie on the upper part of
-the east edge, above the histogram SRAMs. Pins on the east and west edges are
-on M4, and pins on the north and south edges on M5. ``res_tready`` is the only
-``clk`` input that the block uses without a pin register.
+Each signal pin is a 0.024 x 0.084 um shape on the die edge. A range gives
+the extent of an interface's pins along the edge, and a single value gives a
+pin's centre. The ``scan_in`` and ``scan_out`` pins of each chain lie side by
+side. The LEF abstract holds the shape of each pin.
+
+Every budget counts from the mean clock arrival at the block's registers
+(section Clocks). The budgets assume a ``BUFx4_ASAP7_75t_R`` driver at each
+input and a 5 fF load on each output. Each ``clk`` port is registered next to
+its pin except ``res_tready``, which drives the result register's load enable
+and the FIFO pop directly. The reset pins have no port budget. Each is bounded
+to one ``clk`` period (889 ps in ``func``, 10 ns in ``shift``) from the pin to
+its first synchronizer stage.
+
+The block uses M1 to M7 for signals and M8 and M9 for its grid. The LEF
+abstract covers M1 to M8 over the whole outline and leaves them open only
+within one track pitch of each signal pin, so your router reaches the pins
+from the die edge and crosses the block only on M9.
+
+
+Figures
+=======
+
+.. list-table:: Figures of run 008
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Limit
+   * - Insertion delay of ``clk``, latest arrival at any sink
+     - 275.3 ps at SS, 159.0 ps at FF
+     - 350 ps
+   * - Skew of ``clk`` over every sink
+     - 39.7 ps at SS, 19.4 ps at FF
+     - 80 ps
+   * - Mean arrival of ``clk`` at the registers
+     - 254.7 ps at SS, 146.7 ps at FF
+     -
+   * - Mean arrival of ``ring_clk`` at the registers
+     - 129.5 ps at SS, 74.2 ps at FF
+     -
+   * - Static IR drop (estimate)
+     - 1.26% (8.8 mV) on VDD, 0.64% (4.5 mV) on VSS
+     - 3% on each rail
+   * - Power at the workload (estimate)
+     - 64.8 mW, of which 46.7 mW in the SRAMs
+     -
+
+The project's clock-tree check measures insertion delay and skew from the
+``clk`` pin to all registers and SRAM clock pins, on the routed and extracted
+design without derates. The mean arrivals are the sign-off command's, taken
+with 5% OCV midway between early and late arrival. They are the reference of
+the port budgets.
+
+The power is the sign-off command's figure at the typical corner (TT, 0.70 V,
+25 C), with the activity of the testbench's sustained workload run in
+``func``, at 1.125 GHz on ``clk`` and 100 MHz on ``ring_clk``. Each SRAM
+counts with the power of its view plus the 1.5 mW that the specification
+assumes for it. The activity comes from a simulation without cell delays, so
+glitch power is left out. The IR drop is taken at the same corner and power,
+and its percentages are of 0.70 V.
+
+The SRAM views are typical only, so these figures rest on them and are
+estimates:
+
+* The slack of the paths that start or end at an SRAM, at SS and at FF. The
+  constraints derate the SRAMs' own arcs by 10% each way.
+* The skew, wherever an SRAM clock pin is the earliest or the latest sink,
+  because that pin's load comes from the typical view. In run 008 this holds
+  at SS.
+* The power and the IR drop, in which the SRAMs take the larger part.
 
 
 Clocks
 ======
 
 ``clk`` runs at 1.125 GHz (889 ps) and ``ring_clk`` at 100 MHz, with no phase
-relation between them. In ``shift`` mode both run at 10 ns and ``scan_en`` is
-held at 1. Inside the block the ``clk`` tree has an insertion delay of at most
-350 ps and a skew of at most 80 ps at each corner, measured from the ``clk``
-pin. This matches the single-cycle deep-memory controller and result-stream
-block, so you should balance the chip's ``clk`` tree to this pin as you would
-to one of their clock pins.
+relation between them. In ``shift`` both run at 10 ns. The ``clk`` tree starts
+at the ``clk`` pin in the middle of the south edge and serves all ``clk``
+registers and the ten SRAM clock pins. ``ring_clk`` has a small tree of its
+own from its pin on the north edge and no insertion target.
+
+The block's insertion delay is capped to match the single-cycle deep-memory
+controller and result-stream block. Balance the chip's ``clk`` tree to the
+block's ``clk`` pin as you would to one of their clock pins, and take the mean
+arrival of section Figures as the latency behind the pin. Because the port
+budgets count from that arrival, a neighbour whose registers are clocked at
+the same time as the block's mean sees the budgets as stated. The latest
+arrival and the skew show how far any sink of the block lies from the mean.
+Treat ``ring_clk`` in the same way with its mean arrival. The Liberty models
+also carry each clock's latency, as minimum and maximum clock-tree path arcs.
 
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low, and both may be asserted and released
-asynchronously, because each passes its own synchronizer inside the block.
-Each pin must stay low for at least 8 cycles of ``clk`` and at least 4 cycles
-of ``ring_clk``, whichever is longer, which is 40 ns in ``func`` and 80 ns in
-``shift``.
+domain. Both are active low, and you may assert and release them
+asynchronously, because each passes a two-flop synchronizer and a reset
+register inside the block. No flop has an asynchronous reset. Each pin must
+stay low for at least 8 cycles of ``clk`` and at least 4 cycles of
+``ring_clk``, whichever takes longer. That is 40 ns in ``func`` and 80 ns in
+``shift``. Both clocks must run during either reset, because the other domain
+must also see it.
+
+.. list-table:: Reset timeline at the ports
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge of the domain's clock
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - 3 (4) after the pin falls
+     - ``rec_tready`` and ``res_tvalid`` are low.
+     - Beats sampled up to this edge are still served.
+   * - 4 (5) after the pin falls
+     - First edge of reset. The records accepted before it and the results in
+       the FIFO are discarded.
+     - First edge of reset. Beats sampled from this edge on are lost, and
+       ``ring_out_valid`` is 0 for them.
+   * - 4 (5) after the pin rises
+     - First edge of normal operation. ``rec_tready`` stays low until the
+       ``clk`` domain has its configuration again, has cleared the channel
+       state and RUN is set. ``res_tvalid`` stays low until a new result is
+       ready.
+     - First edge of normal operation. The ring registers read 0.
+
+The figure in brackets applies when the first synchronizer stage goes
+metastable and settles to the old level.
 
 Either reset may be applied alone. After ``rst_n`` the block reloads its
 configuration from the ring node by itself and resumes, but its histogram
-counts are undefined until firmware issues CLEAR, and STATUS bit 5 tells
-firmware that this happened. After ``ring_rst_n`` the ring registers read 0
-and firmware must rewrite them and issue START. While either reset is in
-force, no port of that domain completes a transfer.
+counts are undefined until firmware writes the CLEAR command, and STATUS bit 5
+(CLK_RESET) tells firmware that this happened. After ``ring_rst_n`` the
+``clk`` domain keeps running with the configuration it holds, and firmware
+must rewrite the configuration and write the START command. The Alofi-TIE
+interface specification gives the full rules in section Resets at the ports.
 
 
 Ring node address
@@ -101,20 +224,138 @@ leaves the block one ``ring_clk`` cycle later with ``ring_out_ack`` set.
 Power
 =====
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps,
-0.8 um wide at a 10.8 um pitch, and the chip's grid connects to them. The
-block uses M1 to M7 for signals and M8 and M9 for its grid, so route chip
-signals around it.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, and
+the chip's grid connects to them from above. Below them the block's grid has
+M8 straps and M1 and M2 rails.
 
-The block's static IR drop must stay within 3% on each rail, with 1.5 mW
-assumed for each of its ten SRAMs and the cells' power taken from the
-sustained workload. That 3% is the block's own share. The drop in the chip's
-grid down to the M9 pins adds to it and must fit in the chip's remaining
-budget. No IR analysis of the block has run yet.
+.. list-table:: M9 supply straps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``VSS``
+     - ``VDD``
+   * - Straps
+     - 21
+     - 21
+   * - Width
+     - 0.8 um
+     - 0.8 um
+   * - Pitch
+     - 10.8 um
+     - 10.8 um
+   * - Centre of the westmost strap
+     - x 3.08
+     - x 8.48
+   * - Centre of the eastmost strap
+     - x 219.08
+     - x 224.48
+   * - Extent
+     - the core height, y 1.04 to 115.06
+     - the core height, y 1.07 to 115.03
+
+The westmost strap lies 2.0 um east of the core's west edge. Neighbouring
+``VSS`` and ``VDD`` straps are 4.6 um apart, so a strap of one net or the other
+lies every 5.4 um.
+
+The static IR drop of section Figures stays within the specification's limit
+on each rail. The analysis held each rail at its ideal supply over all 21 of
+its M9 strap shapes, so the figure assumes that every strap is fed along its
+whole length. Connect all 42 straps, each at points closely spaced along it,
+for example with a horizontal grid on the Pad layer that crosses them all. The
+limit is the block's share of the chip's budget. The drop in your grid and at
+the bumps, which depends on where the bumps are placed, adds to the block's
+drop and must fit in the rest of the chip's budget.
+
+
+Test
+====
+
+Scan chains
+-----------
+
+The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops
+and chain 15 the ``ring_clk`` flops, so no chain crosses a clock. Every flop is
+an SDFH cell, whose only output is QN, so each flop inverts the data that
+passes it. The buffers and inverter pairs that timing repair put into the
+chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
+``scan_out`` after *L* shift cycles, inverted when *L* is odd.
+
+.. list-table:: Scan chains (run 008)
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` after *L* cycles
+   * - 0, 1, 5, 6, 7, 11, 12, 14
+     - ``clk``
+     - 732
+     - ``scan_in``
+   * - 2, 3, 4, 8, 9, 10, 13
+     - ``clk``
+     - 731
+     - ``scan_in`` inverted
+   * - 15
+     - ``ring_clk``
+     - 499
+     - ``scan_in`` inverted
+
+The chains hold all 11,472 flops of the routed netlist, so no flop is left
+off a chain. The nine first stages of the synchronizers are on the chains too,
+but none of them ends a chain, so no ``scan_out`` pin is driven by a flop that
+can go metastable. The clock gates hold no scan state. Their test enable is
+``scan_en``, so all registers are clocked while ``scan_en`` is 1. The flow
+records the order of each chain in ``scan_chains_cts.txt`` beside the layout,
+and the netlist gives the same order.
+
+Shift and capture
+-----------------
+
+In ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at 1.
+The shift constraints give each port a 4.0 ns input or output delay against
+the mean arrival of its clock. The ring ports, ``scan_in[15]`` and
+``scan_out[15]`` count from ``ring_clk``, and the other ports from ``clk``.
+Driver, load, uncertainty and OCV are as in ``func``. The clocks need no phase
+relation, because no chain crosses between them. A load takes as many shift
+cycles as the longest chain, so pad the patterns of the shorter chains,
+chain 15 most of all, when both clocks shift together.
+
+Both signed-off modes hold ``scan_en`` constant, so no path from ``scan_en``
+is timed at sign-off. Change it only while both clocks are stopped, or time
+its network yourself from the netlist and SPEF. With ``scan_en`` at 0 the
+capture paths are the functional paths, which ``func`` times at its clock
+periods. A capture pulse no faster than 1.125 GHz on ``clk`` and 100 MHz on
+``ring_clk`` is therefore covered within each clock domain. The clocks are
+asynchronous in every mode, so pulse only one of them in a capture cycle, or
+mask the flops that capture across the crossing.
+
+In normal operation hold ``scan_en`` at 0. The ``scan_out`` pins then follow
+the last flop of each chain, which is a functional register, so they toggle.
+
+SRAMs
+-----
+
+The ten SRAMs are not covered by scan. Their clock is ``clk`` and their
+enables and addresses come from scan flops, so they are read and written at
+random while the chains shift, and their contents do not survive a scan load.
+In a capture cycle their read data enters the read mux and the histogram
+pipeline with values that the patterns do not control. Treat the SRAM outputs
+as unknown and mask the flops that capture them. Logic that only feeds the
+SRAM inputs is not observed by scan.
+
+The block has no memory self-test and no test access to the SRAMs beyond
+their functional use. Firmware can clear the histogram SRAMs and read their
+words back over the ring, while the edge banks are seen only through the
+results that they feed.
 
 
 Hand-off views
 ==============
+
+``make views`` writes the hand-off views into ``build/pnr/views/`` from the
+routed database.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +364,52 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - The routed block, merged with the standard-cell and SRAM layouts
+     - The routed block, merged with the standard-cell layouts. Each SRAM
+       stands in it as an empty cell, ``fakeram_256x64``, because the kit's
+       SRAM has abstract views only. Merge the memory's layout in its place
+       at the chip.
    * - LEF abstract
-     - Outline, pins, M9 supply pins and routing obstructions
+     - Outline, signal pins, the M9 supply pins, and obstructions over M1 to
+       M8 but for the pin openings
    * - Liberty, SS and FF
      - Port timing at the slow corner (0.63 V, 100 C) and the fast corner
+       (0.77 V, 0 C)
    * - Netlist and SPEF
      - The signed-off netlist with its scan chains, and its extracted
        parasitics
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Boundary constraints of ``func`` and ``shift``, one file for each mode
+       and corner (``alofi_tie_func_SS.sdc`` and so on), with ports and clocks
+       only
    * - Slice script and register list
      - The placement of the bit-sliced datapath registers, needed only to
        rebuild the block
+   * - Manifest
+     - ``MANIFEST.tsv``, each file with the commit it was built from and its
+       SHA-256
 
-Figures that involve the SRAMs rest on a typical-only SRAM model and are
-estimates.
+The Liberty models are written with the ``func`` constraints but without
+their driving cell and load, and with a 20 ps transition at every input, so
+that your design counts its own drivers and loads once. Their tables reach
+312 ps of input transition and 92 fF of load. The setup and hold arcs include
+the block's 5% OCV derates, while the clock-to-output and clock-tree arcs are
+nominal, so derate the model as you derate other cells. Against flat timing
+of the netlist and SPEF the models agree within 2 ps at every port but the
+ring inputs, whose setup and hold arcs are up to 10.5 ps pessimistic, because
+the tool that writes the models switches the tied inputs of some gates
+together (run 009).
+
+The port budgets count from the clock arrival at a reference register inside
+the block, which your design cannot see. The boundary SDCs therefore give each
+port delay against the clock port, with that arrival at the file's corner
+added to an input delay or taken off an output delay. At the outputs they lose
+the common clock path between the launching and the reference register, so
+they are pessimistic by up to 16 ps at ``rec_tready`` and about 5 ps at the
+result and ring outputs. To time the boundary without that pessimism, time
+the block flat from its netlist and SPEF.
+
+Sign-off ran DRC and LVS on the GDS with the SRAMs taken as black boxes, each
+given by its LEF pins, so the SRAM areas were not checked.
 
 
 What the block expects of its neighbours
@@ -163,13 +434,12 @@ Register ring
   domain is in reset are dropped. No other node uses the same ``RING_NODE``.
 
 Test controller
-  Drives ``scan_en`` and shifts chains 0 to 14 with ``clk`` and chain 15 with
-  ``ring_clk``, both at 100 MHz. Each flop of a chain inverts the data that
-  passes through it.
+  Drives ``scan_en`` and the chains as section Test describes, with chains 0
+  to 14 on ``clk`` and chain 15 on ``ring_clk``.
 
 Firmware
   Writes the configuration before START and changes it only between
-  acquisitions. Issues CLEAR after each ``rst_n``. Starts a new acquisition
-  before the least-squares sums can wrap, which at a UI of 100 ps is after
-  569,254 UI (56.9 us of data), as derived in the Alofi-TIE specification,
-  section Least-squares sums.
+  acquisitions. Writes the CLEAR command after each ``rst_n``. Starts a new
+  acquisition before the least-squares sums can wrap, which at a UI of 100 ps
+  is after 569,254 UI (56.9 us of data), as derived in the Alofi-TIE
+  specification, section Least-squares sums.
