@@ -12,15 +12,15 @@ these notes are in um from the lower left corner of the die, as in the LEF
 abstract. The ports and registers are specified in the Alofi-TIE interface
 specification.
 
-Figures that depend on the layout come from run 008, whose routed database
-passed the whole sign-off. They stand in the tables of ports, figures and
+Figures that depend on the layout come from run 012, the release run, whose
+routed database passed the whole sign-off under its release bars. They stand in the tables of ports, figures and
 scan chains below, and the release run will replace them.
 
 
 Ports and pins
 ==============
 
-.. list-table:: Ports and pin positions (run 008)
+.. list-table:: Ports and pin positions (run 012)
    :header-rows: 1
    :widths: 26 12 18 14 30
 
@@ -94,7 +94,7 @@ from the die edge and crosses the block only on M9.
 Figures
 =======
 
-.. list-table:: Figures of run 008
+.. list-table:: Figures of run 012
    :header-rows: 1
    :widths: 40 40 20
 
@@ -102,22 +102,23 @@ Figures
      - Value
      - Limit
    * - Insertion delay of ``clk``, latest arrival at any sink
-     - 275.3 ps at SS, 159.0 ps at FF
+     - 256.7 ps at SS, 148.7 ps at FF
      - 350 ps
    * - Skew of ``clk`` over every sink
-     - 39.7 ps at SS, 19.4 ps at FF
+     - 69.0 ps at SS, 40.1 ps at FF, of which 30.3 ps and 18.8 ps among
+       the registers
      - 80 ps
    * - Mean arrival of ``clk`` at the registers
-     - 254.7 ps at SS, 146.7 ps at FF
+     - 238.8 ps at SS, 136.5 ps at FF
      -
    * - Mean arrival of ``ring_clk`` at the registers
-     - 129.5 ps at SS, 74.2 ps at FF
+     - 132.6 ps at SS, 75.9 ps at FF
      -
    * - Static IR drop (estimate)
-     - 1.26% (8.8 mV) on VDD, 0.64% (4.5 mV) on VSS
+     - 1.09% (7.7 mV) on VDD, 0.64% (4.5 mV) on VSS
      - 3% on each rail
    * - Power at the workload (estimate)
-     - 64.8 mW, of which 46.7 mW in the SRAMs
+     - 64.6 mW, of which 46.6 mW in the SRAMs
      -
 
 The project's clock-tree check measures insertion delay and skew from the
@@ -140,8 +141,8 @@ estimates:
 * The slack of the paths that start or end at an SRAM, at SS and at FF. The
   constraints derate the SRAMs' own arcs by 10% each way.
 * The skew, wherever an SRAM clock pin is the earliest or the latest sink,
-  because that pin's load comes from the typical view. In run 008 this holds
-  at SS.
+  because that pin's load comes from the typical view. In run 012 an SRAM
+  clock pin is the earliest sink at both corners.
 * The power and the IR drop, in which the SRAMs take the larger part.
 
 
@@ -151,8 +152,11 @@ Clocks
 ``clk`` runs at 1.125 GHz (889 ps) and ``ring_clk`` at 100 MHz, with no phase
 relation between them. In ``shift`` both run at 10 ns. The ``clk`` tree starts
 at the ``clk`` pin in the middle of the south edge and serves all ``clk``
-registers and the ten SRAM clock pins. ``ring_clk`` has a small tree of its
-own from its pin on the north edge and no insertion target.
+registers and the ten SRAM clock pins. The SRAM clock pins are fed one buffer
+level above the registers on purpose, so that they arrive about 35 ps earlier
+at SS and their inputs need few hold buffers. They are therefore the earliest
+sinks of the tree. ``ring_clk`` has a small tree of its own from its pin on
+the north edge and no insertion target.
 
 The block's insertion delay is capped to match the single-cycle deep-memory
 controller and result-stream block. Balance the chip's ``clk`` tree to the
@@ -281,7 +285,7 @@ passes it. The buffers and inverter pairs that timing repair put into the
 chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
 ``scan_out`` after *L* shift cycles, inverted when *L* is odd.
 
-.. list-table:: Scan chains (run 008)
+.. list-table:: Scan chains (run 012)
    :header-rows: 1
    :widths: 34 14 18 34
 

@@ -1146,7 +1146,7 @@ tree must meet an insertion delay of at most 350 ps and a skew of at most
 neighbours see a matching clock. The project's clock-tree check measures both
 on the routed, extracted design without derates.
 
-.. list-table:: Clock tree of the routed design (run 008)
+.. list-table:: Clock tree of the routed design (run 012)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1154,11 +1154,17 @@ on the routed, extracted design without derates.
      - SS
      - FF
    * - Latest ``clk`` arrival
-     - 275.3 ps
-     - 159.0 ps
+     - 256.7 ps
+     - 148.7 ps
+   * - Earliest ``clk`` arrival, an SRAM clock pin
+     - 187.7 ps
+     - 108.7 ps
    * - Skew over every sink
-     - 39.7 ps
-     - 19.4 ps
+     - 69.0 ps
+     - 40.1 ps
+   * - Skew among the registers
+     - 30.3 ps
+     - 18.8 ps
 
 ``ring_clk`` gets its own small tree from the north edge with no insertion
 target.
@@ -1206,7 +1212,7 @@ SLVT cells make up at most 28% of the placed logic cells (taps, fillers and
 decaps left out). LVT and RVT cells are not restricted. Synthesis uses LVT and
 SLVT cells and holds the SLVT share below the limit (16.2% at RTL freeze). The
 layout flow bars SLVT and RVT cells, so every cell that repair resizes or adds
-is LVT, and the routed design (run 008) holds 0.8% SLVT cells.
+is LVT, and the routed design (run 012) holds 0.8% SLVT cells.
 
 
 Bit-slice placement

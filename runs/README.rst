@@ -18,6 +18,10 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 006   First routed pass and whole sign-off   sign-off            +26.8      0         +5.9       516 (a)    0      15,102       4e4625c
 007   RTL freeze, routed and signed off      sign-off            +28.7      0         +4.0       697 (a)    0      16,034       b9d7044
 008   Scan chains restitched by clock leaf   sign-off            +34.7      0         +9.0       220 (a)    0      15,777       3da8c4c
+009   Hand-off views against flat timing     views of run 008    n/a        n/a       n/a        n/a        n/a    n/a          274ce2e
+010   Hold buffers by cause                  sign-off (b)        +26.2      0         +8.8       156 (a)    0      15,636       949257f
+011   Clean-checkout sign-off, recorded      sign-off            +26.2      0         +8.8       156 (a)    0      15,636       a214d68
+012   Release 1.0                            sign-off, release   +26.2      0         +8.8       156 (a)    0      15,636       582d5d2
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -26,5 +30,7 @@ the worse of SS and FF) and DRC counts the router's markers.
 
 (a) Tracks over the global router's adjusted capacity, all with free tracks
 below the real capacity.
+
+(b) The logic, layout, decks and timing groups of the sign-off command only.
 
 The synthesis cell counts by unit are in the record of the first synthesis.
