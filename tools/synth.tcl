@@ -33,7 +33,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesize
 puts "synth: building $::env(SYNTH_TOP) at [get_property [get_clocks clk] period] ps"
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# A late change is built as the last netlist was, operator by operator, so
+# that the layout keeps most of its cells
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages {*}$like
 
 # Report
 report_results > $out/results.txt
@@ -42,6 +48,7 @@ report_checks -path_count 5000 -format end > $out/timing_ends.txt
 report_checks -path_count 8 > $out/timing_paths.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_check_types > $out/electrical.txt
+report_choices > $out/choices.txt
 
 # Count cells by unit and threshold flavour
 set flavour_pattern {_ASAP7_75t_(SL|L|R|SRAM)$}

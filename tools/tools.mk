@@ -30,6 +30,7 @@ CELL_LEFS += $(ASAP7_DIR)/lef/fakeram_256x64.lef
 SYNTH_DIR ?= build/synth
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_AIM ?= 0.85
+SYNTH_LIKE ?=
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 export SYNTH_NETLIST SYNTH_SDC
@@ -43,7 +44,7 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sum
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo "leak $(SYNTH_LEAK_PRICE) aim $(SYNTH_AIM)"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) $(SYNTH_LIKE); echo "leak $(SYNTH_LEAK_PRICE) aim $(SYNTH_AIM)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
@@ -53,7 +54,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_FILES="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_SDC=constraints/func.sdc \
 	SYNTH_THREADS=8 SYNTH_EFFORT=high SYNTH_GATE_MIN_BITS=8 SYNTH_UNIT_MIN_SIZE=200 \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) SYNTH_SLVT_MAX=28 \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) SYNTH_SLVT_MAX=28 SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep '^synth:' $(SYNTH_DIR)/synth.log
