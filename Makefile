@@ -49,6 +49,15 @@ SCRIPT_final := flow/final.tcl
 ci: model-test bench-signoff four-state channel-bench ci-flow
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-ci
+
+# Revision 2: the copy's model tests, its bench at two and three channels, and
+# its bench, coverage and mutants under the ECO's configuration
+.PHONY: eco-ci
+eco-ci: eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/model -p 'test_*.py'
+	$(MAKE) --no-print-directory channel-bench BENCH_ROOT=$(ECO_SRC) BENCH_RTL="$(ECO_RTL_FILES)" CHANNEL_DIR=$(ECO_DIR)/channels
+	$(MAKE) --no-print-directory eco-bench
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
@@ -98,18 +107,20 @@ slice-check: $(PNR_DIR)/7_place.odb
 
 CHECKPOINT ?= 6_slice_place
 PLACED_STAGE ?= global
-CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(PNR_DIR)/$(CHECKPOINT).def \
-  PLACED_DEF=$(PNR_DIR)/$(CHECKPOINT).def PLACED_STAGE=$(PLACED_STAGE)
+CHECK_DIR ?= $(PNR_DIR)
+CHECK_ENV = FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def CHECK_DEF=$(CHECK_DIR)/$(CHECKPOINT).def \
+  PLACED_DEF=$(CHECK_DIR)/$(CHECKPOINT).def PLACED_STAGE=$(PLACED_STAGE)
 
 layout-checks: $(PNR_DIR)/$(CHECKPOINT).odb
 	@echo "layout checks on $(PNR_DIR)/$(CHECKPOINT).def"
 	@$(CHECK_ENV) $(OPENROAD) flow/layout_checks.tcl > $(LOG_DIR)/layout_checks_$(CHECKPOINT).log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  |layout)' $(LOG_DIR)/layout_checks_$(CHECKPOINT).log; exit $$status
 
-floorplan-check: $(PNR_DIR)/$(CHECKPOINT).odb
-	@echo "floorplan check on $(PNR_DIR)/$(CHECKPOINT).def"
-	@$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$(CHECKPOINT).log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |floorplan)' $(LOG_DIR)/check_floorplan_$(CHECKPOINT).log | head -n 60; exit $$status
+floorplan-check: $(CHECK_DIR)/$(CHECKPOINT).odb
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "floorplan check on $(CHECK_DIR)/$(CHECKPOINT).def"
+	@$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/logs/check_floorplan_$(CHECKPOINT).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |floorplan)' $(CHECK_DIR)/logs/check_floorplan_$(CHECKPOINT).log | head -n 60; exit $$status
 
 early: $(PNR_DIR)/6_slice_place.odb
 	signoff run signoff/alofi_tie.toml --early $(PNR_DIR)/6_slice_place.def
@@ -117,7 +128,7 @@ early: $(PNR_DIR)/6_slice_place.odb
 # Project checks by simulation
 .PHONY: four-state scan-check channel-bench
 four-state:
-	scripts/four_state_check.sh $(RTL_FILES)
+	scripts/four_state_check.sh $(BENCH_RTL)
 
 scan-check: $(PNR_DIR)/7_place.odb
 	scripts/scan_shift_check.py $(PNR_DIR)/7_place.v $(PNR_DIR)/scan_chains.txt
@@ -125,20 +136,24 @@ scan-check: $(PNR_DIR)/7_place.odb
 # The sign-off command builds every bench against a netlist without parameters,
 # so the bench at two and three channels runs here. A first source file sets
 # the channel count and the case folder for the bench top.
-CHANNEL_DIR := build/channels
-CHANNEL_BENCH := tests/models/fakeram_256x64.v tests/models/icg_asap7.v tb/alofi_tb_pkg.sv tb/ring_master.sv \
-  tb/record_source.sv tb/result_checker.sv tb/alofi_channels_tb.sv
+# BENCH_ROOT and BENCH_RTL name the copy whose bench, generator and RTL run,
+# the ECO's for 1.1.
+BENCH_ROOT ?= .
+BENCH_RTL ?= $(RTL_FILES)
+CHANNEL_DIR ?= build/channels
+CHANNEL_BENCH := $(addprefix $(BENCH_ROOT)/,tests/models/fakeram_256x64.v tests/models/icg_asap7.v tb/alofi_tb_pkg.sv \
+  tb/ring_master.sv tb/record_source.sv tb/result_checker.sv tb/alofi_channels_tb.sv)
 channel-bench:
 	@status=0; \
 	for channels in 2 3; do \
 	  dir=$(CHANNEL_DIR)/n$$channels; log=$$dir/simulation.log; \
 	  rm -rf $$dir; mkdir -p $$dir; \
 	  echo "channel bench: NUM_CHANNELS = $$channels, log in $$log"; \
-	  python3 tests/gen_channel_cases.py --channels $$channels --out $$dir > $$dir/cases.log 2>&1 \
+	  python3 $(BENCH_ROOT)/tests/gen_channel_cases.py --channels $$channels --out $$dir > $$dir/cases.log 2>&1 \
 	    || { cat $$dir/cases.log; echo "channel bench: NUM_CHANNELS = $$channels FAILED"; status=1; continue; }; \
 	  printf '`define ALOFI_CHANNELS %s\n`define ALOFI_CASES "%s"\n' $$channels $$dir > $$dir/channels.sv; \
 	  : > $$log; \
-	  { timeout 600 $(SIM) $$dir/channels.sv $(RTL_FILES) $(CHANNEL_BENCH); echo "simulation exit $$?"; } >> $$log 2>&1 & \
+	  { timeout 600 $(SIM) $$dir/channels.sv $(BENCH_RTL) $(CHANNEL_BENCH); echo "simulation exit $$?"; } >> $$log 2>&1 & \
 	  simulation=$$!; \
 	  tail -n +1 -f --pid=$$simulation $$log | grep --line-buffered -E '^(\[.*\] (ID|configured|block|intake|readback group|workload|channel)|FIGURE|ERROR|BENCH)'; \
 	  wait $$simulation; \
@@ -158,54 +173,152 @@ $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 	convert $(PNR_DIR)/floorplan.png -resize 720x -colors 48 $@
 
+# Release 1.1: functional ECO on the 1.0 database
+# The RTL, model, bench and case generator of revision 2 are patches against
+# 1.0 in eco/, applied to a copy in build/eco/src. Synthesis builds the copy
+# like the 1.0 netlist, and the ECO scripts take the difference into the
+# routed 1.0 database, whose scripts stay as they are.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_SYNTH_VARS = SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIKE=$(SYNTH_DIR)/choices.txt
+ECO_ENV := PNR_DIR=$(ECO_PNR) ECO_START_DIR=$(PNR_DIR) SDC=$(LAYOUT_SDC) \
+  ECO_BASE_NETLIST=$(SYNTH_NETLIST) ECO_NETLIST=$(ECO_NETLIST)
+.PHONY: eco eco-src eco-synth eco-bench eco-equivalence
+
+eco: $(ECO_PNR)/final.gds
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.sum: FORCE
+	@mkdir -p $(ECO_DIR)
+	@sha256sum $(ECO_PATCHES) scripts/eco_design.py \
+	  $$(find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources or patches changed"; fi
+
+# Generate the copy's cases with its own generator and model
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@rm -rf $(ECO_SRC)/tests/cases/*.hex $$(find $(ECO_SRC) -name __pycache__)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || { rm -f $(ECO_SRC)/design.json; exit 1; }; \
+	done
+	@python3 $(ECO_SRC)/tests/gen_cases.py --seed 1 > $(ECO_DIR)/cases.log 2>&1 \
+	  || { cat $(ECO_DIR)/cases.log; rm -f $(ECO_SRC)/design.json; exit 1; }
+	@echo "eco: $$(grep -c '^generating' $(ECO_DIR)/cases.log) cases generated in $(ECO_SRC)/tests/cases"
+	@python3 scripts/eco_design.py $(ECO_SRC)
+
+eco-synth: $(ECO_SRC)/design.json $(SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory synth $(ECO_SYNTH_VARS)
+
+# Prove the routed ECO netlist equal to the revision 2 RTL
+eco-equivalence: eco-synth $(ECO_PNR)/final.odb
+	@$(MAKE) --no-print-directory equivalence $(ECO_SYNTH_VARS) EQ_NETLIST=$(ECO_PNR)/final.v EQ_DIR=$(ECO_DIR)/eqcheck
+
+# Take the difference into the start database's netlist, with its scan flops and chains
+INPUTS_eco_netlist := $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains_cts.txt $(SYNTH_NETLIST) $(ECO_NETLIST) \
+  $(FLOW_COMMON) flow/hooks.tcl flow/eco_registers.tcl flow/eco_netlist.tcl $(PNR_HOOKS)/eco_netlist.tcl
+INPUTS_eco_layout := $(ECO_PNR)/stamps/eco_netlist.sum $(FLOW_COMMON) $(LATE_COMMON) flow/eco.tcl \
+  $(PNR_HOOKS)/eco_netlist.tcl $(wildcard $(PNR_HOOKS)/post_route*.tcl)
+
+$(ECO_PNR)/stamps/%.sum: FORCE
+	@mkdir -p $(ECO_PNR)/stamps
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $* changed"; fi
+
+$(ECO_PNR)/stamps/eco_netlist.sum: $(PNR_DIR)/final.odb eco-synth
+
+$(ECO_PNR)/eco_target.v: $(ECO_PNR)/stamps/eco_netlist.sum
+	@mkdir -p $(ECO_PNR)/logs
+	@for script in eco_registers eco_netlist; do \
+	  echo "eco: $$script, log in $(ECO_PNR)/logs/$$script.log"; \
+	  $(ECO_ENV) $(PNR) flow/$$script.tcl > $(ECO_PNR)/logs/$$script.log 2>&1 \
+	    || { tail -n 30 $(ECO_PNR)/logs/$$script.log; rm -f $@; exit 1; }; \
+	done
+	@grep -E '^(start registers|netlist difference:|scan flops|new register|scan chains|clock gates)' \
+	  $(ECO_PNR)/logs/eco_registers.log $(ECO_PNR)/logs/eco_netlist.log | cut -d: -f2-
+
+$(ECO_PNR)/stamps/eco_layout.sum: $(ECO_PNR)/eco_target.v
+
+$(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/eco_layout.sum
+	@echo "eco: layout change, log in $(ECO_PNR)/logs/eco.log"
+	@$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_PNR)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_PNR)/logs/eco.log; rm -f $@; exit 1; }
+	@grep -E '^(start cells|eco |worst slack|tns|saved checkpoint)' $(ECO_PNR)/logs/eco.log
+
+# Bench, coverage and mutants of revision 2, as continuous integration runs them
+eco-bench: eco-synth
+	signoff run signoff/alofi_tie_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+
 # Routed layout, GDS and picture
+# Views, pictures and the own checks of the routed layout read the database in
+# FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.
 .PHONY: route gds layout-picture
+FINAL_DIR ?= $(PNR_DIR)
+FINAL_LOGS = $(FINAL_DIR)/logs
 GDS := $(PNR_DIR)/final.gds
 CELL_GDS := $(wildcard $(ASAP7_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
 route: $(PNR_DIR)/final.odb
 
 gds: $(GDS)
 
-$(GDS): $(PNR_DIR)/final.odb scripts/stream_gds.py
-	@echo "gds: streaming $(PNR_DIR)/final.def"
-	@python3 scripts/stream_gds.py --def $(PNR_DIR)/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+%/final.gds: %/final.odb scripts/stream_gds.py
+	@mkdir -p $*/logs
+	@echo "gds: streaming $*/final.def"
+	@python3 scripts/stream_gds.py --def $*/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --cells ,$(CELL_GDS)) \
-	  --allow-empty '^fakeram_256x64$$' --top $(DESIGN_TOP) --out $@ > $(LOG_DIR)/gds.log 2>&1 \
-	  || { tail -n 20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
-	@grep '^gds:' $(LOG_DIR)/gds.log
+	  --allow-empty '^fakeram_256x64$$' --top $(DESIGN_TOP) --out $@ > $*/logs/gds.log 2>&1 \
+	  || { tail -n 20 $*/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $*/logs/gds.log
 
 # Hand-off views: GDS, LEF abstract, SS and FF Liberty, netlist, SPEF, SDC of
-# each mode and corner, the slice script with its register list, and a manifest
-VIEW_DIR := $(PNR_DIR)/views
+# each mode and corner, the slice script with its register list, and a manifest.
+# make views writes those of release 1.1 from the ECO database, and make
+# views-1.0 those of release 1.0.
+VIEW_DIR = $(FINAL_DIR)/views
 VIEW_SESSIONS := slow:func fast:func slow:shift fast:shift
-VIEW_INPUTS := $(PNR_DIR)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_COMMON) \
+VIEW_INPUTS = $(FINAL_DIR)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_COMMON) \
   constraints/view.sdc constraints/func.sdc constraints/shift.sdc
 VIEW_SLICE := flow/slice_place.tcl flow/slice_slots.tcl flow/slice_registers.tsv $(PNR_DIR)/slice_slots.tsv
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP)_SS.lib $(DESIGN_TOP)_FF.lib \
   $(DESIGN_TOP).v $(DESIGN_TOP).spef $(foreach mode,func shift,$(foreach corner,SS FF,$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
   $(notdir $(VIEW_SLICE))
-VIEW_MANIFEST := $(VIEW_DIR)/MANIFEST.tsv
-.PHONY: views views-check views-compare
-views: $(VIEW_MANIFEST)
+VIEW_MANIFEST = $(VIEW_DIR)/MANIFEST.tsv
+.PHONY: views views-1.0 view-set views-check views-compare
+views:
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(ECO_PNR)
+
+views-1.0:
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(PNR_DIR)
+
+view-set: $(VIEW_MANIFEST)
 
 # Each session loads one corner and one mode. The first one extracts the SPEF
 # that the others read, so the folder is emptied before it.
-$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: $(VIEW_INPUTS)
+$(FINAL_DIR)/views/$(DESIGN_TOP)_SS.lib: $(VIEW_INPUTS)
 	@rm -rf $(VIEW_DIR)
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	@mkdir -p $(VIEW_DIR) $(FINAL_LOGS)
 	@for session in $(VIEW_SESSIONS); do \
-	  corner=$${session%:*}; mode=$${session#*:}; log=$(LOG_DIR)/views_$${corner}_$$mode.log; \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(FINAL_LOGS)/views_$${corner}_$$mode.log; \
 	  echo "views: $$mode at corner $$corner, log in $$log"; \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $$log 2>&1 \
+	  PNR_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $$log 2>&1 \
 	    || { tail -n 20 $$log; rm -f $@; exit 1; }; \
 	  grep '^wrote' $$log | cut -d' ' -f1-2; \
 	done
 
-$(VIEW_MANIFEST): $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(GDS) $(VIEW_SLICE)
-	@cp $(GDS) $(VIEW_DIR)/$(DESIGN_TOP).gds
+$(FINAL_DIR)/views/MANIFEST.tsv: $(FINAL_DIR)/views/$(DESIGN_TOP)_SS.lib $(FINAL_DIR)/final.gds $(VIEW_SLICE)
+	@cp $(FINAL_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
 	@cp $(VIEW_SLICE) $(VIEW_DIR)/
 	@commit=$$(git rev-parse HEAD) || exit 1; [ -z "$$(git status --porcelain)" ] || commit=$$commit-dirty; \
-	{ echo "# Alofi-TIE hand-off views, generated by make views from $(PNR_DIR)/final.odb"; \
+	{ echo "# Alofi-TIE hand-off views, generated by make views from $(FINAL_DIR)/final.odb"; \
 	  echo "# $(DESIGN_TOP).gds is streamed by scripts/stream_gds.py, slice_slots.tsv is written by flow/slice_place.tcl,"; \
 	  echo "# the slice scripts and register list are sources, and the other files are written by flow/views.tcl."; \
 	  printf 'file\tcommit\tsha256\n'; \
@@ -218,22 +331,27 @@ $(VIEW_MANIFEST): $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(GDS) $(VIEW_SLICE)
 
 views-check: $(VIEW_MANIFEST)
 	@echo "view check on $(VIEW_DIR)"
-	@VIEW_DIR=$(VIEW_DIR) $(OPENROAD) scripts/check_views.tcl > $(LOG_DIR)/check_views.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|  |views)' $(LOG_DIR)/check_views.log; exit $$status
+	@VIEW_DIR=$(VIEW_DIR) $(OPENROAD) scripts/check_views.tcl > $(FINAL_LOGS)/check_views.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |views)' $(FINAL_LOGS)/check_views.log; exit $$status
 
 views-compare: $(VIEW_MANIFEST)
 	@status=0; \
 	for corner in slow fast; do \
-	  log=$(LOG_DIR)/compare_views_$$corner.log; \
+	  log=$(FINAL_LOGS)/compare_views_$$corner.log; \
 	  echo "view comparison at corner $$corner, log in $$log"; \
-	  COMPARE_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) COMPARE_DIR=$(PNR_DIR)/compare_views \
+	  COMPARE_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) COMPARE_DIR=$(FINAL_DIR)/compare_views \
 	    sta -no_splash -exit scripts/compare_views.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|  |compare|group)' $$log; \
 	done; \
 	exit $$status
 
+# Pictures of the routed layouts, the second with the ECO's cells marked
 LAYOUT_PICTURE := doc/layout.png
+ECO_PICTURE := runs/eco-layout.png
+.PHONY: eco-picture
 layout-picture: $(LAYOUT_PICTURE)
+
+eco-picture: $(ECO_PICTURE)
 
 $(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
 	@echo "picture of $(PNR_DIR)/final.def"
@@ -242,36 +360,51 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
 	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/layout_picture.log; exit 1; }
 	convert $(PNR_DIR)/layout.png -resize 720x -colors 64 $@
 
+$(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(ECO_PNR)/logs
+	@echo "picture of $(ECO_PNR)/final.def with the cells of $(ECO_PNR)/eco_cells.tsv"
+	@PICTURE_DEF=$(ECO_PNR)/final.def PICTURE_PNG=$(ECO_PNR)/layout.png PICTURE_WIDTH=1800 \
+	  PICTURE_MARK=$(ECO_PNR)/eco_cells.tsv \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(ECO_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(ECO_PNR)/layout.png -resize 720x -colors 64 $@
+
 # Sign-off
-# The command judges the routed database, and the project's own scripts judge
+# The command judges each routed database, and the project's own scripts judge
 # the targets that it does not measure. Every script runs even when one before
-# it fails, and the target fails at the end if any did.
+# it fails, and the target fails at the end if any did. Release 1.0 is judged
+# first, then the ECO that makes release 1.1 from it.
 SIGNOFF_OUT := build/signoff/alofi_tie
+ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
 OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
   views-check views-compare
+ECO_CHECK_VARS = FINAL_DIR=$(ECO_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(ECO_SRC) \
+  CHANNEL_DIR=$(ECO_DIR)/channels FOUR_STATE_DIR=$(ECO_DIR)/four_state SCAN_CHECK_DIR=$(ECO_DIR)/scan_check
 
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff release own-checks layout-reports hold-report congestion-report $(OWN_CHECKS)
-signoff: $(GDS)
+.PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report $(OWN_CHECKS)
+signoff: $(GDS) $(ECO_PNR)/final.gds
 	@$(MAKE) --no-print-directory layout-reports
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/alofi_tie.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/alofi_tie_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing open
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
+	  ECO_SIGNOFF_OUT=build/signoff/release_eco
 
 # Reports for the run record: hold buffers by class, and global-route overflow by place
 layout-reports: hold-report congestion-report
 
-hold-report: $(PNR_DIR)/final.odb
-	@HOLD_DEF=$(PNR_DIR)/final.def $(OPENROAD) scripts/hold_buffer_classes.tcl > $(LOG_DIR)/hold_buffers.log 2>&1; \
-	  status=$$?; grep -v '^\[' $(LOG_DIR)/hold_buffers.log; exit $$status
+hold-report: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
+	@HOLD_DEF=$(FINAL_DIR)/final.def $(OPENROAD) scripts/hold_buffer_classes.tcl > $(FINAL_LOGS)/hold_buffers.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(FINAL_LOGS)/hold_buffers.log; exit $$status
 
 congestion-report: $(PNR_DIR)/final.odb
 	@scripts/congestion_summary.py $(PNR_DIR)/congestion.rpt $(PNR_DIR)/slice_slots.tsv
@@ -283,36 +416,47 @@ own-checks:
 	done; \
 	exit $$status
 
-clock-tree-check: $(PNR_DIR)/final.odb
+eco-own-checks: $(ECO_SRC)/design.json
+	@status=0; \
+	for check in $(OWN_CHECKS) eco-equivalence; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "own check $$check on the ECO FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-tree-check: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
 	@for corner in slow fast; do \
-	  echo "clock tree check at corner $$corner"; \
-	  CLOCK_DEF=$(PNR_DIR)/final.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
-	    $(OPENROAD) scripts/check_clock_tree.tcl > $(LOG_DIR)/clock_tree_$$corner.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|clock)' $(LOG_DIR)/clock_tree_$$corner.log; \
+	  echo "clock tree check at corner $$corner on $(FINAL_DIR)/final.def"; \
+	  CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(FINAL_LOGS)/clock_tree_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|clock)' $(FINAL_LOGS)/clock_tree_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-layer-check: $(PNR_DIR)/final.odb
-	@echo "layer check on $(PNR_DIR)/final.def"
-	@LAYERS_DEF=$(PNR_DIR)/final.def $(OPENROAD) scripts/check_layers.tcl > $(LOG_DIR)/layers.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|layer)' $(LOG_DIR)/layers.log; exit $$status
+layer-check: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
+	@echo "layer check on $(FINAL_DIR)/final.def"
+	@LAYERS_DEF=$(FINAL_DIR)/final.def $(OPENROAD) scripts/check_layers.tcl > $(FINAL_LOGS)/layers.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|layer)' $(FINAL_LOGS)/layers.log; exit $$status
 
-vt-check: $(PNR_DIR)/final.odb
-	@echo "threshold voltage check on $(PNR_DIR)/final.def"
-	@VT_DEF=$(PNR_DIR)/final.def $(OPENROAD) scripts/check_vt_share.tcl > $(LOG_DIR)/vt_share.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|vt|cells)' $(LOG_DIR)/vt_share.log; exit $$status
+vt-check: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
+	@echo "threshold voltage check on $(FINAL_DIR)/final.def"
+	@VT_DEF=$(FINAL_DIR)/final.def $(OPENROAD) scripts/check_vt_share.tcl > $(FINAL_LOGS)/vt_share.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|vt|cells)' $(FINAL_LOGS)/vt_share.log; exit $$status
 
-slice-check-final: $(PNR_DIR)/final.odb
-	@echo "slice check on $(PNR_DIR)/final.def"
-	@SLICE_DEF=$(PNR_DIR)/final.def SLICE_RECORD=$(PNR_DIR)/slice_slots.tsv \
-	  $(OPENROAD) flow/slice_check.tcl > $(LOG_DIR)/slice_check_final.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|slice|u_)' $(LOG_DIR)/slice_check_final.log; exit $$status
+slice-check-final: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
+	@echo "slice check on $(FINAL_DIR)/final.def"
+	@SLICE_DEF=$(FINAL_DIR)/final.def SLICE_RECORD=$(PNR_DIR)/slice_slots.tsv \
+	  $(OPENROAD) flow/slice_check.tcl > $(FINAL_LOGS)/slice_check_final.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|slice|u_)' $(FINAL_LOGS)/slice_check_final.log; exit $$status
 
-scan-check-final: $(PNR_DIR)/final.odb
-	scripts/scan_shift_check.py $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains_cts.txt
+scan-check-final: $(FINAL_DIR)/final.odb
+	scripts/scan_shift_check.py $(FINAL_DIR)/final.v $(FINAL_DIR)/scan_chains_cts.txt
 
-floorplan-check-final: $(PNR_DIR)/final.odb
-	@$(MAKE) --no-print-directory floorplan-check CHECKPOINT=final PLACED_STAGE=detail
+floorplan-check-final: $(FINAL_DIR)/final.odb
+	@$(MAKE) --no-print-directory floorplan-check CHECKPOINT=final PLACED_STAGE=detail CHECK_DIR=$(FINAL_DIR)
 
 FORCE:
 

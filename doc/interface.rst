@@ -320,7 +320,7 @@ The registers reset to 0 with ``ring_rst_n`` and keep their values through
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x71E0, [15:8] version 0x01, [7:0] ``NUM_CHANNELS``
+     - [31:16] 0x71E0, [15:8] revision, [7:0] ``NUM_CHANNELS``
    * - 0x004
      - CTRL
      - RW
@@ -377,6 +377,11 @@ The registers reset to 0 with ``ring_rst_n`` and keep their values through
      - RB_DATA2
      - RO
      - Readback data, word 2
+
+The revision field reads 0x01 in revision 1 (release 1.0) and 0x02 in
+revision 2 (release 1.1). Revision 2 adds the saturation flags (readback kind
+3, index 2) and changes nothing else, so firmware can read this field to learn
+whether the flags exist.
 
 *phi0* has 32 fraction bits (ps) and *T0* has 24 fraction bits (ps), the
 formats of the clock model's phase and period. START loads both into every
@@ -516,7 +521,7 @@ cycles when every bank is full, and longer while ``res_tready`` is low.
      - *t0* [47:32] in [15:0]
      - *has_t0* in bit 0
    * - 3, status
-     - 0 drop counter, 1 state word
+     - 0 drop counter, 1 state word, 2 saturation flags
      - value
      - 0
      - 0
@@ -524,7 +529,7 @@ cycles when every bank is full, and longer while ``res_tready`` is low.
 The DDJ pattern holds the three bit levels before the edge, the newest in bit
 0. The time origin *t0* is the channel's first forward timestamp since its
 state was last cleared, and until that edge both *t0* and *has_t0* read 0.
-Least-squares indices 6 to 127 and status indices 2 to 127 read 0. For a
+Least-squares indices 6 to 127 and status indices 3 to 127 read 0. For a
 channel at or above ``NUM_CHANNELS`` the DDJ and least-squares kinds read 0,
 and the histogram kind reads SRAM words that no channel updates. The status
 kind ignores the channel.
@@ -548,6 +553,28 @@ Because a readback waits while a START is pending, bit 1 reads 1 only when
 the START's snapshot and the readback request are taken in the same ``clk``
 cycle. The drop counter is 32 bits, saturates, and is cleared only by
 ``rst_n``.
+
+.. list-table:: Saturation flags (kind 3, index 2, revision 2)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of RB_DATA0
+     - Meaning
+   * - *c*, for every *c* below ``NUM_CHANNELS``
+     - Channel *c* has given a result whose TIE saturated since its state was
+       last cleared
+   * - the others
+     - 0
+
+A result's TIE saturates when *e* >>> 16 lies outside the signed 32-bit
+range, at either end, and the result then carries 0x7FFFFFFF or 0x80000000.
+Only results set a flag, so a backward-pass edge never does. A flag stays set
+until the channel state is cleared by START (or by the clear after the first
+snapshot that follows a ``clk`` reset), and ``rst_n`` clears every flag.
+RB_DATA1 and RB_DATA2 read 0. Revision 1 reads 0 at index 2, as at the other
+unused status indices. A saturated TIE also lands in an end bin of the
+histogram and in the DDJ sum of its pattern, so a set flag tells you that
+those figures hold clipped values.
 
 A histogram readback uses a read cycle of its SRAM that carries no update, so
 its answer can wait for up to one forward pass of the two channels that share
@@ -692,6 +719,19 @@ testbench must accept either outcome.
    * - Channel disabled while its segment is filling
      - Its later records are dropped, and the segment stays in its bank until
        the next START or STOP closes it. Change CTRL between acquisitions.
+   * - Saturation flag readback while a saturated result is produced
+     - The flags are one cycle's value, like the other status words. A flag
+       is set in the ``clk`` cycle in which its result enters the result
+       register, and a readback answered in that same cycle returns the flags
+       from before it. The next readback shows the flag.
+   * - Saturated result against the START clear
+     - They cannot meet. The clear waits until no read has been issued for 32
+       cycles, and an edge's result is registered 13 cycles after its read, so
+       every result of the old acquisition has set its flag before the clear,
+       which then clears it. Results after the clear belong to the new
+       acquisition.
+   * - Saturated result in the ``clk`` cycle in which ``rst_n`` is taken
+     - The reset wins: the flags read 0 after the reset.
    * - RB_SEL written while RB_BUSY is 1
      - Acknowledged and ignored. RB_SEL keeps the selector in use.
    * - RB_SEL written while the ``clk`` domain is in reset

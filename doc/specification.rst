@@ -324,6 +324,8 @@ predicts each edge from them.
   *n_pred* is the edge's prediction count and *T* the channel's own period.
 * The error is *e* = *t64* - *p*, and TIE = sat32(*e* >>> 16).
 * TIE and a result are produced for forward edges only.
+* In revision 2 a result whose *e* >>> 16 lies outside the signed 32-bit range
+  sets its channel's saturation flag (section Revision 2).
 
 .. list-table:: State update
    :header-rows: 1
@@ -595,10 +597,11 @@ the bank's enable one edge earlier.
      - *p* and *e*
    * - 12
      - ``clock_model``
-     - Saturated TIE and shifted terms
+     - Saturated TIE, its overflow bit (revision 2) and shifted terms
    * - 13
      - ``clock_model``
-     - *phi* and *T* written back, and the result register (TIE and period)
+     - *phi* and *T* written back, the result register (TIE and period), and
+       in revision 2 the channel's saturation flag
    * - 14
      - ``res_egress``
      - Result FIFO entry
@@ -729,6 +732,49 @@ A change of configuration takes effect in the ``clk`` domain as soon as its
 snapshot arrives. Edges in the pipeline at that moment may see the old or the
 new value of each field. To get exact results, change the configuration
 between acquisitions.
+
+
+Revision 2
+==========
+
+Revision 2 (release 1.1) lets firmware see that an acquisition's TIE
+saturated, which would otherwise clip the end bins of the histograms and the
+DDJ sums without a trace. Everything else is as in revision 1, result for
+result and cycle for cycle.
+
+* The clock model keeps one flag per channel, ``u_clock_model.saturated_q``.
+  At edge 12 it registers whether the edge's TIE saturated
+  (``u_clock_model.tie_over_q``), and at edge 13, beside the result register,
+  a forward edge with that bit set sets its channel's flag.
+* The flags are cleared by ``rst_n`` and by every clear of the channel state
+  (START, and the clear after the first snapshot that follows a ``clk``
+  reset). No result is in flight when the state is cleared, so a flag always
+  belongs to the acquisition that set it.
+* The status readback serves the flags at index 2, zero-extended to 32 bits.
+  Revision 1 answers 0 there.
+* The ID register's revision field reads 0x02, against 0x01 in revision 1.
+
+The change adds 5 flops and 31 other cells (gates, inverters and tie cells)
+to the 1.0 netlist. It was made as a
+functional ECO on the signed-off 1.0 layout, whose RTL and scripts stay as
+they are, so that make still rebuilds that layout. The revision 2 sources are
+patches in ``eco/`` that make applies to a copy, and the copy is synthesized
+like the 1.0 netlist, operator by operator. The ECO stage then works on the
+routed 1.0 database.
+
+* The layout tool's netlist change takes in a scan netlist of revision 2:
+  the revision 2 difference applied to the 1.0 netlist, with every register
+  in the scan flop and chain position that the 1.0 database gives it. Cells
+  that still serve stay, and new cells are put near their loads.
+* Every 1.0 cell is locked in place while detailed placement puts the new
+  cells on free sites, and the fill is removed before and placed again after.
+* Each new flop becomes a scan flop, clocked from the leaf of its nearest
+  chain flop under the same clock gate and linked into the chain behind that
+  flop, so that the scan link stays under one leaf buffer. The root of the
+  ``clk`` tree never gains a load.
+* Only the nets with new pins are routed again, the rest keep their wires.
+  Timing is then repaired on extracted wires at both corners as in the final
+  stage, with 5 ps of hold margin at FF.
 
 
 Clocks

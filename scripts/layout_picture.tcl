@@ -26,6 +26,42 @@ gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Mark the cells of a change and their nets
+# The other wiring is hidden there, so that the marks show at the picture's scale.
+if {[info exists ::env(PICTURE_MARK)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set block [ord::get_db_block]
+  set file [open $::env(PICTURE_MARK)]
+  gets $file
+  set marked 0
+  set x_sum 0.0
+  set y_sum 0.0
+  while {[gets $file line] >= 0} {
+    lassign [split $line "\t"] name master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "marked cell $name is not in the layout"
+    }
+    gui::highlight_inst $name 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        gui::highlight_net [$net getName] 1
+      }
+    }
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr marked
+  }
+  close $file
+  if {$marked == 0} {
+    error "no cell to mark in $::env(PICTURE_MARK)"
+  }
+  gui::add_label [expr {$x_sum / $marked + 6}] [expr {$y_sum / $marked}] "ECO cells ($marked)"
+  puts "marked $marked cells"
+}
+
 # Save the die as an image
 set block [ord::get_db_block]
 set units [$block getDefUnits]
