@@ -12,15 +12,41 @@ these notes are in um from the lower left corner of the die, as in the LEF
 abstract. The ports and registers are specified in the Alofi-TIE interface
 specification.
 
-Figures that depend on the layout come from run 012, the release run, whose
-routed database passed the whole sign-off under its release bars. They stand in the tables of ports, figures and
-scan chains below, and the release run will replace them.
+These notes describe release 1.1, which is revision 2 of the block. Figures
+that depend on the layout come from run 014, the release 1.1 run, in which the
+routed databases of releases 1.0 and 1.1 both passed the whole sign-off under
+its release bars. They stand in the tables of ports, figures and scan chains
+below.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds one readback word to release 1.0, the TIE saturation flags
+(status readback index 2), and sets the ID register's revision field to 0x02.
+Firmware reads that field to learn whether the flags exist. The change was
+made as an ECO on the routed 1.0 database, so for the chip the block differs
+from 1.0 only as follows.
+
+* Outline, pins, pin order, the M9 supply straps and the LEF abstract are
+  unchanged. Every 1.0 cell keeps its place, and the clock tree its cells.
+  The ECO added 38 cells, 5 of them flops, near the clock model and the
+  configuration agent, and moved or removed none.
+* The timing models were written again from the ECO database and compared
+  with flat timing once more (section Hand-off views). Setup and hold slack,
+  the clock figures and the port budgets are those of 1.0 within 0.1 ps, so a
+  chip timed with the 1.0 models sees no difference beyond that.
+* Scan chain 5 holds the five new flops, so it is 737 flops long and now
+  delivers ``scan_in`` inverted at ``scan_out`` (section Test). The other
+  chains are unchanged.
+* The netlist, SPEF, GDS and manifest are new. ``make views`` writes the
+  views of 1.1, and ``make views-1.0`` those of 1.0.
 
 
 Ports and pins
 ==============
 
-.. list-table:: Ports and pin positions (run 012)
+.. list-table:: Ports and pin positions (run 014)
    :header-rows: 1
    :widths: 26 12 18 14 30
 
@@ -94,7 +120,7 @@ from the die edge and crosses the block only on M9.
 Figures
 =======
 
-.. list-table:: Figures of run 012
+.. list-table:: Figures of run 014
    :header-rows: 1
    :widths: 40 40 20
 
@@ -102,14 +128,14 @@ Figures
      - Value
      - Limit
    * - Insertion delay of ``clk``, latest arrival at any sink
-     - 256.7 ps at SS, 148.7 ps at FF
+     - 256.8 ps at SS, 148.8 ps at FF
      - 350 ps
    * - Skew of ``clk`` over every sink
-     - 69.0 ps at SS, 40.1 ps at FF, of which 30.3 ps and 18.8 ps among
+     - 69.1 ps at SS, 40.1 ps at FF, of which 30.3 ps and 18.8 ps among
        the registers
      - 80 ps
    * - Mean arrival of ``clk`` at the registers
-     - 238.8 ps at SS, 136.5 ps at FF
+     - 238.9 ps at SS, 136.6 ps at FF
      -
    * - Mean arrival of ``ring_clk`` at the registers
      - 132.6 ps at SS, 75.9 ps at FF
@@ -141,7 +167,7 @@ estimates:
 * The slack of the paths that start or end at an SRAM, at SS and at FF. The
   constraints derate the SRAMs' own arcs by 10% each way.
 * The skew, wherever an SRAM clock pin is the earliest or the latest sink,
-  because that pin's load comes from the typical view. In run 012 an SRAM
+  because that pin's load comes from the typical view. In run 014 an SRAM
   clock pin is the earliest sink at both corners.
 * The power and the IR drop, in which the SRAMs take the larger part.
 
@@ -220,8 +246,9 @@ Ring node address
 
 The block serves ring beats whose address bits [15:12] equal its
 ``RING_NODE`` parameter (1 unless the chip's ring map sets another value). The
-ID register at offset 0x000 reads 0x71E0 in [31:16], 0x01 in [15:8] and
-``NUM_CHANNELS`` in [7:0], which lets firmware find the node. A served beat
+ID register at offset 0x000 reads 0x71E0 in [31:16], the revision in [15:8]
+(0x02 in release 1.1, 0x01 in release 1.0) and ``NUM_CHANNELS`` in [7:0],
+which lets firmware find the node. A served beat
 leaves the block one ``ring_clk`` cycle later with ``ring_out_ack`` set.
 
 
@@ -285,7 +312,7 @@ passes it. The buffers and inverter pairs that timing repair put into the
 chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
 ``scan_out`` after *L* shift cycles, inverted when *L* is odd.
 
-.. list-table:: Scan chains (run 012)
+.. list-table:: Scan chains (run 014)
    :header-rows: 1
    :widths: 34 14 18 34
 
@@ -293,7 +320,7 @@ chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
      - Clock
      - Flops in each
      - ``scan_out`` after *L* cycles
-   * - 0, 1, 5, 6, 7, 11, 12, 14
+   * - 0, 1, 6, 7, 11, 12, 14
      - ``clk``
      - 732
      - ``scan_in``
@@ -301,12 +328,16 @@ chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
      - ``clk``
      - 731
      - ``scan_in`` inverted
+   * - 5
+     - ``clk``
+     - 737 (732 in release 1.0, where it delivered ``scan_in``)
+     - ``scan_in`` inverted
    * - 15
      - ``ring_clk``
      - 499
      - ``scan_in`` inverted
 
-The chains hold all 11,472 flops of the routed netlist, so no flop is left
+The chains hold all 11,477 flops of the routed netlist, so no flop is left
 off a chain. The nine first stages of the synchronizers are on the chains too,
 but none of them ends a chain, so no ``scan_out`` pin is driven by a flop that
 can go metastable. The clock gates hold no scan state. Their test enable is
@@ -358,8 +389,9 @@ results that they feed.
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views into ``build/pnr/views/`` from the
-routed database.
+``make views`` writes the hand-off views of release 1.1 into
+``build/eco/pnr/views/`` from the ECO database, and ``make views-1.0`` those
+of release 1.0 into ``build/pnr/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -399,9 +431,10 @@ that your design counts its own drivers and loads once. Their tables reach
 the block's 5% OCV derates, while the clock-to-output and clock-tree arcs are
 nominal, so derate the model as you derate other cells. Against flat timing
 of the netlist and SPEF the models agree within 2 ps at every port but the
-ring inputs, whose setup and hold arcs are up to 10.5 ps pessimistic, because
+ring inputs, whose setup and hold arcs are up to 10.6 ps pessimistic, because
 the tool that writes the models switches the tied inputs of some gates
-together (run 009).
+together (run 009). The models of release 1.1 were compared in the same way
+(run 014), with the same outcome.
 
 The port budgets count from the clock arrival at a reference register inside
 the block, which your design cannot see. The boundary SDCs therefore give each
