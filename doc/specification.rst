@@ -755,12 +755,11 @@ result and cycle for cycle.
 * The ID register's revision field reads 0x02, against 0x01 in revision 1.
 
 The change adds 5 flops and 31 other cells (gates, inverters and tie cells)
-to the 1.0 netlist. It was made as a
-functional ECO on the signed-off 1.0 layout, whose RTL and scripts stay as
-they are, so that make still rebuilds that layout. The revision 2 sources are
-patches in ``eco/`` that make applies to a copy, and the copy is synthesized
-like the 1.0 netlist, operator by operator. The ECO stage then works on the
-routed 1.0 database.
+to the 1.0 netlist. It was made as a functional ECO on the signed-off 1.0
+layout, whose RTL and scripts stay as they are, so that make still rebuilds
+that layout. The revision 2 sources are patches in ``eco/`` that make applies
+to a copy, and the copy is synthesized like the 1.0 netlist, operator by
+operator. The ECO stage then works on the routed 1.0 database.
 
 * The layout tool's netlist change takes in a scan netlist of revision 2:
   the revision 2 difference applied to the 1.0 netlist, with every register
