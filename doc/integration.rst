@@ -33,9 +33,11 @@ from 1.0 only as follows.
   The ECO added 38 cells, 5 of them flops, near the clock model and the
   configuration agent, and moved or removed none.
 * The timing models were written again from the ECO database and compared
-  with flat timing once more (section Hand-off views). Setup and hold slack,
-  the clock figures and the port budgets are those of 1.0 within 0.1 ps, so a
-  chip timed with the 1.0 models sees no difference beyond that.
+  with flat timing once more (section Hand-off views). Setup slack, hold
+  slack at FF, the clock figures and the port skew are those of 1.0 within
+  0.1 ps, and hold slack at SS is 0.8 ps lower (+26.5 ps). Time the chip
+  with the new models all the same, since their tables are sampled at other
+  points.
 * Scan chain 5 holds the five new flops, so it is 737 flops long and now
   delivers ``scan_in`` inverted at ``scan_out`` (section Test). The other
   chains are unchanged.

@@ -13,3 +13,17 @@ alofi_tie,setup_slack_ns,0.026222
 alofi_tie,synth_cells,41996
 alofi_tie,timed_endpoints,47628
 alofi_tie,wire_length_um,445361
+alofi_tie_eco,bench_edges_per_kcycle_per_channel,250
+alofi_tie_eco,cell_area_um2,8551.97
+alofi_tie_eco,core_area_um2,25964.6
+alofi_tie_eco,die_area_um2,26707.6
+alofi_tie_eco,excepted_endpoints,1112
+alofi_tie_eco,exceptions,18
+alofi_tie_eco,hold_slack_ns,0.008802
+alofi_tie_eco,max_delays_ns,10.889
+alofi_tie_eco,period_ns,0.889
+alofi_tie_eco,power_mw,64.6197
+alofi_tie_eco,setup_slack_ns,0.026251
+alofi_tie_eco,synth_cells,42120
+alofi_tie_eco,timed_endpoints,47648
+alofi_tie_eco,wire_length_um,446133
