@@ -125,4 +125,4 @@ The two mutants that survive are the two of 1.0, listed in the bench notes.
 
 What was not checked here: the bench patch's faults were planted in RTL copies
 outside the repository (listed in the patched bench notes), and the ECO's
-figures were recorded and released in run 014.
+figures were recorded here and released in run 014.

@@ -22,6 +22,8 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 010   Hold buffers by cause                  sign-off (b)        +26.2      0         +8.8       156 (a)    0      15,636       949257f
 011   Clean-checkout sign-off, recorded      sign-off            +26.2      0         +8.8       156 (a)    0      15,636       a214d68
 012   Release 1.0                            sign-off, release   +26.2      0         +8.8       156 (a)    0      15,636       582d5d2
+013   Functional ECO of revision 2           sign-off (c)        +26.3      0         +8.8       n/a (d)    0      15,640       e4b8c7f
+014   Release 1.1                            sign-off, release   +26.3      0         +8.8       n/a (d)    0      15,640       d9d3704
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -32,5 +34,12 @@ the worse of SS and FF) and DRC counts the router's markers.
 below the real capacity.
 
 (b) The logic, layout, decks and timing groups of the sign-off command only.
+
+(c) The ECO's configuration, in the working tree, before its figures were
+recorded. Area is that of run 012 plus the 4.2 um² of the ECO's cells.
+
+(d) The ECO routes its changed nets incrementally, so no whole global route
+gives an overflow figure. Detailed routing of the changed nets ends with no
+marker.
 
 The synthesis cell counts by unit are in the record of the first synthesis.
