@@ -31,6 +31,12 @@ SYNTH_DIR ?= build/synth
 SYNTH_LEAK_PRICE ?= 0.04
 SYNTH_AIM ?= 0.85
 SYNTH_LIKE ?=
+# A speed grade names its own mode and layout constraints, and the files that
+# they read; the 1,125 MHz part reads the shared ones.
+SYNTH_FUNC_SDC ?= constraints/func.sdc
+SYNTH_LAYOUT_SDC ?= constraints/layout.sdc
+SYNTH_SDC_EXTRA ?=
+SYNTH_SDC_FILES := $(sort constraints/func.sdc constraints/layout.sdc $(SYNTH_FUNC_SDC) $(SYNTH_LAYOUT_SDC) $(SYNTH_SDC_EXTRA))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 export SYNTH_NETLIST SYNTH_SDC
@@ -39,7 +45,7 @@ export SYNTH_NETLIST SYNTH_SDC
 synth: $(SYNTH_NETLIST)
 
 # Rerun synthesis when the content of its inputs changes, not their dates
-SYNTH_INPUTS := $(RTL_FILES) design.json constraints/func.sdc constraints/layout.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) design.json $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sum
 
 $(SYNTH_STAMP): FORCE
@@ -52,14 +58,14 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@echo "synth: $(DESIGN_TOP) from $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN_TOP) SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_SDC=$(SYNTH_FUNC_SDC) \
 	SYNTH_THREADS=8 SYNTH_EFFORT=high SYNTH_GATE_MIN_BITS=8 SYNTH_UNIT_MIN_SIZE=200 \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) SYNTH_SLVT_MAX=28 SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep '^synth:' $(SYNTH_DIR)/synth.log
-	@cp constraints/func.sdc $(SYNTH_DIR)/func.sdc
-	@cp constraints/layout.sdc $(SYNTH_SDC)
+	@cp $(SYNTH_SDC_FILES) $(SYNTH_DIR)/
+	@cp $(SYNTH_LAYOUT_SDC) $(SYNTH_SDC)
 	@echo "synth: wrote $(SYNTH_NETLIST) and $(SYNTH_SDC)"
 
 # Equivalence of a netlist with the RTL
