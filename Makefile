@@ -12,9 +12,13 @@ LAYOUT_SDC := constraints/layout.sdc
 OPENROAD := openroad -exit -no_splash
 PICTURE := doc/floorplan.png
 
-export PNR_DIR
+# A speed grade names its settings file and the files that it reads beside
+# the shared ones; the 1,125 MHz part names none.
+GRADE_SETTINGS ?=
+GRADE_INPUTS ?=
+export PNR_DIR GRADE_SETTINGS
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 # Layout stages in order, with the files that each reads beside the one before
 STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_slice_place 7_place \
@@ -92,7 +96,7 @@ $(STAMP_DIR)/$(1).sum: $(INPUTS_$(1))
 $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(filter-out $(PNR_DIR)/$(1).odb,$(patsubst $(STAMP_DIR)/%.sum,$(PNR_DIR)/%.odb,$(filter $(STAMP_DIR)/%,$(INPUTS_$(1)))))
 	@mkdir -p $(LOG_DIR)
 	@echo "layout: $(1), log in $(LOG_DIR)/$(1).log"
-	@$(LAYOUT_ENV) $(PNR) $(SCRIPT_$(1)) > $(LOG_DIR)/$(1).log 2>&1 \
+	@FLOW_STAGE=$(1) $(LAYOUT_ENV) $(PNR) $(SCRIPT_$(1)) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/$(1).log; rm -f $$@; exit 1; }
 	@grep -E '^(saved checkpoint|cell area|core |core utilization|scan flops|chain |clk chains|fixed|slice|tns|wns)' $(LOG_DIR)/$(1).log || true
 endef
@@ -258,6 +262,70 @@ $(ECO_PNR)/final.odb: $(ECO_PNR)/stamps/eco_layout.sum
 eco-bench: eco-synth
 	signoff run signoff/alofi_tie_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
+# Release 1.2: the 1.2 GHz speed grade of revision 2
+# The grade builds the revision 2 copy anew at 833 ps with the same flow
+# scripts, in its own build folder. Its constraints set the period and read the
+# shared ones, and flow/grade_1200.tcl changes the layout settings by stage.
+# Each grade target runs the shared target of that name with the grade's
+# variables.
+GRADE_DIR := build/grade_1200
+GRADE_PNR := $(GRADE_DIR)/pnr
+GRADE_LEAK_PRICE := 0.04
+GRADE_VARS = PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
+  LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_FUNC_SDC=constraints/func_1200.sdc \
+  SYNTH_LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_SDC_EXTRA=constraints/grade_1200.sdc \
+  SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) GRADE_SETTINGS=flow/grade_1200.tcl \
+  GRADE_INPUTS="constraints/grade_1200.sdc constraints/layout.sdc constraints/func_1200.sdc" \
+  CLOCK_FUNC_SDC=constraints/func_1200.sdc
+GRADE_CHECK_VARS = FINAL_DIR=$(GRADE_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(ECO_SRC) \
+  FOUR_STATE_DIR=$(GRADE_DIR)/four_state SCAN_CHECK_DIR=$(GRADE_DIR)/scan_check
+GRADE_SIGNOFF_OUT := build/signoff/alofi_tie_1200mhz
+GRADE_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
+.PHONY: grade grade-synth grade-place grade-ci-flow grade-equivalence grade-placed-equivalence grade-early \
+  grade-own-checks grade-views grade-picture grade-lock
+
+grade: eco-src
+	@$(MAKE) --no-print-directory $(GRADE_PNR)/final.gds $(GRADE_VARS)
+
+grade-synth: eco-src
+	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
+
+# The placed grade, with the checks of the placed design
+grade-place: eco-src
+	@$(MAKE) --no-print-directory place $(GRADE_VARS)
+
+# Continuous integration: flow through global placement with the constraint,
+# floorplan and scan checks, the equivalence proof of the placed netlist and
+# the early sign-off of the placed design
+grade-ci-flow: eco-src
+	@$(MAKE) --no-print-directory ci-flow $(GRADE_VARS)
+
+grade-placed-equivalence: eco-src
+	@$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_PNR)/6_slice_place.v \
+	  EQ_DIR=$(GRADE_DIR)/proof_placed
+
+grade-early: eco-src
+	@$(MAKE) --no-print-directory $(GRADE_PNR)/6_slice_place.odb $(GRADE_VARS)
+	signoff run signoff/alofi_tie_1200mhz.toml --early $(GRADE_PNR)/6_slice_place.def --out build/signoff/early_1200
+
+grade-lock: eco-src
+	signoff run signoff/alofi_tie_1200mhz.toml --only lock,design --out build/signoff/ci_1200
+
+# Prove the routed grade netlist equal to the revision 2 RTL
+grade-equivalence: grade
+	@$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_PNR)/final.v EQ_DIR=$(GRADE_DIR)/proof
+
+# The own checks on the grade's database; its bench is revision 2's
+grade-own-checks: grade
+	@status=0; \
+	for check in $(GRADE_OWN_CHECKS) grade-equivalence; do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_VARS) $(GRADE_CHECK_VARS) || { echo "own check $$check on the grade FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+grade-views: grade
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
+
 # Routed layout, GDS and picture
 # Views, pictures and the own checks of the routed layout read the database in
 # FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.
@@ -382,6 +450,7 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(
   CHANNEL_DIR=$(ECO_DIR)/channels FOUR_STATE_DIR=$(ECO_DIR)/four_state SCAN_CHECK_DIR=$(ECO_DIR)/scan_check
 
 SIGNOFF_FLAGS ?=
+CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report $(OWN_CHECKS)
 signoff: $(GDS) $(ECO_PNR)/final.gds
@@ -427,7 +496,7 @@ clock-tree-check: $(FINAL_DIR)/final.odb
 	@mkdir -p $(FINAL_LOGS)
 	@for corner in slow fast; do \
 	  echo "clock tree check at corner $$corner on $(FINAL_DIR)/final.def"; \
-	  CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_DEF=$(FINAL_DIR)/final.def CLOCK_SDC=$(CLOCK_FUNC_SDC) CLOCK_CORNER=$$corner \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(FINAL_LOGS)/clock_tree_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|clock)' $(FINAL_LOGS)/clock_tree_$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \

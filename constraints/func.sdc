@@ -1,7 +1,12 @@
 # Alofi-TIE functional mode
 
 # Main clock
+# 1,125 MHz. A speed grade's own constraints set ::grade_period to its period
+# before they read this file, and every other line stands for both grades.
 set main_period 889
+if {[info exists ::grade_period]} {
+  set main_period $::grade_period
+}
 create_clock -name clk -period $main_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

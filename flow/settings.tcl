@@ -106,3 +106,11 @@ foreach vt {L SL R} {
   }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Speed grade
+# A speed grade's own settings file, named by GRADE_SETTINGS, changes the
+# settings above for its stages. FLOW_STAGE names the layout stage that runs,
+# and is unset in the sessions that read a finished layout.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

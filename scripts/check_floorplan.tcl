@@ -68,9 +68,19 @@ lassign $row_box lx ly hx hy
 set core_width [expr {double($hx - $lx) / $def_units}]
 set core_height [expr {double($hy - $ly) / $def_units}]
 set utilization [expr {$start_area / ($core_width * $core_height)}]
-judge "start utilization" [expr {abs($utilization - $core_utilization) > 0.005}] \
-  [format "%.2f %% of a %.2f x %.2f um core, target %.0f %%" \
-    [expr {100 * $utilization}] $core_width $core_height [expr {100 * $core_utilization}]]
+if {[info exists outline_kept] && $outline_kept} {
+  # A speed grade keeps the outline that the 54% starting utilization fixed at
+  # RTL freeze, so its core is judged against that outline, and its own
+  # starting utilization on it is a figure.
+  lassign $frozen_core frozen_width frozen_height
+  judge "start outline" [expr {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001}] \
+    [format "%.3f x %.3f um core, fixed at RTL freeze at %.3f x %.3f um for %.0f %%; this netlist starts at %.2f %% on it" \
+      $core_width $core_height $frozen_width $frozen_height [expr {100 * $core_utilization}] [expr {100 * $utilization}]]
+} else {
+  judge "start utilization" [expr {abs($utilization - $core_utilization) > 0.005}] \
+    [format "%.2f %% of a %.2f x %.2f um core, target %.0f %%" \
+      [expr {100 * $utilization}] $core_width $core_height [expr {100 * $core_utilization}]]
+}
 set aspect [expr {$core_width / $core_height}]
 judge "aspect" [expr {abs($aspect - $core_aspect) > 0.005 * $core_aspect}] \
   [format "width over height %.4f, target %.1f" $aspect $core_aspect]
