@@ -225,7 +225,7 @@ eco-synth: $(ECO_SRC)/design.json $(SYNTH_NETLIST)
 
 # Prove the routed ECO netlist equal to the revision 2 RTL
 eco-equivalence: eco-synth $(ECO_PNR)/final.odb
-	@$(MAKE) --no-print-directory equivalence $(ECO_SYNTH_VARS) EQ_NETLIST=$(ECO_PNR)/final.v EQ_DIR=$(ECO_DIR)/eqcheck
+	@$(MAKE) --no-print-directory equivalence $(ECO_SYNTH_VARS) EQ_NETLIST=$(ECO_PNR)/final.v EQ_DIR=$(ECO_DIR)/proof
 
 # Take the difference into the start database's netlist, with its scan flops and chains
 INPUTS_eco_netlist := $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains_cts.txt $(SYNTH_NETLIST) $(ECO_NETLIST) \

@@ -38,7 +38,6 @@ ended with no marker.
 
    sram clock u_replay.u_bank2.u_ram joins the register tree 2 levels up, at clknet_leaf_13_clk with 686 registers below
    sram clock u_stats.u_hist_a.u_ram joins the register tree 1 levels up, at clknet_5_26__f_clk with 27 registers below
-   [INFO DRT-0199]   Number of violations = 0.
 
 Sign-off
 --------

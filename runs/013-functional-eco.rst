@@ -19,12 +19,10 @@ operator. Synthesized without that, the copy came out with 42,877 cells
 against 41,996 and a different mapping in every unit, while the like build
 gave 42,120 cells. The estimate is the difference that the layout tool's
 netlist change makes when it takes the 1.0 synthesized netlist to the
-revision 2 one (``build/eco/pnr/netlist_difference.tsv``).
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 24215 inputs of registers, blocks and output ports 10 get another signal. 10 gates of the new netlist come, 1 signals are mended by a few gates, 10 inputs of gates move. The solver proved 6723 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 42006 cells 0 go and 36 come; 10 pins of cells that stay change nets; 60 nets have other pins.
+revision 2 one (``build/eco/pnr/netlist_difference.tsv``). Of 24,215 inputs of
+registers, blocks and output ports, 10 get another signal, and of 42,006 cells
+none goes and 36 come. The router's own lines stand with the log excerpts in
+the tools notes.
 
 =================  ===========  =============
 Unit               Cells added  Cells removed
@@ -46,34 +44,19 @@ Layout change
 The first try handed the synthesized revision 2 netlist to the netlist change
 as it stands. The change paired all 11,472 registers by name but swapped every
 scan flop back to the plain flop of the netlist and took the chains off
-(``11472 change their kind``, 12,554 cells gone and 11,561 new). The ECO stage
-therefore builds a scan netlist of revision 2 first (``flow/eco_netlist.tcl``):
-the difference applied to the 1.0 synthesized netlist, with every 1.0 register
-in the scan flop that the routed database holds, linked as its chains are.
-The routed database then takes that on.
+(12,554 cells gone and 11,561 new). The ECO stage therefore builds a scan
+netlist of revision 2 first (``flow/eco_netlist.tcl``): the difference applied
+to the 1.0 synthesized netlist, with every 1.0 register in the scan flop that
+the routed database holds, linked as its chains are. The routed database then
+takes that on. On it, 5 registers are new and none goes or changes its kind,
+and of 51,160 cells none goes and 38 come. The router's own lines stand with
+the other log excerpts in the tools notes.
 
 .. code-block:: text
 
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 5 come, 0 go, 0 change their kind, 0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
-   [INFO ECO-0023] Of 51160 cells 0 go and 38 come; 10 pins of cells that stay change nets; 63 nets have other pins.
    eco flop u_clock_model.saturated_q\[0\]$_DFFE_PP_: chain 5 behind u_stats.modify_half_q$_DFF_P_, leaf clknet_leaf_167_clk, 6.56 um away
    eco flop u_clock_model.tie_over_q$_DFF_P_: chain 5 behind u_stats.capture_half_q$_DFF_P_, leaf clknet_leaf_167_clk, 1.60 um away
    eco placement: 0 start cells moved or resized, 67 nets to route again
-
-The 38 new cells are 5 ``SDFHx1`` flops, 11 gates (AND2, AO221, AO32, AO331,
-OA331, OR3), 17 inverters and 5 tie cells. All lie between x 167.9 and 184.9 um
-and y 48.6 and 96.1 um, beside the clock model's TIE registers and the
-configuration agent. Detailed placement moved only them, by 1.8 um at most,
-with every 1.0 cell locked. All five flops joined chain 5, which grew from 732
-to 737 flops, each on the leaf ``clknet_leaf_167_clk`` of its chain neighbour,
-so no scan link crosses a leaf. Detailed routing started at 39 markers on M2
-and M3 and ended at none after five passes. The routed repair found nothing
-to do. The whole ECO stage takes about 15 seconds.
-
-The ``[frozen]`` table first also listed the ECO's gates under ``except``.
-The sign-off command failed that (``2 frozen.except names that match no
-change: eco*, *__eco*``), because new cells break neither placement nor the
-clock tree, so only the five flops, new sinks of the tree, stay listed.
 
 Before and after
 ----------------
@@ -120,7 +103,7 @@ SLVT share (0.80% of 48,922), slice check, scan shift through all 16 chains
 at their new lengths, four-state, floorplan (clk chains 731 to 737), view
 read-back and model comparison. The ring inputs' setup arcs stay the only
 listed difference above 2 ps (10.6 ps at SS). The equivalence checker proved
-the routed ECO netlist equal to the revision 2 RTL (``EQUIVALENT (exit 0)``).
+the routed ECO netlist equal to the revision 2 RTL.
 The two mutants that survive are the two of 1.0, listed in the bench notes.
 
 What was not checked here: the bench patch's faults were planted in RTL copies

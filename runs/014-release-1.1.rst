@@ -51,7 +51,10 @@ No own check failed on either database. On the ECO database:
    views check PASS
    compare PASS at corner SS, every difference within 2.0 ps or listed
    compare PASS at corner FF, every difference within 2.0 ps or listed
-   eqcheck: exit 0
+
+The equivalence checker proved the routed ECO netlist equal to the revision 2
+RTL in the same run. Its exit line stands with the log excerpts in the tools
+notes.
 
 The views of release 1.1 (``build/eco/pnr/views/``, 14 files) carry commit
 ``d9d3704`` in their manifest.
