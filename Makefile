@@ -49,11 +49,28 @@ SCRIPT_10_route := flow/detail_route.tcl
 SCRIPT_final := flow/final.tcl
 
 # Continuous integration
-.PHONY: ci model-test bench-signoff
-ci: model-test bench-signoff four-state channel-bench ci-flow
+# The speed grade's steps run beside the others, and their log follows.
+.PHONY: ci ci-main grade-ci model-test bench-signoff
+ci: eco-src $(PNR_DIR)/1_floorplan.odb
+	@mkdir -p build
+	@$(MAKE) --no-print-directory grade-ci > build/ci_grade.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-main || status=1; \
+	wait $$grade || { echo "ci: speed grade steps FAILED"; status=1; }; \
+	echo "ci: speed grade steps, from build/ci_grade.log"; \
+	cat build/ci_grade.log; \
+	exit $$status
+
+ci-main: model-test bench-signoff four-state channel-bench ci-flow
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_DIR)/6_slice_place.v
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory eco-ci
+
+grade-ci:
+	$(MAKE) --no-print-directory grade-lock
+	$(MAKE) --no-print-directory grade-ci-flow
+	$(MAKE) --no-print-directory grade-placed-equivalence
+	$(MAKE) --no-print-directory grade-early
 
 # Revision 2: the copy's model tests, its bench at two and three channels, and
 # its bench, coverage and mutants under the ECO's configuration
@@ -169,6 +186,22 @@ channel-bench:
 	done; \
 	exit $$status
 
+# Setup paths by class, on the placed design with ideal clocks or on the
+# routed one with its tree and extracted wires
+.PHONY: path-classes grade-path-classes
+PATHS_CHECKPOINT ?= 7_place
+PATHS_SLACK_MAX ?= 60
+path-classes: $(PNR_DIR)/$(PATHS_CHECKPOINT).odb
+	@echo "setup paths by class on $(PNR_DIR)/$(PATHS_CHECKPOINT).def, log in $(LOG_DIR)/path_classes_$(PATHS_CHECKPOINT).log"
+	@PATHS_DEF=$(PNR_DIR)/$(PATHS_CHECKPOINT).def PATHS_SDC=$(LAYOUT_SDC) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	  PATHS_CLOCKS=$(if $(filter final,$(PATHS_CHECKPOINT)),propagated,ideal) \
+	  PATHS_SPEF=$(if $(filter final,$(PATHS_CHECKPOINT)),$(PNR_DIR)/final.spef) \
+	  $(OPENROAD) scripts/path_classes.tcl > $(LOG_DIR)/path_classes_$(PATHS_CHECKPOINT).log 2>&1; \
+	  status=$$?; grep -v -E '^\[|^Warning' $(LOG_DIR)/path_classes_$(PATHS_CHECKPOINT).log; exit $$status
+
+grade-path-classes: eco-src $(PNR_DIR)/1_floorplan.odb
+	@$(MAKE) --no-print-directory path-classes $(GRADE_VARS)
+
 # Picture of the placed floorplan
 $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
 	@echo "picture of $(PNR_DIR)/7_place.def"
@@ -275,7 +308,7 @@ GRADE_VARS = PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_
   LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_FUNC_SDC=constraints/func_1200.sdc \
   SYNTH_LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_SDC_EXTRA=constraints/grade_1200.sdc \
   SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) GRADE_SETTINGS=flow/grade_1200.tcl \
-  GRADE_INPUTS="constraints/grade_1200.sdc constraints/layout.sdc constraints/func_1200.sdc" \
+  GRADE_INPUTS="constraints/grade_1200.sdc constraints/layout.sdc constraints/func_1200.sdc $(PNR_DIR)/1_floorplan.def" \
   CLOCK_FUNC_SDC=constraints/func_1200.sdc
 GRADE_CHECK_VARS = FINAL_DIR=$(GRADE_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(ECO_SRC) \
   FOUR_STATE_DIR=$(GRADE_DIR)/four_state SCAN_CHECK_DIR=$(GRADE_DIR)/scan_check
@@ -284,27 +317,27 @@ GRADE_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 .PHONY: grade grade-synth grade-place grade-ci-flow grade-equivalence grade-placed-equivalence grade-early \
   grade-own-checks grade-views grade-picture grade-lock
 
-grade: eco-src
+grade: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/final.gds $(GRADE_VARS)
 
 grade-synth: eco-src
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
 # The placed grade, with the checks of the placed design
-grade-place: eco-src
+grade-place: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory place $(GRADE_VARS)
 
 # Continuous integration: flow through global placement with the constraint,
 # floorplan and scan checks, the equivalence proof of the placed netlist and
 # the early sign-off of the placed design
-grade-ci-flow: eco-src
+grade-ci-flow: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory ci-flow $(GRADE_VARS)
 
-grade-placed-equivalence: eco-src
+grade-placed-equivalence: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_PNR)/6_slice_place.v \
 	  EQ_DIR=$(GRADE_DIR)/proof_placed
 
-grade-early: eco-src
+grade-early: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/6_slice_place.odb $(GRADE_VARS)
 	signoff run signoff/alofi_tie_1200mhz.toml --early $(GRADE_PNR)/6_slice_place.def --out build/signoff/early_1200
 
@@ -416,10 +449,14 @@ views-compare: $(VIEW_MANIFEST)
 # Pictures of the routed layouts, the second with the ECO's cells marked
 LAYOUT_PICTURE := doc/layout.png
 ECO_PICTURE := runs/eco-layout.png
+GRADE_PICTURE := runs/grade-1200-layout.png
 .PHONY: eco-picture
 layout-picture: $(LAYOUT_PICTURE)
 
 eco-picture: $(ECO_PICTURE)
+
+grade-picture: grade
+	@$(MAKE) --no-print-directory $(GRADE_PICTURE) $(GRADE_VARS)
 
 $(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
 	@echo "picture of $(PNR_DIR)/final.def"
@@ -427,6 +464,14 @@ $(LAYOUT_PICTURE): $(PNR_DIR)/final.odb scripts/layout_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
 	  > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/layout_picture.log; exit 1; }
 	convert $(PNR_DIR)/layout.png -resize 720x -colors 64 $@
+
+$(GRADE_PICTURE): $(GRADE_PNR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(GRADE_PNR)/logs
+	@echo "picture of $(GRADE_PNR)/final.def"
+	@PICTURE_DEF=$(GRADE_PNR)/final.def PICTURE_PNG=$(GRADE_PNR)/layout.png PICTURE_WIDTH=1800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(GRADE_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(GRADE_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(GRADE_PNR)/layout.png -resize 720x -colors 64 $@
 
 $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(ECO_PNR)/logs
@@ -453,19 +498,22 @@ SIGNOFF_FLAGS ?=
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report $(OWN_CHECKS)
-signoff: $(GDS) $(ECO_PNR)/final.gds
+signoff: $(GDS) $(ECO_PNR)/final.gds grade
 	@$(MAKE) --no-print-directory layout-reports
+	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	signoff run signoff/alofi_tie.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/alofi_tie_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/alofi_tie_1200mhz.toml $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing open
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
-	  ECO_SIGNOFF_OUT=build/signoff/release_eco
+	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200
 
 # Reports for the run record: hold buffers by class, and global-route overflow by place
 layout-reports: hold-report congestion-report

@@ -148,7 +148,52 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set_io_pin_constraint -group -order \
     -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]]
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Place the pins, or take them shape for shape from an earlier floorplan
+# A grade that shares the footprint of another takes its pins from that
+# layout's DEF, because the pin placer follows the netlist and would move them.
+if {[info exists pins_from]} {
+  set file [open $pins_from]
+  set text [read $file]
+  close $file
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set tech [ord::get_db_tech]
+  set scale [expr {[$block getDbUnitsPerMicron] / [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1]}]
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 x y orient} [regexp -all -inline \
+      {\n\s*- (\S+) \+ NET [^\n]*\n\s*\+ PORT\s*\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\n\s*\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;} $section] {
+    if {$orient ne "N"} {
+      error "pin $name of $pins_from is placed $orient, and only N is taken"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pins_from is no port of this netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] \
+      [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+      if {[llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] has no pin in $pins_from"
+      }
+    }
+  }
+  if {$copied != $ports} {
+    error "$copied pins copied from $pins_from for $ports ports"
+  }
+  puts "pins: $copied taken from $pins_from"
+} else {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # Report the floorplan figures
 puts [format "core utilization at start %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -20,3 +20,13 @@ if {$grade_stage in {8_cts 9_groute 10_route final}} {
 # Its own netlist's starting utilization on that outline is a figure, and the
 # floorplan check judges the outline in its place.
 set outline_kept 1
+
+# Floorplan: the pins of the 1.0 floorplan, shape for shape
+set pins_from build/pnr/1_floorplan.def
+
+# Clock tree: the SRAM clock branches stay where the tree builder puts them.
+# Lifted by one level, four bank branches joined the tree at its second level
+# and took their clock 82 ps ahead of the latest register (trial run).
+if {$grade_stage eq "8_cts"} {
+  set sram_clock_lift 0
+}
