@@ -497,7 +497,7 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(
 SIGNOFF_FLAGS ?=
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
-.PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report $(OWN_CHECKS)
+.PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
 signoff: $(GDS) $(ECO_PNR)/final.gds grade
 	@$(MAKE) --no-print-directory layout-reports
 	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
@@ -515,8 +515,17 @@ release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
 	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200
 
-# Reports for the run record: hold buffers by class, and global-route overflow by place
-layout-reports: hold-report congestion-report
+# Reports for the run record: hold buffers by class, global-route overflow by
+# place, and leakage at TT and SS
+layout-reports: hold-report congestion-report leakage-report
+
+leakage-report: $(FINAL_DIR)/final.odb
+	@mkdir -p $(FINAL_LOGS)
+	@for corner in TT SS; do \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_DEF=$(FINAL_DIR)/final.def $(OPENROAD) scripts/leakage.tcl \
+	    > $(FINAL_LOGS)/leakage_$$corner.log 2>&1 || { tail -n 5 $(FINAL_LOGS)/leakage_$$corner.log; exit 1; }; \
+	  grep '^leakage' $(FINAL_LOGS)/leakage_$$corner.log; \
+	done
 
 hold-report: $(FINAL_DIR)/final.odb
 	@mkdir -p $(FINAL_LOGS)

@@ -26,11 +26,35 @@ set groups {
 set clock_ports {clk ring_clk}
 
 # Differences over the tolerance with a known cause, as {port metric cause}
-# Each holds only where the model is the more pessimistic side.
+# Each holds only where the model is the more pessimistic side. The flat
+# session also finds such a gate on the worst path from each input, and the
+# cause then holds for that input's check as well.
 set tied_inputs "gates with two inputs on one net, which the model's timer switches together and the flat timer one by one"
 set causes [list \
   ring_in_* setup $tied_inputs \
   ring_in_* hold $tied_inputs]
+
+# Find a gate with two inputs on one net along a timed path
+proc tied_gate_on {path} {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inputs {}
+    foreach cell_pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $cell_pin]
+      if {$net ne "" && [get_property $cell_pin direction] eq "input"} {
+        lappend inputs [get_full_name $net]
+      }
+    }
+    if {[llength $inputs] != [llength [lsort -unique $inputs]]} {
+      return [get_full_name $cell]
+    }
+  }
+  return ""
+}
 
 # Time one side, as a cell or flat, and write its figures
 if {[info exists ::env(COMPARE_SIDE)]} {
@@ -77,6 +101,12 @@ if {[info exists ::env(COMPARE_SIDE)]} {
         }
         set arrival [get_property [lindex [get_property $end points] $point] arrival]
         puts $out [format "%s\t%s\t%.3f\t%.3f" $name $delay $arrival [get_property $end slack]]
+        if {$side eq "flat" && $direction eq "input"} {
+          set gate [tied_gate_on $end]
+          if {$gate ne ""} {
+            puts $out "$name\ttied_$delay\t$gate\t-"
+          }
+        }
       }
     }
   }
@@ -179,6 +209,10 @@ proc listed_cause {name metric difference} {
     if {$pessimistic && [string match $pattern $name] && $kind eq $metric} {
       return $cause
     }
+  }
+  set delay [expr {$metric eq "setup" ? "max" : "min"}]
+  if {$pessimistic && $metric in {setup hold} && [dict exists $::figures(flat) $name,tied_$delay]} {
+    return "$::tied_inputs ([lindex [dict get $::figures(flat) $name,tied_$delay] 0])"
   }
   return ""
 }

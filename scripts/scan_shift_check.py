@@ -19,7 +19,7 @@ KIT_FILES = ("asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_20
 # Cell pins that drive a net, and the cells that may stand in a scan path
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 BUFFER = re.compile(r"^(BUFx|HB\d)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 
 
