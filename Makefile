@@ -315,7 +315,7 @@ GRADE_CHECK_VARS = FINAL_DIR=$(GRADE_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROO
 GRADE_SIGNOFF_OUT := build/signoff/alofi_tie_1200mhz
 GRADE_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 .PHONY: grade grade-synth grade-place grade-ci-flow grade-equivalence grade-placed-equivalence grade-early \
-  grade-own-checks grade-views grade-picture grade-lock
+  grade-own-checks grade-views grade-picture grade-lock grade-layout-reports
 
 grade: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/final.gds $(GRADE_VARS)
@@ -355,6 +355,9 @@ grade-own-checks: grade
 	  $(MAKE) --no-print-directory $$check $(GRADE_VARS) $(GRADE_CHECK_VARS) || { echo "own check $$check on the grade FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+grade-layout-reports: grade
+	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
 
 grade-views: grade
 	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
@@ -500,7 +503,7 @@ CLOCK_FUNC_SDC ?= constraints/func.sdc
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
 signoff: $(GDS) $(ECO_PNR)/final.gds grade
 	@$(MAKE) --no-print-directory layout-reports
-	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
+	@$(MAKE) --no-print-directory grade-layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

@@ -28,7 +28,8 @@ stage = "layout"
 reason = "scan flops, chains and the scan_out drivers are added by the layout flow; the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+# The workload runs clk at the grade's period
+workload = "test=workload +period_ns=0.833"
 
 # Resets and clock crossings
 [[crossing]]
