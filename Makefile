@@ -315,7 +315,7 @@ GRADE_CHECK_VARS = FINAL_DIR=$(GRADE_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROO
 GRADE_SIGNOFF_OUT := build/signoff/alofi_tie_1200mhz
 GRADE_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 .PHONY: grade grade-synth grade-place grade-ci-flow grade-equivalence grade-placed-equivalence grade-early \
-  grade-own-checks grade-views grade-picture grade-lock grade-layout-reports
+  grade-own-checks grade-views grade-picture grade-lock grade-layout-reports grade-footprint-check
 
 grade: eco-src $(PNR_DIR)/1_floorplan.odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/final.gds $(GRADE_VARS)
@@ -354,7 +354,14 @@ grade-own-checks: grade
 	for check in $(GRADE_OWN_CHECKS) grade-equivalence; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_VARS) $(GRADE_CHECK_VARS) || { echo "own check $$check on the grade FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory grade-footprint-check || { echo "own check grade-footprint-check FAILED"; status=1; }; \
 	exit $$status
+
+# The grade's LEF abstract against that of 1.0: outline and every pin
+grade-footprint-check: grade-views
+	@$(MAKE) --no-print-directory views-1.0
+	@echo "footprint check of $(GRADE_PNR)/views/$(DESIGN_TOP).lef against $(PNR_DIR)/views/$(DESIGN_TOP).lef"
+	@scripts/compare_lef_pins.py $(PNR_DIR)/views/$(DESIGN_TOP).lef $(GRADE_PNR)/views/$(DESIGN_TOP).lef
 
 grade-layout-reports: grade
 	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)

@@ -45,6 +45,54 @@ from 1.0 only as follows.
   views of 1.1, and ``make views-1.0`` those of 1.0.
 
 
+Release 1.2
+===========
+
+Release 1.2 adds a faster speed grade of revision 2, with ``clk`` at 1.2 GHz
+(833 ps). Its function, register map, ID value (revision 0x02) and readback
+are those of release 1.1, and it drops into the same place in the chip.
+
+* Outline, pins, pin order and the M9 supply straps are those of 1.0, so one
+  LEF abstract serves both grades. The grade's LEF equals the 1.0 LEF in its
+  outline and in every one of its 279 pins (``make grade-own-checks``).
+* It has its own netlist, SPEF, GDS, Liberty models and boundary SDCs, which
+  ``make grade-views`` writes into ``build/grade_1200/pnr/views/``. Its
+  models are written at 833 ps, and its ``func`` SDCs create ``clk`` at
+  833 ps. The ``shift`` SDCs are those of the other grade's mode.
+* Its port delays are the same absolute figures as in release 1.1 (400 ps
+  into the block, 355 ps out of it), so the neighbours keep their budgets
+  and the block keeps 56 ps less of each port path.
+* The scan chains hold the same 11,477 flops in 16 chains, cut anew from the
+  grade's own clock tree (section Test). Use the grade's chain list.
+
+.. list-table:: Figures of the 1.2 GHz grade (run 016)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Limit
+   * - Insertion delay of ``clk``, latest arrival at any sink
+     - 260.7 ps at SS, 149.7 ps at FF
+     - 350 ps
+   * - Skew of ``clk`` over every sink
+     - 36.7 ps at SS, 19.5 ps at FF
+     - 80 ps
+   * - Static IR drop (estimate)
+     - 1.18% (8.3 mV) on the worse rail
+     - 3% on each rail
+   * - Power at the workload (estimate)
+     - 68.4 mW at 1.2 GHz, of which 48.7 mW in the SRAMs
+     -
+   * - Leakage of the standard cells
+     - 127.6 uW at TT, 998.0 uW at SS
+     -
+
+In the grade the SRAM clock pins are not fed early, so they are no longer the
+earliest sinks, and the skew over every sink is close to that among the
+registers. Balance the chip's tree to the grade's ``clk`` pin with the mean
+arrival that its Liberty models give.
+
 Ports and pins
 ==============
 

@@ -34,7 +34,7 @@ external delays against the named clock. In ``shift`` mode both clocks run at
      -
      - south
      -
-     - Main clock, 1.125 GHz
+     - Main clock, 1.125 GHz, or 1.2 GHz in the faster speed grade
    * - ``rst_n``
      - in
      - 1

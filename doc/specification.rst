@@ -788,7 +788,7 @@ Clocks
      - Notes
    * - ``clk``
      - 889 ps
-     - 1.125 GHz in ``func``. Setup at SS, 0.63 V, 100 C, with 5% OCV and
+     - 1.125 GHz in ``func``, 833 ps (1.2 GHz) in the faster speed grade. Setup at SS, 0.63 V, 100 C, with 5% OCV and
        27 ps setup uncertainty. Hold at SS and FF with 8 ps hold uncertainty.
    * - ``ring_clk``
      - 10 ns
@@ -1258,6 +1258,9 @@ decaps left out). LVT and RVT cells are not restricted. Synthesis uses LVT and
 SLVT cells and holds the SLVT share below the limit (16.2% at RTL freeze). The
 layout flow bars SLVT and RVT cells, so every cell that repair resizes or adds
 is LVT, and the routed design (run 012) holds 0.8% SLVT cells.
+In the 1.2 GHz grade, timing repair from the clock tree on may also use SLVT
+cells, and the routed grade (run 016) holds 13.7%, which costs 52 uW of
+leakage at TT and 292 uW at SS (section Speed grades).
 
 
 Bit-slice placement
@@ -1306,3 +1309,96 @@ chosen so that the tallest column is centred in the core height, and higher
 bits lie to the north. After detailed placement each register of the list
 must be found and lie within 1 um of its slot, and every pattern must match
 at least one register.
+
+
+Speed grades
+============
+
+Revision 2 is built in two speed grades that share one footprint. The
+1.125 GHz part (release 1.1) is the functional ECO on the 1.0 layout. The
+1.2 GHz grade (release 1.2) is the same RTL, model and bench built anew at a
+``clk`` period of 833 ps. Its closure comes from synthesis, threshold voltages
+and repair, not from the RTL, and every target of this specification other
+than the period holds for it in the same absolute figures. The ring clock,
+shift mode, port delays, insertion delay, skew, layers, IR drop, SLVT share,
+slice placement and throughput targets are therefore unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - 1.125 GHz part
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 889 ps (``constraints/func.sdc``)
+     - 833 ps (``constraints/func_1200.sdc`` reads ``grade_1200.sdc``, then
+       ``func.sdc``)
+   * - Synthesis
+     - At 889 ps, LVT and SLVT cells
+     - At 833 ps, LVT and SLVT cells, the same leakage price
+   * - Threshold voltages in layout
+     - LVT only
+     - LVT in placement, SLVT allowed in timing repair from the clock tree on
+   * - Outline and pins
+     - Fixed at RTL freeze, pins by the pin placer
+     - The 1.0 outline, and every pin shape taken from the 1.0 floorplan
+   * - SRAM clock branches
+     - Fed one level early
+     - Left where the tree builder puts them
+   * - Build folder
+     - ``build/pnr`` and the ECO in ``build/eco``
+     - ``build/grade_1200``
+
+The layout settings of the grade stand in ``flow/grade_1200.tcl``, which the
+flow reads after its own settings and which names the stage of each change.
+The scripts and constraints are shared, so the 1.0 and 1.1 databases come out
+byte for byte as before.
+
+The grade's netlist starts at 54.8% utilization on the 1.0 core, against the
+54% that fixed the outline at RTL freeze. The floorplan check therefore judges
+the grade's outline against the frozen one and reports its starting
+utilization as a figure.
+
+The SRAM clock branches are not fed early in the grade, because the tree
+builder hung four bank branches just below its second level, and one level
+further up took the skew to 81.9 ps. Hold repair pads the SRAM inputs
+instead.
+
+Budgets at 833 ps
+-----------------
+
+The port delays are absolute, so the block's share of each port path shrinks
+by the 56 ps of the shorter period. Each share below is the period less the
+external delay and the 27 ps setup uncertainty, before the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Path
+     - External delay
+     - Block's share at 889 ps
+     - Block's share at 833 ps
+   * - Record inputs to their pin registers
+     - 400 ps
+     - 462 ps
+     - 406 ps
+   * - ``res_tready`` to the output register's enable and the FIFO pop
+     - 400 ps
+     - 462 ps
+     - 406 ps
+   * - Registers to ``rec_tready`` and the result outputs
+     - 355 ps
+     - 507 ps
+     - 451 ps
+
+``res_tready``, the one unregistered ``clk`` input, needs about 190 ps, so it
+keeps more than 200 ps at 833 ps. The resets and the clock crossings are
+bounded to one ``clk`` period, which becomes 833 ps.
+
+The clock model's state loop closes in four cycles, one slot rotation, from
+edge 9 to edge 13 (section Clock model). At 833 ps the loop has
+4 x 833 = 3,332 ps (3.33 ns), against 3,556 ps at 889 ps, and each of its four
+register stages has 806 ps after the setup uncertainty. The loop is spread
+over registers only, so no stage carries more than one period of it.

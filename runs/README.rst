@@ -24,6 +24,8 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 012   Release 1.0                            sign-off, release   +26.2      0         +8.8       156 (a)    0      15,636       582d5d2
 013   Functional ECO of revision 2           sign-off (c)        +26.3      0         +8.8       n/a (d)    0      15,640       e4b8c7f
 014   Release 1.1                            sign-off, release   +26.3      0         +8.8       n/a (d)    0      15,640       d9d3704
+015   Speed grade placement trial, 833 ps    sign-off (e)        +10.6 (e)  0         +9.8 (e)   133 (a)    0      15,639       37eb467
+016   Speed grade routed and signed off      sign-off (f)        +48.1      0         +10.4      168 (a)    0      15,650       630331d
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -41,5 +43,12 @@ recorded. Area is that of run 012 plus the 4.2 um² of the ECO's cells.
 (d) The ECO routes its changed nets incrementally, so no whole global route
 gives an overflow figure. Detailed routing of the changed nets ends with no
 marker.
+
+(e) The flow's own timing of the final stage. The sign-off run of that
+build was stopped after its first groups, with frozen pins and pin order
+failed.
+
+(f) In the working tree, with the power workload at 833 ps from a later
+commit.
 
 The synthesis cell counts by unit are in the record of the first synthesis.
