@@ -17,6 +17,9 @@ PICTURE := doc/floorplan.png
 GRADE_SETTINGS ?=
 GRADE_INPUTS ?=
 export PNR_DIR GRADE_SETTINGS
+# The 1.2 GHz grade takes its pins from the 1.0 floorplan, named by its own
+# path so that the grade's targets mean the same when they call each other.
+GRADE_PINS := build/pnr/1_floorplan
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
@@ -199,7 +202,7 @@ path-classes: $(PNR_DIR)/$(PATHS_CHECKPOINT).odb
 	  $(OPENROAD) scripts/path_classes.tcl > $(LOG_DIR)/path_classes_$(PATHS_CHECKPOINT).log 2>&1; \
 	  status=$$?; grep -v -E '^\[|^Warning' $(LOG_DIR)/path_classes_$(PATHS_CHECKPOINT).log; exit $$status
 
-grade-path-classes: eco-src $(PNR_DIR)/1_floorplan.odb
+grade-path-classes: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory path-classes $(GRADE_VARS)
 
 # Picture of the placed floorplan
@@ -303,12 +306,13 @@ eco-bench: eco-synth
 # variables.
 GRADE_DIR := build/grade_1200
 GRADE_PNR := $(GRADE_DIR)/pnr
+
 GRADE_LEAK_PRICE := 0.04
 GRADE_VARS = PNR_DIR=$(GRADE_PNR) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
   LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_FUNC_SDC=constraints/func_1200.sdc \
   SYNTH_LAYOUT_SDC=constraints/layout_1200.sdc SYNTH_SDC_EXTRA=constraints/grade_1200.sdc \
   SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) GRADE_SETTINGS=flow/grade_1200.tcl \
-  GRADE_INPUTS="constraints/grade_1200.sdc constraints/layout.sdc constraints/func_1200.sdc $(PNR_DIR)/1_floorplan.def" \
+  GRADE_INPUTS="constraints/grade_1200.sdc constraints/layout.sdc constraints/func_1200.sdc $(GRADE_PINS).def" \
   CLOCK_FUNC_SDC=constraints/func_1200.sdc
 GRADE_CHECK_VARS = FINAL_DIR=$(GRADE_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(ECO_SRC) \
   FOUR_STATE_DIR=$(GRADE_DIR)/four_state SCAN_CHECK_DIR=$(GRADE_DIR)/scan_check
@@ -317,27 +321,27 @@ GRADE_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 .PHONY: grade grade-synth grade-place grade-ci-flow grade-equivalence grade-placed-equivalence grade-early \
   grade-own-checks grade-views grade-picture grade-lock grade-layout-reports grade-footprint-check
 
-grade: eco-src $(PNR_DIR)/1_floorplan.odb
+grade: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/final.gds $(GRADE_VARS)
 
 grade-synth: eco-src
 	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
 # The placed grade, with the checks of the placed design
-grade-place: eco-src $(PNR_DIR)/1_floorplan.odb
+grade-place: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory place $(GRADE_VARS)
 
 # Continuous integration: flow through global placement with the constraint,
 # floorplan and scan checks, the equivalence proof of the placed netlist and
 # the early sign-off of the placed design
-grade-ci-flow: eco-src $(PNR_DIR)/1_floorplan.odb
+grade-ci-flow: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory ci-flow $(GRADE_VARS)
 
-grade-placed-equivalence: eco-src $(PNR_DIR)/1_floorplan.odb
+grade-placed-equivalence: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_PNR)/6_slice_place.v \
 	  EQ_DIR=$(GRADE_DIR)/proof_placed
 
-grade-early: eco-src $(PNR_DIR)/1_floorplan.odb
+grade-early: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory $(GRADE_PNR)/6_slice_place.odb $(GRADE_VARS)
 	signoff run signoff/alofi_tie_1200mhz.toml --early $(GRADE_PNR)/6_slice_place.def --out build/signoff/early_1200
 

@@ -13,6 +13,20 @@ alofi_tie,setup_slack_ns,0.026222
 alofi_tie,synth_cells,41996
 alofi_tie,timed_endpoints,47628
 alofi_tie,wire_length_um,445361
+alofi_tie_1200mhz,bench_edges_per_kcycle_per_channel,250
+alofi_tie_1200mhz,cell_area_um2,8561.08
+alofi_tie_1200mhz,core_area_um2,25964.6
+alofi_tie_1200mhz,die_area_um2,26707.6
+alofi_tie_1200mhz,excepted_endpoints,1112
+alofi_tie_1200mhz,exceptions,18
+alofi_tie_1200mhz,hold_slack_ns,0.010419
+alofi_tie_1200mhz,max_delays_ns,10.833
+alofi_tie_1200mhz,period_ns,0.833
+alofi_tie_1200mhz,power_mw,68.4194
+alofi_tie_1200mhz,setup_slack_ns,0.048124
+alofi_tie_1200mhz,synth_cells,44956
+alofi_tie_1200mhz,timed_endpoints,47648
+alofi_tie_1200mhz,wire_length_um,454105
 alofi_tie_eco,bench_edges_per_kcycle_per_channel,250
 alofi_tie_eco,cell_area_um2,8551.97
 alofi_tie_eco,core_area_um2,25964.6
