@@ -33,6 +33,20 @@ synthesis' SLVT cells to LVT (0.84% SLVT after detailed placement). Repair
 after the clock tree, on global routes and on extracted wires puts them back
 on the paths that need them.
 
+The SLVT share by stage, counted on each stage's database without taps, fill
+and decaps:
+
+==========================  ===========
+Stage                       SLVT share
+==========================  ===========
+Synthesis                   23.1%
+Detailed placement          0.84%
+Clock tree and its repair   12.64%
+Global route and repair     13.75%
+Detailed route              13.75%
+Final, after routed repair  13.72%
+==========================  ===========
+
 The flow's constraints leave ``scan_en`` free, so the flow times the scan
 enable into every scan flop at 833 ps as well. Those paths made most of the
 flow's own figures after the tree (-36.7 ps, TNS -15.3 ns) and at global
