@@ -63,7 +63,9 @@ are those of release 1.1, and it drops into the same place in the chip.
   into the block, 355 ps out of it), so the neighbours keep their budgets
   and the block keeps 56 ps less of each port path.
 * The scan chains hold the same 11,477 flops in 16 chains, cut anew from the
-  grade's own clock tree (section Test). Use the grade's chain list.
+  grade's own clock tree, so their lengths and order differ from release 1.1
+  (section Test). The grade's order stands in
+  ``build/grade_1200/pnr/scan_chains_cts.txt``.
 
 .. list-table:: Figures of the 1.2 GHz grade (run 016)
    :header-rows: 1
@@ -381,6 +383,27 @@ chains keep that parity. A chain of *L* flops therefore delivers ``scan_in`` at
    * - 5
      - ``clk``
      - 737 (732 in release 1.0, where it delivered ``scan_in``)
+     - ``scan_in`` inverted
+   * - 15
+     - ``ring_clk``
+     - 499
+     - ``scan_in`` inverted
+
+.. list-table:: Scan chains of the 1.2 GHz grade (run 016)
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` after *L* cycles
+   * - 0, 2, 4 to 14
+     - ``clk``
+     - 732
+     - ``scan_in``
+   * - 1, 3
+     - ``clk``
+     - 731
      - ``scan_in`` inverted
    * - 15
      - ``ring_clk``
