@@ -27,6 +27,7 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 015   Speed grade placement trial, 833 ps    sign-off (e)        +10.6 (e)  0         +9.8 (e)   133 (a)    0      15,639       37eb467
 016   Speed grade routed and signed off      sign-off (f)        +48.1      0         +10.4      168 (a)    0      15,650       630331d
 017   Release 1.2                            sign-off, release   +48.1      0         +10.4      168 (a)    0      15,650       2857988
+018   Release 1.2 rebuilt                    sign-off, release   +48.1      0         +10.4      168 (a)    0      15,650       289e2d5
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
