@@ -3,8 +3,8 @@ Release 1.2 rebuilt from a clean checkout
 
 A fresh clone of commit ``289e2d5``, which differs from release 1.2
 (``2857988``) only in run records, the README and the tools notes, was built
-again with an empty ``build/`` and a new, empty HOME by ``make release``, a day
-after run 017 and with nothing kept from it. A CI run
+again with an empty ``build/`` and a new, empty HOME by ``make release``, later
+than run 017 and with nothing kept from it. A CI run
 (``.ci/run``) of the same commit ran beside it on a second fresh clone. No
 design, flow, constraint or configuration file changed.
 
