@@ -18,13 +18,15 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
 ASAP7_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+# The SRAM masters of the part; the two-channel derivative names two
+SRAM_MASTERS ?= fakeram_256x64
 SS_LIBS := $(foreach vt,LVT SLVT RVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,$(subst %,$(vt),$(ASAP7_GROUPS))))
-SS_LIBS += $(ASAP7_LIB)/fakeram_256x64.lib
+SS_LIBS += $(foreach master,$(SRAM_MASTERS),$(ASAP7_LIB)/$(master).lib)
 CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CELL_LEFS += $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-CELL_LEFS += $(ASAP7_DIR)/lef/fakeram_256x64.lef
+CELL_LEFS += $(foreach master,$(SRAM_MASTERS),$(ASAP7_DIR)/lef/$(master).lef)
 
 # Synthesis
 SYNTH_DIR ?= build/synth
