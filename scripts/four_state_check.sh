@@ -17,7 +17,12 @@ if [ -z "${SIM:-}" ]; then
   exit 1
 fi
 
-for file in "${rtl_files[@]}" tests/four_state_tb.sv tests/models/fakeram_256x64.v tests/models/icg_asap7.v; do
+# Take the top and the SRAM models of the part, the 1.0 ones by default
+top=${FOUR_STATE_TOP:-alofi_tie}
+read -r -a models <<< "${FOUR_STATE_MODELS:-tests/models/fakeram_256x64.v}"
+models+=(tests/models/icg_asap7.v)
+
+for file in "${rtl_files[@]}" tests/four_state_tb.sv "${models[@]}"; do
   if [ ! -f "$file" ]; then
     echo "four-state: missing $file"
     echo "four-state: FAIL"
@@ -28,10 +33,11 @@ done
 work=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$work"
 log=$work/simulation.log
-echo "four-state: ${#rtl_files[@]} RTL files, log in $log"
+echo "four-state: ${#rtl_files[@]} RTL files of $top, log in $log"
+printf '`define ALOFI_TOP %s\n' "$top" > "$work/top.sv"
 
 # Simulate and echo the harness's progress
-$SIM "${rtl_files[@]}" tests/models/fakeram_256x64.v tests/models/icg_asap7.v tests/four_state_tb.sv \
+$SIM "${rtl_files[@]}" "${models[@]}" "$work/top.sv" tests/four_state_tb.sv \
   > "$log" 2>&1 &
 simulation=$!
 tail -n +1 -f --pid=$simulation "$log" | grep --line-buffered '^four-state:' | grep -v -E '^four-state: (PASS|FAIL)$'

@@ -42,11 +42,11 @@ def plain(name):
 
 
 # Read the placed netlist
-def read_netlist(path):
+def read_netlist(path, top):
     text = path.read_text()
-    start = re.search(r"\bmodule\s+alofi_tie\b", text)
+    start = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
     if not start:
-        fail(f"{path} has no module alofi_tie")
+        fail(f"{path} has no module {top}")
     body = text[start.end():text.index("endmodule", start.end())]
 
     aliases = {}
@@ -173,6 +173,7 @@ def main():
     parser.add_argument("chains", nargs="?", default="build/pnr/scan_chains.txt")
     parser.add_argument("--work", default=os.environ.get("SCAN_CHECK_DIR", "build/scan_check"))
     parser.add_argument("--bits", type=int, default=128, help="pattern bits checked at each output")
+    parser.add_argument("--top", default=os.environ.get("SCAN_TOP", "alofi_tie"), help="module of the design")
     args = parser.parse_args()
 
     netlist = pathlib.Path(args.netlist)
@@ -190,7 +191,7 @@ def main():
 
     # Trace each chain in the netlist and hold it to the flow's list
     say(f"reading {netlist}")
-    cells, drivers, aliases = read_netlist(netlist)
+    cells, drivers, aliases = read_netlist(netlist, args.top)
     chains = read_chains(chain_file)
     say(f"{len(cells)} instances, {len(chains)} chains listed in {chain_file}")
     if sorted(chains) != list(range(CHAINS)):
@@ -228,9 +229,11 @@ def main():
     models = work / "cell_models.v"
     count = write_models(kit, {cell for cell, _ in cells.values()}, own_models, models)
     say(f"{count} cell models written to {models}")
+    top_file = work / "top.sv"
+    top_file.write_text(f"`define ALOFI_TOP {args.top}\n")
     log = work / "simulation.log"
     command = shlex.split(simulator) + [str(netlist), str(models)] + [str(path) for path in own_models] + \
-        [str(ROOT / "tests" / "scan_shift_tb.sv"), f"+bits={args.bits}"] + plusargs
+        [str(top_file), str(ROOT / "tests" / "scan_shift_tb.sv"), f"+bits={args.bits}"] + plusargs
     (work / "simulation.cmd").write_text(shlex.join(command) + "\n")
     say(f"simulating, log in {log}")
     with log.open("w") as output:

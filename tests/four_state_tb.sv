@@ -1,5 +1,10 @@
 // Four-state reset check
 
+// Take the design's top from a file compiled ahead of this one
+`ifndef ALOFI_TOP
+`define ALOFI_TOP alofi_tie
+`endif
+
 module four_state_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -41,7 +46,7 @@ module four_state_tb;
   logic [15:0] scan_in = 16'd0;
   logic [15:0] scan_out;
 
-  alofi_tie dut (
+  `ALOFI_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

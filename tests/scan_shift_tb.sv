@@ -1,5 +1,10 @@
 // Scan shift check
 
+// Take the design's top from a file compiled ahead of this one
+`ifndef ALOFI_TOP
+`define ALOFI_TOP alofi_tie
+`endif
+
 module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -23,7 +28,7 @@ module scan_shift_tb;
   logic [31:0] ring_out_data;
 
   // Shift with every other input held
-  alofi_tie dut (
+  `ALOFI_TOP dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (ring_clk),
