@@ -28,9 +28,25 @@ def without_port(text, port):
     return text
 
 
+def with_scope(text, old, new):
+    """Move the netlist's names under scope old to scope new, as the reference names them."""
+    names = set(re.findall(r"\\(\S+)", text))
+    moved = {name for name in names if name.startswith(old + ".")}
+    if not moved:
+        sys.exit(f"eqcheck_job: no name under {old} in the netlist")
+    clashes = {new + name[len(old):] for name in moved} & names
+    if clashes:
+        sys.exit(f"eqcheck_job: {sorted(clashes)[0]} is already a name of the netlist")
+    text = re.sub(r"\\" + re.escape(old + "."), lambda match: "\\" + new + ".", text)
+    print(f"eqcheck_job: {len(moved)} names under {old} moved to {new}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist-top")
+    parser.add_argument("--scopes", nargs="*", default=[])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--hints", nargs="*", default=[])
@@ -40,10 +56,13 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    # Copy the netlist without its scan outputs
+    # Copy the netlist without its scan outputs, its scopes named as the reference names them
     folder = Path(args.folder).resolve()
     inputs = folder / "in"
     text = Path(args.netlist).read_text()
+    for scope in args.scopes:
+        old, _, new = scope.partition("=")
+        text = with_scope(text, old, new)
     (inputs / "netlist.v").write_text(without_port(text, SCAN_OUTPUTS))
     print(f"eqcheck_job: {args.netlist} copied without {SCAN_OUTPUTS}")
 
@@ -70,7 +89,7 @@ def main():
     job = {
         "input_paths": "\n  - ['in/reference.v', 'in/reference.v.boxes']\n  - ['in/netlist.v', 'in/reference.v.boxes']",
         "verilog_design1_top": args.top,
-        "verilog_design2_top": args.top,
+        "verilog_design2_top": args.netlist_top or args.top,
         "liberty_files": "[" + ", ".join(str(Path(lib).resolve()) for lib in args.libs) + "]",
         "mode": "replace",
         "golden_x": "dont_care" if loose else "free",

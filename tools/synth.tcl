@@ -27,8 +27,14 @@ set_clock_gating -min_bits $::env(SYNTH_GATE_MIN_BITS)
 # Keep the units as groups for the cell count, optimised across their borders
 set_keep_hierarchy -all -across -min_size $::env(SYNTH_UNIT_MIN_SIZE)
 
-# Read the design
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
+# Read the design, with the top's parameters where a target sets them
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesize
