@@ -336,10 +336,9 @@ dict for {chain flops} $chains {
 }
 puts "scan chains restitched by leaf: $same_leaf links under one leaf buffer, $removed_buffers old link buffers removed, $unused unused scan outputs removed"
 
-# Port budgets follow the tree
+# Port budgets follow the tree, in every timed mode
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 estimate_parasitics -placement
 report_clock_tree
 report_corner_timing

@@ -5,7 +5,12 @@ load_checkpoint 6_slice_place
 set_thread_count $place_threads
 
 # Put a buffer at every port, so that no port pin drives or loads logic directly
+# Port buffering leaves out ports under case analysis, and a part's layout
+# constraints may hold scan_en at 0, so the case is lifted for the buffering
+# and the constraints are read again after it.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+read_sdc $::env(SDC)
 
 # Buffer long and high fanout nets, scan_en among them
 estimate_parasitics -placement

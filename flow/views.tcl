@@ -17,8 +17,12 @@ read_db $database
 set ::clock_tree_built 1
 
 # Read the view constraints of the mode
+# A part with constraints of its own names its view constraints in view_sdc.
 set view_mode $::env(VIEW_MODE)
-read_sdc constraints/view.sdc
+if {![info exists view_sdc]} {
+  set view_sdc constraints/view.sdc
+}
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set view_dir $::env(VIEW_DIR)
