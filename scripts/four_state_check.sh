@@ -34,7 +34,7 @@ work=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$work"
 log=$work/simulation.log
 echo "four-state: ${#rtl_files[@]} RTL files of $top, log in $log"
-printf '`define ALOFI_TOP %s\n' "$top" > "$work/top.sv"
+printf '`define ALOFI_TOP %s\n`define ALOFI_CHANNELS %s\n' "$top" "${FOUR_STATE_CHANNELS:-4}" > "$work/top.sv"
 
 # Simulate and echo the harness's progress
 $SIM "${rtl_files[@]}" "${models[@]}" "$work/top.sv" tests/four_state_tb.sv \

@@ -4,6 +4,9 @@
 `ifndef ALOFI_TOP
 `define ALOFI_TOP alofi_tie
 `endif
+`ifndef ALOFI_CHANNELS
+`define ALOFI_CHANNELS 4
+`endif
 
 module four_state_tb;
   timeunit 1ns;
@@ -200,8 +203,9 @@ module four_state_tb;
     disable fork;
     repeat (1500) @(posedge clk);
     $display("four-state: %s: %0d results taken", label, results - earlier);
-    if (results - earlier != 4 * RECORDS_PER_CHANNEL) begin
-      $display("four-state: %s: expected %0d results", label, 4 * RECORDS_PER_CHANNEL);
+    // Records of absent channels are dropped and give no result
+    if (results - earlier != `ALOFI_CHANNELS * RECORDS_PER_CHANNEL) begin
+      $display("four-state: %s: expected %0d results", label, `ALOFI_CHANNELS * RECORDS_PER_CHANNEL);
       problems++;
     end
   endtask
