@@ -52,16 +52,21 @@ SCRIPT_10_route := flow/detail_route.tcl
 SCRIPT_final := flow/final.tcl
 
 # Continuous integration
-# The speed grade's steps run beside the others, and their log follows.
+# The steps of the speed grade and of the two-channel derivative run beside the
+# others, and their logs follow.
 .PHONY: ci ci-main grade-ci model-test bench-signoff
-ci: eco-src $(PNR_DIR)/1_floorplan.odb
+ci: eco-src 2ch-src $(PNR_DIR)/1_floorplan.odb
 	@mkdir -p build
 	@$(MAKE) --no-print-directory grade-ci > build/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory 2ch-ci > build/ci_2ch.log 2>&1 & derivative=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory ci-main || status=1; \
 	wait $$grade || { echo "ci: speed grade steps FAILED"; status=1; }; \
 	echo "ci: speed grade steps, from build/ci_grade.log"; \
 	cat build/ci_grade.log; \
+	wait $$derivative || { echo "ci: two-channel derivative steps FAILED"; status=1; }; \
+	echo "ci: two-channel derivative steps, from build/ci_2ch.log"; \
+	cat build/ci_2ch.log; \
 	exit $$status
 
 ci-main: model-test bench-signoff four-state channel-bench ci-flow
@@ -373,6 +378,125 @@ grade-layout-reports: grade
 grade-views: grade
 	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(GRADE_PNR) $(GRADE_VARS)
 
+# Two-channel derivative alofi_tie_2ch
+# Revision 2 at two channels, with four edge banks, two 128-word histogram
+# SRAMs and its own outline. Its sources are a copy of revision 2's with the
+# top under the derivative's name and the patches of derivative/ applied, and
+# it builds with the shared flow scripts in its own folder, with its own
+# constraints and the settings of flow/alofi_tie_2ch.tcl. Each 2ch target runs
+# the shared target of that name with the derivative's variables.
+DERIV_TOP := alofi_tie_2ch
+DERIV_DIR := build/2ch
+DERIV_SRC := $(DERIV_DIR)/src
+DERIV_PNR := $(DERIV_DIR)/pnr
+DERIV_PATCHES := $(sort $(wildcard derivative/*.patch))
+DERIV_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DERIV_SRC)/design.json"))["files"]))' 2>/dev/null)
+DERIV_SRAMS := fakeram_256x64 fakeram7_128x64
+DERIV_SDC_FILES := constraints/func_2ch.sdc constraints/shift_2ch.sdc constraints/layout_2ch.sdc constraints/view_2ch.sdc
+DERIV_VARS = DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)" PNR_DIR=$(DERIV_PNR) \
+  SYNTH_DIR=$(DERIV_DIR)/synth RTL_FILES="$(DERIV_RTL_FILES)" \
+  LAYOUT_SDC=constraints/layout_2ch.sdc SYNTH_FUNC_SDC=constraints/func_2ch.sdc \
+  SYNTH_LAYOUT_SDC=constraints/layout_2ch.sdc SYNTH_SDC_EXTRA="$(DERIV_SDC_FILES) constraints/shift.sdc" \
+  GRADE_SETTINGS=flow/alofi_tie_2ch.tcl \
+  GRADE_INPUTS="$(DERIV_SDC_FILES) constraints/shift.sdc flow/slice_registers_2ch.tsv" \
+  CLOCK_FUNC_SDC=constraints/func_2ch.sdc
+DERIV_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch
+.PHONY: 2ch 2ch-src 2ch-synth 2ch-place 2ch-ci-flow 2ch-placed-equivalence 2ch-early 2ch-lock 2ch-bench \
+  2ch-model-test 2ch-ci
+
+2ch: 2ch-src
+	@$(MAKE) --no-print-directory $(DERIV_PNR)/final.gds $(DERIV_VARS)
+
+2ch-src: $(DERIV_SRC)/design.json
+
+$(DERIV_DIR)/src.sum: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(DERIV_DIR)
+	@sha256sum $(ECO_DIR)/src.sum $(DERIV_PATCHES) design.json scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "2ch: sources or patches changed"; fi
+
+# Copy revision 2, rename its top, apply the derivative's patches and generate
+# the copy's cases with its own generator and model
+$(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
+	@rm -rf $(DERIV_SRC)
+	@mkdir -p $(DERIV_SRC)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(DERIV_SRC)/
+	@cp design.json $(DERIV_SRC)/
+	@rm -rf $(DERIV_SRC)/tests/cases/*.hex $$(find $(DERIV_SRC) -name __pycache__)
+	@mv $(DERIV_SRC)/rtl/alofi_tie.sv $(DERIV_SRC)/rtl/$(DERIV_TOP).sv
+	@for patch in $(DERIV_PATCHES); do \
+	  echo "2ch: applying $$patch"; \
+	  patch -s -d $(DERIV_SRC) -p1 --no-backup-if-mismatch < $$patch || { rm -f $(DERIV_SRC)/design.json; exit 1; }; \
+	done
+	@python3 $(DERIV_SRC)/tests/gen_cases.py --seed 1 > $(DERIV_DIR)/cases.log 2>&1 \
+	  || { cat $(DERIV_DIR)/cases.log; rm -f $(DERIV_SRC)/design.json; exit 1; }
+	@echo "2ch: $$(grep -c '^generating' $(DERIV_DIR)/cases.log) cases generated in $(DERIV_SRC)/tests/cases"
+	@python3 scripts/eco_design.py $(DERIV_SRC)
+
+2ch-synth: 2ch-src
+	@$(MAKE) --no-print-directory synth $(DERIV_VARS)
+
+2ch-place: 2ch-src
+	@$(MAKE) --no-print-directory place $(DERIV_VARS)
+
+2ch-model-test: 2ch-src
+	python3 -m unittest discover -s $(DERIV_SRC)/model -p 'test_*.py'
+
+# Continuous integration: flow through global placement with the constraint,
+# floorplan and scan checks, the equivalence proof of the placed netlist and
+# the early sign-off of the placed design
+2ch-ci-flow: 2ch-src
+	@$(MAKE) --no-print-directory ci-flow $(DERIV_VARS)
+
+2ch-placed-equivalence: 2ch-src
+	@$(MAKE) --no-print-directory equivalence $(DERIV_VARS) EQ_NETLIST=$(DERIV_PNR)/6_slice_place.v \
+	  EQ_DIR=$(DERIV_DIR)/proof_placed
+
+2ch-early: 2ch-src
+	@$(MAKE) --no-print-directory $(DERIV_PNR)/6_slice_place.odb $(DERIV_VARS)
+	signoff run signoff/alofi_tie_2ch.toml --early $(DERIV_PNR)/6_slice_place.def --out build/signoff/early_2ch
+
+2ch-lock: 2ch-src
+	signoff run signoff/alofi_tie_2ch.toml --only lock,design --out build/signoff/ci_2ch_lock
+
+# Bench, coverage and mutants of the derivative's own configuration
+2ch-bench: 2ch-synth
+	signoff run signoff/alofi_tie_2ch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2ch
+
+# Continuous integration of the derivative, beside the other steps
+2ch-ci:
+	$(MAKE) --no-print-directory 2ch-model-test
+	$(MAKE) --no-print-directory 2ch-bench
+	$(MAKE) --no-print-directory 2ch-ci-flow
+	$(MAKE) --no-print-directory 2ch-placed-equivalence
+	$(MAKE) --no-print-directory 2ch-early
+
+# Prove the routed netlist equal to the derivative's RTL
+2ch-equivalence: 2ch
+	@$(MAKE) --no-print-directory equivalence $(DERIV_VARS) EQ_NETLIST=$(DERIV_PNR)/final.v EQ_DIR=$(DERIV_DIR)/proof
+
+# The own checks on the derivative's database, with its top and SRAM models
+DERIV_CHECK_VARS = FINAL_DIR=$(DERIV_PNR) BENCH_RTL="$(DERIV_RTL_FILES)" BENCH_ROOT=$(DERIV_SRC) \
+  FOUR_STATE_DIR=$(DERIV_DIR)/four_state SCAN_CHECK_DIR=$(DERIV_DIR)/scan_check \
+  FOUR_STATE_TOP=$(DERIV_TOP) FOUR_STATE_CHANNELS=2 SCAN_TOP=$(DERIV_TOP) \
+  FOUR_STATE_MODELS="$(foreach master,$(DERIV_SRAMS),tests/models/$(master).v)"
+DERIV_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
+.PHONY: 2ch-equivalence 2ch-own-checks 2ch-views 2ch-picture 2ch-layout-reports
+2ch-own-checks: 2ch
+	@status=0; \
+	for check in $(DERIV_OWN_CHECKS) 2ch-equivalence; do \
+	  $(MAKE) --no-print-directory $$check $(DERIV_VARS) $(DERIV_CHECK_VARS) || { echo "own check $$check on the derivative FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+2ch-layout-reports: 2ch
+	@$(MAKE) --no-print-directory layout-reports FINAL_DIR=$(DERIV_PNR) $(DERIV_VARS)
+
+2ch-views: 2ch
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(DERIV_PNR) $(DERIV_VARS)
+
+2ch-picture: 2ch
+	@$(MAKE) --no-print-directory $(DERIV_PICTURE) $(DERIV_VARS)
+
 # Routed layout, GDS and picture
 # Views, pictures and the own checks of the routed layout read the database in
 # FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.
@@ -402,7 +526,8 @@ VIEW_DIR = $(FINAL_DIR)/views
 VIEW_SESSIONS := slow:func fast:func slow:shift fast:shift
 VIEW_INPUTS = $(FINAL_DIR)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_COMMON) \
   constraints/view.sdc constraints/func.sdc constraints/shift.sdc
-VIEW_SLICE := flow/slice_place.tcl flow/slice_slots.tcl flow/slice_registers.tsv $(PNR_DIR)/slice_slots.tsv
+SLICE_LIST ?= flow/slice_registers.tsv
+VIEW_SLICE = flow/slice_place.tcl flow/slice_slots.tcl $(SLICE_LIST) $(PNR_DIR)/slice_slots.tsv
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP)_SS.lib $(DESIGN_TOP)_FF.lib \
   $(DESIGN_TOP).v $(DESIGN_TOP).spef $(foreach mode,func shift,$(foreach corner,SS FF,$(DESIGN_TOP)_$(mode)_$(corner).sdc)) \
   $(notdir $(VIEW_SLICE))
@@ -464,6 +589,7 @@ views-compare: $(VIEW_MANIFEST)
 LAYOUT_PICTURE := doc/layout.png
 ECO_PICTURE := runs/eco-layout.png
 GRADE_PICTURE := runs/grade-1200-layout.png
+DERIV_PICTURE := runs/2ch-layout.png
 .PHONY: eco-picture
 layout-picture: $(LAYOUT_PICTURE)
 
@@ -486,6 +612,14 @@ $(GRADE_PICTURE): $(GRADE_PNR)/final.odb scripts/layout_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
 	  > $(GRADE_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(GRADE_PNR)/logs/layout_picture.log; exit 1; }
 	convert $(GRADE_PNR)/layout.png -resize 720x -colors 64 $@
+
+$(DERIV_PICTURE): $(DERIV_PNR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(DERIV_PNR)/logs
+	@echo "picture of $(DERIV_PNR)/final.def"
+	@PICTURE_DEF=$(DERIV_PNR)/final.def PICTURE_PNG=$(DERIV_PNR)/layout.png PICTURE_WIDTH=1800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(DERIV_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(DERIV_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(DERIV_PNR)/layout.png -resize 720x -colors 64 $@
 
 $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(ECO_PNR)/logs
@@ -512,22 +646,26 @@ SIGNOFF_FLAGS ?=
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
-signoff: $(GDS) $(ECO_PNR)/final.gds grade
+signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch
 	@$(MAKE) --no-print-directory layout-reports
 	@$(MAKE) --no-print-directory grade-layout-reports
+	@$(MAKE) --no-print-directory 2ch-layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory 2ch-own-checks || status=1; \
 	signoff run signoff/alofi_tie.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/alofi_tie_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	signoff run signoff/alofi_tie_1200mhz.toml $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/alofi_tie_2ch.toml $(SIGNOFF_FLAGS) --out $(DERIV_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing open
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
-	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200
+	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200 \
+	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch
 
 # Reports for the run record: hold buffers by class, global-route overflow by
 # place, and leakage at TT and SS
