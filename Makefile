@@ -399,7 +399,7 @@ DERIV_VARS = DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)" PNR_DIR=$(DER
   SYNTH_LAYOUT_SDC=constraints/layout_2ch.sdc SYNTH_SDC_EXTRA="$(DERIV_SDC_FILES) constraints/shift.sdc" \
   GRADE_SETTINGS=flow/alofi_tie_2ch.tcl \
   GRADE_INPUTS="$(DERIV_SDC_FILES) constraints/shift.sdc flow/slice_registers_2ch.tsv" \
-  CLOCK_FUNC_SDC=constraints/func_2ch.sdc
+  SLICE_LIST=flow/slice_registers_2ch.tsv CLOCK_FUNC_SDC=constraints/func_2ch.sdc
 DERIV_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch
 .PHONY: 2ch 2ch-src 2ch-synth 2ch-place 2ch-ci-flow 2ch-placed-equivalence 2ch-early 2ch-lock 2ch-bench \
   2ch-model-test 2ch-ci
@@ -505,6 +505,11 @@ FINAL_DIR ?= $(PNR_DIR)
 FINAL_LOGS = $(FINAL_DIR)/logs
 GDS := $(PNR_DIR)/final.gds
 CELL_GDS := $(wildcard $(ASAP7_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)
+# The kit's SRAMs have abstract views only, so every SRAM master of the part
+# streams as an empty cell.
+empty :=
+space := $(empty) $(empty)
+GDS_EMPTY_CELLS = $(if $(word 2,$(SRAM_MASTERS)),^($(subst $(space),|,$(strip $(SRAM_MASTERS))))$$,^$(strip $(SRAM_MASTERS))$$)
 route: $(PNR_DIR)/final.odb
 
 gds: $(GDS)
@@ -514,7 +519,7 @@ gds: $(GDS)
 	@echo "gds: streaming $*/final.def"
 	@python3 scripts/stream_gds.py --def $*/final.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --cells ,$(CELL_GDS)) \
-	  --allow-empty '^fakeram_256x64$$' --top $(DESIGN_TOP) --out $@ > $*/logs/gds.log 2>&1 \
+	  --allow-empty '$(GDS_EMPTY_CELLS)' --top $(DESIGN_TOP) --out $@ > $*/logs/gds.log 2>&1 \
 	  || { tail -n 20 $*/logs/gds.log; rm -f $@; exit 1; }
 	@grep '^gds:' $*/logs/gds.log
 

@@ -10,9 +10,9 @@ foreach vt {L R SL} {
   }
 }
 
-# The SRAM has one typical view, which serves both corners under the
+# Each SRAM has one typical view, which serves both corners under the
 # constraints' 10% derate on its arcs.
-lappend fast_libs $sram_lib
+lappend fast_libs {*}$sram_libs
 
 proc read_corner_views {} {
   define_corners slow fast

@@ -60,7 +60,7 @@ proc sram_branch_top {pin} {
 
 set lifted 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   set top [sram_branch_top [$inst findITerm clk]]
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 puts "sram clock branches lifted by $lifted levels in all"
 
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   set net [[$inst findITerm clk] getNet]

@@ -4,10 +4,9 @@ source flow/load.tcl
 source flow/hooks.tcl
 set start_dir $::env(ECO_START_DIR)
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_timing_views
 read_verilog $::env(ECO_BASE_NETLIST)
 link_design $top_module

@@ -4,10 +4,9 @@ source flow/load.tcl
 
 # Read the synthesized netlist
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_timing_views
 read_verilog $::env(NETLIST)
 link_design $top_module
@@ -23,7 +22,7 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    if {[$master getName] eq $sram_master} {
+    if {[$master getName] in $sram_masters} {
       lappend srams $inst
     }
   } else {
@@ -31,6 +30,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+
+# Find the SRAMs by path
+# A generate scope may stand between the unit and the memory's wrapper.
+foreach inst $srams {
+  set name [$inst getName]
+  if {[regexp {(^|\.)u_replay\.(?:\S+\.)?u_bank(\d+)\.} $name -> _ bank]} {
+    set key bank$bank
+  } elseif {[regexp {(^|\.)u_stats\.(?:\S+\.)?u_hist_([ab])\.} $name -> _ side]} {
+    set key hist_$side
+  } else {
+    error "SRAM $name is neither an edge bank nor a histogram memory"
+  }
+  if {[info exists sram($key)]} {
+    error "SRAMs $sram($key) and $name are both $key"
+  }
+  set sram($key) $name
+}
+set banks [llength [array names sram bank*]]
+set channels [expr {$banks / 2}]
+if {$banks % 2 || $channels < 1 || $channels > 4} {
+  error "$banks edge banks found, two for each of one to four channels"
+}
+for {set bank 0} {$bank < $banks} {incr bank} {
+  lappend sram_keys bank$bank
+}
+lappend sram_keys hist_a hist_b
+foreach key $sram_keys {
+  if {![info exists sram($key)]} {
+    error "no SRAM found for $key"
+  }
+  puts "sram $key: $sram($key) ([[[$block findInst $sram($key)] getMaster] getName])"
+}
+set bank_master [[$block findInst $sram(bank0)] getMaster]
+set hist_master [[$block findInst $sram(hist_a)] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set hist_width [microns [$hist_master getWidth]]
+set hist_height [microns [$hist_master getHeight]]
 
 # Size the core from the starting utilization
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -48,11 +85,20 @@ if {[info exists frozen_core]} {
   lassign $frozen_core core_width core_height
   set core_rows [expr {round($core_height / $row_height)}]
 }
-set central_channel [expr {$core_height - $bank_row_height}]
-puts [format "core %.3f x %.3f um, %d rows, central channel %.2f um" \
-  $core_width $core_height $core_rows $central_channel]
-if {$central_channel < $central_channel_min} {
-  error "core height [format %.2f $core_height] um leaves a central channel under $central_channel_min um"
+
+# Check the room between the bank rows, or above a single row
+# Channels 0 and 1 take the south row and channels 2 and 3 the north row.
+set bank_rows [expr {($channels + 1) / 2}]
+if {$bank_rows == 2} {
+  set central_channel [expr {$core_height - $bank_row_height}]
+  puts [format "core %.3f x %.3f um, %d rows, central channel %.2f um" \
+    $core_width $core_height $core_rows $central_channel]
+  if {$central_channel < $central_channel_min} {
+    error "core height [format %.2f $core_height] um leaves a central channel under $central_channel_min um"
+  }
+} else {
+  puts [format "core %.3f x %.3f um, %d rows, %d channels in one bank row with %.2f um above it" \
+    $core_width $core_height $core_rows $channels [expr {$core_height - $bank_height}]]
 }
 
 # Build the die and rows
@@ -65,34 +111,17 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $tracks_script
 
-# Find the SRAMs by path
-set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
-set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
-foreach inst $srams {
-  set name [$inst getName]
-  if {[regexp {(^|\.)u_replay\.u_bank([0-7])\.} $name -> _ bank]} {
-    set sram(bank$bank) $name
-  } elseif {[regexp {(^|\.)u_stats\.u_hist_([ab])\.} $name -> _ side]} {
-    set sram(hist_$side) $name
-  } else {
-    error "SRAM $name is neither an edge bank nor a histogram memory"
-  }
-}
-foreach key {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 hist_a hist_b} {
-  if {![info exists sram($key)]} {
-    error "no SRAM found for $key"
-  }
-}
-
-# Place the edge banks west, channels 0 and 1 south, 2 and 3 north
-set pair_width [expr {2 * $sram_width + $bank_pin_channel}]
+# Place the edge banks west, two channels to a row
+# Each channel's pair faces across its pin channel. The orientations turn the
+# read pins of the south row north and those of the north row south.
+set pair_width [expr {2 * $bank_width + $bank_pin_channel}]
 set pair_gap $macro_halo
 set pin_pitch [microns [[[ord::get_db_tech] findLayer $pin_hor_layer] getPitch]]
-set north_y [expr {floor(($core_uy - $sram_height) / $pin_pitch) * $pin_pitch}]
-foreach channel {0 1 2 3} {
+set north_y [expr {floor(($core_uy - $bank_height) / $pin_pitch) * $pin_pitch}]
+for {set channel 0} {$channel < $channels} {incr channel} {
   set column [expr {$channel % 2}]
   set pair_x [expr {$core_lx + $column * ($pair_width + $pair_gap)}]
-  set right_x [expr {$pair_x + $sram_width + $bank_pin_channel}]
+  set right_x [expr {$pair_x + $bank_width + $bank_pin_channel}]
   if {$channel < 2} {
     set y $core_ly
     set orients {R180 MX}
@@ -105,14 +134,15 @@ foreach channel {0 1 2 3} {
   place_macro -macro_name $sram(bank[expr {2 * $channel + 1}]) \
     -location [list $right_x $y] -orientation [lindex $orients 1]
 }
-set bank_block_ux [expr {$core_lx + 2 * $pair_width + $pair_gap}]
+set pair_columns [expr {min($channels, 2)}]
+set bank_block_ux [expr {$core_lx + $pair_columns * $pair_width + ($pair_columns - 1) * $pair_gap}]
 
 # Place the histogram pair south-east, facing across its pin channel
 # Their read pins face north, beside the result strip.
-set hist_lx [expr {$core_ux - 2 * $sram_width - $hist_pin_channel}]
+set hist_lx [expr {$core_ux - 2 * $hist_width - $hist_pin_channel}]
 place_macro -macro_name $sram(hist_a) -location [list $hist_lx $core_ly] -orientation R180
 place_macro -macro_name $sram(hist_b) \
-  -location [list [expr {$core_ux - $sram_width}] $core_ly] -orientation MX
+  -location [list [expr {$core_ux - $hist_width}] $core_ly] -orientation MX
 
 # Keep cells out of the halo round each macro
 foreach inst $srams {
@@ -130,9 +160,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # Constrain pins by side
-set channel_ly [expr {$core_ly + $sram_height + $macro_halo}]
-set channel_uy [expr {$north_y - $macro_halo}]
-set hist_uy [expr {$core_ly + $sram_height + $macro_halo}]
+# The record pins lie between the bank rows, or above a single row.
+set channel_ly [expr {$core_ly + $bank_height + $macro_halo}]
+set channel_uy [expr {$bank_rows == 2 ? $north_y - $macro_halo : $core_uy}]
+set hist_uy [expr {$core_ly + $hist_height + $macro_halo}]
 set centre_x [expr {($core_lx + $core_ux) / 2.0}]
 set free_lx [expr {$bank_block_ux + $macro_halo}]
 set free_ux [expr {$hist_lx - $macro_halo}]

@@ -14,10 +14,9 @@ proc judge {name count detail} {
 
 # Read the placed layout
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set units [$block getDefUnits]

@@ -36,7 +36,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -max_columns $stack_columns -max_rows
   -cut_pitch [list $cut_pitch $cut_pitch]
 
 # Stack vias from the M9 straps to the SRAM pins on M4
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_columns \
   -cut_pitch [list $cut_pitch $cut_pitch]

@@ -8,9 +8,7 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set sram_master fakeram_256x64
-set sram_lef $platform_dir/lef/$sram_master.lef
-set sram_lib $lib_dir/$sram_master.lib
+set sram_masters {fakeram_256x64}
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
@@ -23,7 +21,6 @@ foreach vt {L R SL} {
     lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list * $vt] $group]
   }
 }
-lappend slow_libs $sram_lib
 
 # Design
 set top_module alofi_tie
@@ -78,6 +75,7 @@ set place_threads 8
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set datapath_span {0.40 0.80}
+set slice_list flow/slice_registers.tsv
 set slice_tolerance 1.0
 
 # Clock tree
@@ -107,10 +105,21 @@ foreach vt {L SL R} {
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Speed grade
-# A speed grade's own settings file, named by GRADE_SETTINGS, changes the
-# settings above for its stages. FLOW_STAGE names the layout stage that runs,
-# and is unset in the sessions that read a finished layout.
+# Derivative or speed grade
+# A derivative's or speed grade's own settings file, named by GRADE_SETTINGS,
+# changes the settings above for its stages. FLOW_STAGE names the layout stage
+# that runs, and is unset in the sessions that read a finished layout.
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }
+
+# SRAM views
+# They follow the settings file above, because a derivative names its own
+# SRAM masters. The SRAM Liberty comes last among the slow corner libraries.
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $platform_dir/lef/$master.lef
+  lappend sram_libs $lib_dir/$master.lib
+}
+lappend slow_libs {*}$sram_libs

@@ -5,17 +5,16 @@ source flow/slice_slots.tcl
 
 # Read the detail-placed layout
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(SLICE_DEF)
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
 # Work out the slots afresh from the register list
 set failures 0
-set slots [slice_slots flow/slice_registers.tsv $datapath_span $macro_halo]
+set slots [slice_slots $slice_list $datapath_span $macro_halo]
 dict for {pattern count} $slice_counts {
   puts [format "%-32s %5d registers" $pattern $count]
   if {$count == 0} {

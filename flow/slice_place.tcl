@@ -7,7 +7,7 @@ set_thread_count $place_threads
 
 # Work out the slots from the register list
 set block [ord::get_db_block]
-set slots [slice_slots flow/slice_registers.tsv $datapath_span $macro_halo]
+set slots [slice_slots $slice_list $datapath_span $macro_halo]
 dict for {pattern count} $slice_counts {
   puts [format "%-32s %5d registers" $pattern $count]
   if {$count == 0} {

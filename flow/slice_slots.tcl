@@ -96,7 +96,6 @@ proc slice_slots {list_path span halo} {
 
   # Size each column from its lanes and widest register
   set total_width 0.0
-  set tallest 0.0
   dict for {column info} $columns {
     if {![dict exists $info lanes]} {
       continue
@@ -117,17 +116,25 @@ proc slice_slots {list_path span halo} {
     dict set columns $column stack $stack
     dict set columns $column lane_pitch $lane_pitch
     dict set columns $column width $width
+    dict set columns $column height [expr {$bits * $pitch_rows * $row_height}]
     set total_width [expr {$total_width + $width}]
-    set tallest [expr {max($tallest, $bits * $pitch_rows * $row_height)}]
   }
 
-  # Spread the columns over the datapath span, short of any macro to the east
+  # Spread the columns over the datapath span
+  # A macro that starts inside the span and reaches past its end cuts the span
+  # one halo short of it. Macros that lie wholly inside the span stay, and the
+  # columns over them start above them.
   set span_lx [expr {$core_lx + [lindex $span 0] * ($core_ux - $core_lx)}]
   set span_ux [expr {$core_lx + [lindex $span 1] * ($core_ux - $core_lx)}]
+  set span_end $span_ux
+  set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set macro_lx [expr {double([[$inst getBBox] xMin]) / $units}]
-      if {$macro_lx > $span_lx} {
+      set box [$inst getBBox]
+      set macro [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($edge) / $units}}]
+      lappend macros $macro
+      lassign $macro macro_lx macro_ly macro_ux macro_uy
+      if {$macro_lx > $span_lx && $macro_ux > $span_end} {
         set span_ux [expr {min($span_ux, $macro_lx - $halo)}]
       }
     }
@@ -137,24 +144,62 @@ proc slice_slots {list_path span halo} {
   if {$gap < 0} {
     error [format "slice columns need %.1f um, the datapath span has %.1f um" $total_width [expr {$span_ux - $span_lx}]]
   }
+  set x [expr {$span_lx + $gap}]
+  foreach column [lsort -integer [dict keys $columns]] {
+    if {![dict exists $columns $column width]} {
+      continue
+    }
+    set column_x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+    dict set columns $column x $column_x
+    set x [expr {$x + [dict get $columns $column width] + $gap}]
+  }
+
+  # Find the highest macro under each column, with its halo
+  set tallest 0.0
+  dict for {column info} $columns {
+    if {![dict exists $info x]} {
+      continue
+    }
+    set column_lx [dict get $info x]
+    set column_ux [expr {$column_lx + [dict get $info width]}]
+    set floor ""
+    foreach macro $macros {
+      lassign $macro macro_lx macro_ly macro_ux macro_uy
+      if {$column_lx < $macro_ux + $halo && $macro_lx - $halo < $column_ux} {
+        set top [expr {$macro_uy + $halo}]
+        set floor [expr {$floor eq "" ? $top : max($floor, $top)}]
+      }
+    }
+    dict set columns $column floor $floor
+    if {$floor eq ""} {
+      set tallest [expr {max($tallest, [dict get $info height])}]
+    } elseif {[dict get $info height] > $core_uy - $floor} {
+      error [format "slice column %d needs %.1f um of height, the core has %.1f um above the macro under it" \
+        $column [dict get $info height] [expr {$core_uy - $floor}]]
+    }
+  }
   if {$tallest > $core_uy - $core_ly} {
     error [format "slice columns need %.1f um of height, the core has %.1f um" $tallest [expr {$core_uy - $core_ly}]]
   }
 
-  # Place bit 0 of every column on one row, centring the tallest column
+  # Place bit 0 of every free column on one row, centring the tallest column
+  # A column over a macro has its bit 0 on the first row above the macro's halo.
   set base_row [expr {floor(($core_uy - $core_ly - $tallest) / 2.0 / $row_height)}]
-  set bottom [expr {$core_ly + $base_row * $row_height}]
   set slots [dict create]
-  set x [expr {$span_lx + $gap}]
   foreach column [lsort -integer [dict keys $columns]] {
     set info [dict get $columns $column]
     if {![dict exists $info width]} {
       continue
     }
+    if {[dict get $info floor] eq ""} {
+      set bottom [expr {$core_ly + $base_row * $row_height}]
+    } else {
+      set bottom [expr {$core_ly + ceil(([dict get $info floor] - $core_ly) / $row_height - 1e-6) * $row_height}]
+    }
     set stack [dict get $info stack]
     set lane_pitch [dict get $info lane_pitch]
     set pitch [expr {[dict get $info pitch_rows] * $row_height}]
-    set column_x [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
+    set column_x [dict get $info x]
     set lane 0
     foreach base [lsort -dictionary [dict keys [dict get $info lanes]]] {
       set lane_x [expr {$column_x + ($lane / $stack) * $lane_pitch}]
@@ -165,7 +210,6 @@ proc slice_slots {list_path span halo} {
       }
       incr lane
     }
-    set x [expr {$x + [dict get $info width] + $gap}]
   }
   return $slots
 }

@@ -5,7 +5,6 @@ source flow/corners.tcl
 
 set insertion_limit 350.0
 set skew_limit 80.0
-set sram_count 10
 
 set failures 0
 proc judge {name count detail} {
@@ -41,12 +40,19 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(CLOCK_DEF)
 set block [ord::get_db_block]
+
+# Count the SRAMs, whose clock pins the tree must reach
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    incr sram_count
+  }
+}
 
 # Trace the clk network from its port
 # Each entry of the frontier is a net, its driver, whether a clock gate lies
@@ -245,7 +251,7 @@ if {$parasitics eq "extract"} {
 }
 set srams [lsearch -all -inline -index 0 $arrivals sram]
 set misnamed [llength [lsearch -all -inline -not -regexp -index 1 $srams {^u_[^/]*\.u_ram/clk$}]]
-judge "sram clock pins" [expr {abs([llength $srams] - $sram_count) + $misnamed}] \
+judge "sram clock pins" [expr {abs([llength $srams] - $sram_count) + $misnamed + ($sram_count == 0)}] \
   "[llength $srams] found on the tree, $sram_count expected as u_*.u_ram/clk"
 judge "sink coverage" [expr {$uncovered + $extra + [llength $missing] + [llength $strays] + ($count(register) == 0)}] \
   "[llength $arrivals] sinks timed, [dict size $timed] clk registers in the timer, [llength $strays] other loads of the network"

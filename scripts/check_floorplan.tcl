@@ -18,10 +18,9 @@ proc um {dbu} {
 
 # Read the placed layout
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(PLACED_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -86,21 +85,51 @@ judge "aspect" [expr {abs($aspect - $core_aspect) > 0.005 * $core_aspect}] \
   [format "width over height %.4f, target %.1f" $aspect $core_aspect]
 
 # Sort the SRAMs into rows
+# Two banks serve each channel. Channels 0 and 1 take the south row and
+# channels 2 and 3 the north row, so a part of two channels has one row.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[[$inst getMaster] getName] in $sram_masters} {
     lappend srams $inst
   }
 }
 set bad_orients 0
-set banks 0
+set bank_names [dict create]
+set hist_names [dict create]
+foreach inst $srams {
+  set name [$inst getName]
+  if {[regexp {u_replay\.(?:\S+\.)?u_bank(\d+)\.} $name -> bank]} {
+    dict lappend bank_names $bank $name
+  } elseif {[regexp {u_stats\.(?:\S+\.)?u_hist_([ab])\.} $name -> side]} {
+    dict lappend hist_names $side $name
+  }
+}
+set banks [dict size $bank_names]
+set channels [expr {$banks / 2}]
+set bank_rows [expr {($channels + 1) / 2}]
+set missing 0
+for {set bank 0} {$bank < $banks} {incr bank} {
+  if {![dict exists $bank_names $bank] || [llength [dict get $bank_names $bank]] != 1} {
+    puts "  bank $bank is not found exactly once"
+    incr missing
+  }
+}
+foreach side {a b} {
+  if {![dict exists $hist_names $side] || [llength [dict get $hist_names $side]] != 1} {
+    puts "  histogram SRAM $side is not found exactly once"
+    incr missing
+  }
+}
+if {$banks % 2 || $channels < 1 || $channels > 4} {
+  puts "  $banks edge banks, planned two for each of one to four channels"
+  incr missing
+}
 foreach inst $srams {
   set name [$inst getName]
   set orient [$inst getOrient]
   set box [$inst getBBox]
   set south [expr {[um [$box yMin]] < ($core_ly + $core_uy) / 2}]
-  if {[regexp {u_replay\.u_bank([0-7])\.} $name -> bank]} {
-    incr banks
+  if {[regexp {u_replay\.(?:\S+\.)?u_bank(\d+)\.} $name -> bank]} {
     set channel [expr {$bank / 2}]
     set side [expr {$bank % 2}]
     set expected [lindex [expr {$channel < 2 ? {R180 MX} : {MY R0}}] $side]
@@ -108,7 +137,7 @@ foreach inst $srams {
       puts "  $name of channel $channel is in the wrong row"
       incr bad_orients
     }
-  } elseif {[regexp {u_stats\.u_hist_([ab])\.} $name -> side]} {
+  } elseif {[regexp {u_stats\.(?:\S+\.)?u_hist_([ab])\.} $name -> side]} {
     set expected [expr {$side eq "a" ? "R180" : "MX"}]
   } else {
     puts "  $name is not a planned SRAM"
@@ -134,22 +163,25 @@ foreach inst $srams {
     incr bad_orients
   }
   if {$faces_up != $south} {
-    puts "  $name has its read pins away from the central channel or result strip"
+    puts "  $name has its read pins turned away from the logic"
     incr bad_orients
   }
 }
-judge "macro orientation" [expr {$bad_orients + ($banks != 8) + ([llength $srams] != 10)}] \
-  "[llength $srams] SRAMs, south banks R180 and MX, north banks MY and R0, histogram pair R180 and MX"
+set rows_planned [expr {$bank_rows == 2 ? "south banks R180 and MX, north banks MY and R0" : "one south bank row, R180 and MX"}]
+judge "macro orientation" [expr {$bad_orients + $missing + ([llength $srams] != $banks + 2)}] \
+  "[llength $srams] SRAMs for $channels channels, $rows_planned, histogram pair R180 and MX"
 
-# Measure the central channel between the bank rows
+# Measure the room between the bank rows, or above a single row
 set south_top $core_ly
 set north_bottom $core_uy
 set bank_ux $core_lx
+set off_edge 0
 foreach inst $srams {
-  if {[regexp {u_replay\.u_bank} [$inst getName]]} {
+  if {[regexp {u_replay\.(?:\S+\.)?u_bank} [$inst getName]]} {
     set box [$inst getBBox]
     if {[um [$box yMin]] < ($core_ly + $core_uy) / 2} {
       set south_top [expr {max($south_top, [um [$box yMax]])}]
+      incr off_edge [expr {abs([um [$box yMin]] - $core_ly) > 0.001}]
     } else {
       set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
     }
@@ -157,9 +189,13 @@ foreach inst $srams {
   }
 }
 set central [expr {$north_bottom - $south_top}]
-judge "central channel" [expr {$central < $central_channel_min || abs($central - ($core_uy - $core_ly - $bank_row_height)) > 0.1}] \
-  [format "%.2f um between the bank rows, core height less %.0f um is %.2f um" \
-    $central $bank_row_height [expr {$core_uy - $core_ly - $bank_row_height}]]
+if {$bank_rows == 2} {
+  judge "central channel" [expr {$central < $central_channel_min || abs($central - ($core_uy - $core_ly - $bank_row_height)) > 0.1}] \
+    [format "%.2f um between the bank rows, core height less %.0f um is %.2f um" \
+      $central $bank_row_height [expr {$core_uy - $core_ly - $bank_row_height}]]
+} else {
+  judge "bank row" $off_edge [format "%d banks on the south edge, %.2f um above them to the north edge" $banks $central]
+}
 
 # Check the keep-outs round the macros
 # Cells are judged only once they are legal, because global placement leaves
@@ -201,7 +237,7 @@ judge "macro keep-outs" $intruders "$judged clear of a $macro_halo um halo round
 # Check pin sides by port group
 set hist_uy $core_ly
 foreach inst $srams {
-  if {[regexp {u_stats\.u_hist} [$inst getName]]} {
+  if {[regexp {u_stats\.(?:\S+\.)?u_hist} [$inst getName]]} {
     set hist_uy [expr {max($hist_uy, [um [[$inst getBBox] yMax]])}]
   }
 }
@@ -234,7 +270,8 @@ foreach bterm [$block getBTerms] {
     incr misplaced
   }
 }
-judge "pin sides" $misplaced "$pins pins: rec_* west in the central channel, res_* east above the SRAM pair, ring_* north, clk and rst_n south centre, scan_* south"
+set record_place [expr {$bank_rows == 2 ? "in the central channel" : "above the bank row"}]
+judge "pin sides" $misplaced "$pins pins: rec_* west $record_place, res_* east above the SRAM pair, ring_* north, clk and rst_n south centre, scan_* south"
 
 # Find the clock port behind a pin, and count inversions on a buffer path
 proc trace_back {iterm} {

@@ -33,10 +33,9 @@ proc show_box {box} {
 # Read the routed layout
 puts "reading $::env(LAYERS_DEF)"
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(LAYERS_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

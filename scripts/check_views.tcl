@@ -58,7 +58,7 @@ foreach path [glob -nocomplain -directory $view_dir *] {
 }
 set expected_files [list $top.gds $top.lef ${top}_SS.lib ${top}_FF.lib $top.v $top.spef \
   ${top}_func_SS.sdc ${top}_func_FF.sdc ${top}_shift_SS.sdc ${top}_shift_FF.sdc \
-  slice_place.tcl slice_slots.tcl slice_registers.tsv slice_slots.tsv]
+  slice_place.tcl slice_slots.tcl [file tail $slice_list] slice_slots.tsv]
 foreach name $expected_files {
   if {$name ni $listed} {
     note "$name is not among the views"
@@ -68,10 +68,9 @@ judge "manifest" $notes "[llength $listed] files at commit [lsort -unique $commi
 
 # Read the LEF abstract with the kit's technology and cells
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_lef $view_dir/$top.lef
 set db [ord::get_db]
 set tech [ord::get_db_tech]
@@ -162,25 +161,52 @@ foreach corner {SS FF} {
 }
 
 # Work out the pin regions as the floorplan gives them
+# The netlist's edge banks give the channel count and so the bank rows, two
+# channels to a row. A part whose outline is not fixed yet takes its core from
+# the die.
 set die_ux [um [$master getWidth]]
 set die_uy [um [$master getHeight]]
-lassign $frozen_core core_width core_height
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_width [expr {$die_ux - 2 * $core_margin}]
+  set core_height [expr {$die_uy - 2 * $core_margin}]
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-set sram [$db findMaster $sram_master]
-set sram_width [um [$sram getWidth]]
-set sram_height [um [$sram getHeight]]
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  if {[regexp {u_replay\.(?:\S+\.)?u_bank\d+\.} [$inst getName]]} {
+    incr banks
+    set bank_master [$inst getMaster]
+  } elseif {[regexp {u_stats\.(?:\S+\.)?u_hist_[ab]\.} [$inst getName]]} {
+    set hist_master [$inst getMaster]
+  }
+}
+if {$banks == 0 || ![info exists hist_master]} {
+  puts "FAIL $top.v holds no edge bank or no histogram SRAM"
+  exit 1
+}
+set bank_rows [expr {($banks / 2 + 1) / 2}]
+set pair_columns [expr {min($banks / 2, 2)}]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set hist_width [um [$hist_master getWidth]]
+set hist_height [um [$hist_master getHeight]]
 set pin_pitch [um [[$tech findLayer $pin_hor_layer] getPitch]]
-set north_y [expr {floor(($core_uy - $sram_height) / $pin_pitch) * $pin_pitch}]
-set channel_ly [expr {$core_ly + $sram_height + $macro_halo}]
-set channel_uy [expr {$north_y - $macro_halo}]
-set hist_uy [expr {$core_ly + $sram_height + $macro_halo}]
+set north_y [expr {floor(($core_uy - $bank_height) / $pin_pitch) * $pin_pitch}]
+set channel_ly [expr {$core_ly + $bank_height + $macro_halo}]
+set channel_uy [expr {$bank_rows == 2 ? $north_y - $macro_halo : $core_uy}]
+set hist_uy [expr {$core_ly + $hist_height + $macro_halo}]
 set centre_x [expr {($core_lx + $core_ux) / 2.0}]
-set pair_width [expr {2 * $sram_width + $bank_pin_channel}]
-set free_lx [expr {$core_lx + 2 * $pair_width + 2 * $macro_halo}]
-set free_ux [expr {$core_ux - 2 * $sram_width - $hist_pin_channel - $macro_halo}]
+set pair_width [expr {2 * $bank_width + $bank_pin_channel}]
+set free_lx [expr {$core_lx + $pair_columns * $pair_width + $pair_columns * $macro_halo}]
+set free_ux [expr {$core_ux - 2 * $hist_width - $hist_pin_channel - $macro_halo}]
 set notes 0
 if {abs($die_ux - ($core_ux + $core_margin)) > 0.001 || abs($die_uy - ($core_uy + $core_margin)) > 0.001} {
   note [format "outline %.3f x %.3f um, the floorplan gives %.3f x %.3f" $die_ux $die_uy \

@@ -19,10 +19,9 @@ proc judge {name count detail} {
 # Read the layout
 puts "reading $::env(VT_DEF)"
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(VT_DEF)
 set block [ord::get_db_block]
 

@@ -4,10 +4,9 @@ source flow/settings.tcl
 
 # Read the placed layout
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
 # Show cells, macros and pins, and hide wiring

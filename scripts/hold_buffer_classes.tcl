@@ -5,10 +5,9 @@ source flow/settings.tcl
 # Read the layout
 puts "reading $::env(HOLD_DEF)"
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(HOLD_DEF)
 set block [ord::get_db_block]
 

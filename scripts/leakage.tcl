@@ -11,12 +11,13 @@ foreach vt {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_[string map [list * $vt @ $corner] $group]
   }
 }
-read_liberty $sram_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(LEAKAGE_DEF)
 puts "leakage: $::env(LEAKAGE_DEF) at corner $corner"
 

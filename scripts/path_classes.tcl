@@ -7,10 +7,9 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_lef $sram_lef
 read_def $::env(PATHS_DEF)
 set ::clock_tree_built [expr {$::env(PATHS_CLOCKS) eq "propagated"}]
 read_sdc $::env(PATHS_SDC)
