@@ -462,10 +462,23 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 2ch-bench: 2ch-synth
 	signoff run signoff/alofi_tie_2ch.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2ch
 
+# The slice list is generated from the netlist's register names, and the
+# committed one must equal a fresh one
+.PHONY: 2ch-slice-list
+2ch-slice-list: 2ch-synth
+	@python3 flow/slice_registers_2ch.py $(DERIV_DIR)/synth/$(DERIV_TOP).v --out $(DERIV_DIR)/slice_registers_2ch.tsv
+	@if cmp -s flow/slice_registers_2ch.tsv $(DERIV_DIR)/slice_registers_2ch.tsv; then \
+	  echo "slice list: flow/slice_registers_2ch.tsv equals the list generated from the netlist"; \
+	else \
+	  diff flow/slice_registers_2ch.tsv $(DERIV_DIR)/slice_registers_2ch.tsv; \
+	  echo "slice list: flow/slice_registers_2ch.tsv differs from the generated list, FAILED"; exit 1; \
+	fi
+
 # Continuous integration of the derivative, beside the other steps
 2ch-ci:
 	$(MAKE) --no-print-directory 2ch-model-test
 	$(MAKE) --no-print-directory 2ch-bench
+	$(MAKE) --no-print-directory 2ch-slice-list
 	$(MAKE) --no-print-directory 2ch-ci-flow
 	$(MAKE) --no-print-directory 2ch-placed-equivalence
 	$(MAKE) --no-print-directory 2ch-early
