@@ -438,6 +438,11 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 2ch-place: 2ch-src
 	@$(MAKE) --no-print-directory place $(DERIV_VARS)
 
+# Setup paths by class, placed or routed as for 1.0
+.PHONY: 2ch-path-classes
+2ch-path-classes: 2ch-src
+	@$(MAKE) --no-print-directory path-classes $(DERIV_VARS)
+
 2ch-model-test: 2ch-src
 	python3 -m unittest discover -s $(DERIV_SRC)/model -p 'test_*.py'
 

@@ -29,7 +29,7 @@ puts "paths: $::env(PATHS_DEF), $::env(PATHS_CLOCKS) clocks, $parasitics"
 # Name the class of a path from its start and end pins
 # Order matters: a port path or an SRAM pin path is that class wherever it runs.
 proc path_class {start end} {
-  set sram {u_(replay\.u_bank[0-7]|stats\.u_hist_[ab])\.u_ram/}
+  set sram {u_(replay\.u_bank[0-7]|stats\.([a-z0-9_]+\.)?u_hist_[ab])\.u_ram/}
   if {![string match */* $start] || ![string match */* $end]} {
     return ports
   }
