@@ -210,6 +210,16 @@ path-classes: $(PNR_DIR)/$(PATHS_CHECKPOINT).odb
 grade-path-classes: eco-src $(GRADE_PINS).odb
 	@$(MAKE) --no-print-directory path-classes $(GRADE_VARS)
 
+# Maps of cell density and global-route overflow, in bins of MAP_BIN um
+MAP_BIN ?= 10
+.PHONY: maps
+maps: $(PNR_DIR)/7_place.odb $(PNR_DIR)/9_groute.odb
+	@DENSITY_DEF=$(PNR_DIR)/7_place.def DENSITY_BIN=$(MAP_BIN) $(OPENROAD) scripts/density_map.tcl \
+	  > $(LOG_DIR)/density_map.log 2>&1 || { tail -n 20 $(LOG_DIR)/density_map.log; exit 1; }
+	@grep -v -E '^\[|^Warning' $(LOG_DIR)/density_map.log
+	@scripts/congestion_summary.py $(PNR_DIR)/congestion.rpt $(PNR_DIR)/slice_slots.tsv \
+	  --map $(MAP_BIN) --def $(PNR_DIR)/7_place.def
+
 # Picture of the placed floorplan
 $(PICTURE): $(PNR_DIR)/7_place.odb scripts/floorplan_picture.tcl
 	@echo "picture of $(PNR_DIR)/7_place.def"
@@ -438,10 +448,14 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 2ch-place: 2ch-src
 	@$(MAKE) --no-print-directory place $(DERIV_VARS)
 
-# Setup paths by class, placed or routed as for 1.0
-.PHONY: 2ch-path-classes
+# Setup paths by class, placed or routed as for 1.0, and the maps of cell
+# density after placement and of overflow after global routing
+.PHONY: 2ch-path-classes 2ch-maps
 2ch-path-classes: 2ch-src
 	@$(MAKE) --no-print-directory path-classes $(DERIV_VARS)
+
+2ch-maps: 2ch-src
+	@$(MAKE) --no-print-directory maps $(DERIV_VARS)
 
 2ch-model-test: 2ch-src
 	python3 -m unittest discover -s $(DERIV_SRC)/model -p 'test_*.py'

@@ -48,7 +48,11 @@ def main():
     parser.add_argument("report", help="congestion report of the global router")
     parser.add_argument("slots", help="slot record of the slice placement")
     parser.add_argument("--near", type=float, default=2.0, help="distance to a lane that counts as at it, um")
+    parser.add_argument("--map", type=float, metavar="BIN", help="also print the overflow in bins of this size, um")
+    parser.add_argument("--def", dest="def_file", help="DEF whose die the map covers")
     args = parser.parse_args()
+    if args.map and not args.def_file:
+        sys.exit("congestion: --map needs --def")
 
     print(f"congestion: reading {args.report} and {args.slots}")
     edges = read_overflow(args.report)
@@ -77,6 +81,27 @@ def main():
     total = sum(edge[5] for edge in edges)
     print(f"congestion: {len(edges)} edges over adjusted capacity by {total} tracks, "
           f"{at_lane} within {args.near} um of a slice lane ({len(lanes)} lanes)")
+
+    # Print the overflow map, north up, in tracks a bin
+    if args.map:
+        with open(args.def_file) as design:
+            text = design.read(200000)
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not units or not die:
+            sys.exit(f"congestion: no units or die area in {args.def_file}")
+        width = (int(die.group(3)) - int(die.group(1))) / int(units.group(1))
+        height = (int(die.group(4)) - int(die.group(2))) / int(units.group(1))
+        columns = int(-(-width // args.map))
+        rows = int(-(-height // args.map))
+        grid = defaultdict(int)
+        for kind, x, y, capacity, usage, overflow in edges:
+            grid[(min(columns - 1, int(x // args.map)), min(rows - 1, int(y // args.map)))] += overflow
+        print(f"congestion: overflow tracks in {args.map:.0f} um bins, north up, a dot for none")
+        for row in range(rows - 1, -1, -1):
+            cells = "".join(f"{grid[(column, row)]:4d}" if grid[(column, row)] else "   ." for column in range(columns))
+            print(f"{row * args.map:6.1f} |{cells}")
+        print("       " + "".join(f"{column * args.map:<8.0f}" for column in range(0, columns, 2)))
 
 
 if __name__ == "__main__":
