@@ -457,6 +457,11 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 2ch-maps: 2ch-src
 	@$(MAKE) --no-print-directory maps $(DERIV_VARS)
 
+# Picture of the placed derivative
+.PHONY: 2ch-floorplan-picture
+2ch-floorplan-picture: 2ch-src
+	@$(MAKE) --no-print-directory picture $(DERIV_VARS) PICTURE=runs/2ch-floorplan.png
+
 2ch-model-test: 2ch-src
 	python3 -m unittest discover -s $(DERIV_SRC)/model -p 'test_*.py'
 
@@ -670,8 +675,9 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 # Sign-off
 # The command judges each routed database, and the project's own scripts judge
 # the targets that it does not measure. Every script runs even when one before
-# it fails, and the target fails at the end if any did. Release 1.0 is judged
-# first, then the ECO that makes release 1.1 from it.
+# it fails, and the target fails at the end if any did. The command judges
+# release 1.0 beside the ECO that makes release 1.1 from it, and then the
+# 1.2 GHz grade beside the two-channel derivative, and each log follows its pair.
 SIGNOFF_OUT := build/signoff/alofi_tie
 ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
 OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
@@ -680,6 +686,9 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(
   CHANNEL_DIR=$(ECO_DIR)/channels FOUR_STATE_DIR=$(ECO_DIR)/four_state SCAN_CHECK_DIR=$(ECO_DIR)/scan_check
 
 SIGNOFF_FLAGS ?=
+# Two configurations are judged at a time, each on half the cores
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS := build/signoff/logs
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
@@ -692,10 +701,19 @@ signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory 2ch-own-checks || status=1; \
-	signoff run signoff/alofi_tie.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/alofi_tie_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/alofi_tie_1200mhz.toml $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/alofi_tie_2ch.toml $(SIGNOFF_FLAGS) --out $(DERIV_SIGNOFF_OUT) || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	for pair in "alofi_tie:$(SIGNOFF_OUT) alofi_tie_eco:$(ECO_SIGNOFF_OUT)" \
+	    "alofi_tie_1200mhz:$(GRADE_SIGNOFF_OUT) alofi_tie_2ch:$(DERIV_SIGNOFF_OUT)"; do \
+	  jobs=""; \
+	  for run in $$pair; do \
+	    config=$${run%%:*}; out=$${run#*:}; \
+	    echo "signoff: $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for run in $$pair; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
+	done; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing open
