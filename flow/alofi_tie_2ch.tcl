@@ -10,10 +10,9 @@ set part_stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "fi
 set top_module alofi_tie_2ch
 lappend sram_masters fakeram7_128x64
 
-# Floorplan: the outline follows the netlist at 54% starting utilization
-# until RTL freeze. The core that the freeze synthesis gives is then set here
-# as frozen_core and kept for every later netlist.
-unset frozen_core
+# Floorplan: the outline that the synthesis at RTL freeze gave at 54%
+# starting utilization and 2:1 (run 019), kept for every later netlist
+set frozen_core {184.680 92.340}
 
 # Slice placement: the derivative's register list, and a span that starts
 # over the bank row, so that the interval and clock model columns stand above
