@@ -8,7 +8,11 @@ fault below was shown with a failing case, and the specification now carries
 its fix. Rows 12 to 19 came up while the specification and the interface
 specification were written, and rows 20 to 23 were found in the RTL and the
 layout flow after that. Rows 24 to 29 came from a second review of the
-specification, made in the same way. A fault is serious when it gives wrong
+specification, made in the same way. Rows D1 to D4 came from the review of
+the specification's section Two-channel derivative, which was given with the
+requirements and the kit's views of the two SRAMs. It was reviewed twice in
+the same way, and the second review started from the findings of the first.
+A fault is serious when it gives wrong
 results, loses data, stops the block or misses a target, and minor otherwise.
 A case that the specification already handled is marked none.
 
@@ -353,6 +357,53 @@ Pending means that nothing covers the row yet.
        fit and *t0*, seen to fail without the readback, and
        ``test=reference``, which reads index 5 and runs a reference
        acquisition from the absolute fitted start time
+   * - D1
+     - serious
+     - A core of 179.28 x 89.64 um with the four banks in one row (x 0 to
+       84.88 um, 42 um tall) and the histogram pair in the south-east
+       corner. Over the four-channel datapath span, from 40% of the core
+       width to one halo short of the histogram pair, the slice columns and
+       about 3,000 um² of datapath cells get about 52 x 90 um (4,700 um²),
+       about 64% local density round fixed slice registers. The 85 x 48 um
+       region above the banks holds only the ingress and read mux (about
+       300 um²). The outline is fixed, so the congestion cannot be mended
+       later.
+     - The first datapath columns (interval and clock model) start above
+       the bank row, next to the read mux, and the columns go on east in
+       data-flow order. The slice pitch is derived again for the lower core.
+     - Run 020, the derivative's placement trial, with its density
+       and congestion maps and its picture, and the derivative's floorplan
+       check in CI
+   * - D2
+     - minor
+     - The size estimate gave about 5,400 um² of cells for 38,000 placed
+       cells and a core of 182 x 91 um. At the 0.135 um² per placed cell of
+       the four-channel estimate (6,500 um² for 48,000 cells), 38,000 cells
+       are about 5,150 um², and the core is nearer 179 x 90 um.
+     - Figures corrected to 5,150 um² and a core near 179 x 90 um. The
+       synthesis at the derivative's RTL freeze gives the real ones.
+     - Run 019, the synthesis at the derivative's RTL freeze
+   * - D3
+     - serious
+     - Traffic on channel 0, then a histogram readback of channel 2 at index
+       5 (bins 10 and 11). The 128-word address is *bin*\ [7:1] without a
+       channel bit, so the read returns channel 0's counts of bins 10 and
+       11, and it can take the bypass of a write of channel 0 in flight. The
+       four-channel block reads words there that no channel updates.
+     - A histogram readback of channel 2 or 3 reads 0 without an SRAM
+       access.
+     - The derivative's bench, which reads every histogram bin and every DDJ
+       and least-squares sum of channels 2 and 3 after traffic on channels 0
+       and 1, on the RTL and on the netlists (``make 2ch-bench``)
+   * - D4
+     - minor
+     - The derivative's RTL still changes after its first synthesis (banks,
+       histogram memories and readback, cell name). An outline fixed from
+       that synthesis would not start at 54% with the frozen netlist.
+     - The RTL changes are finished and the bench passes before the outline
+       is fixed, from the synthesis at that RTL freeze.
+     - The derivative's floorplan check in CI (starting utilization 54%
+       within half a point) and run 019
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

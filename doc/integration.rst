@@ -95,6 +95,98 @@ earliest sinks, and the skew over every sink is close to that among the
 registers. Balance the chip's tree to the grade's ``clk`` pin with the mean
 arrival that its Liberty models give.
 
+Two-channel derivative
+======================
+
+The two-channel derivative ``alofi_tie_2ch`` is revision 2 built for channels
+0 and 1, as a block of its own for the lower-cost instrument. Its ports,
+register map, clocks, modes and port budgets are those of release 1.1, and
+its ID register reads revision 0x02 with a channel count of 2. What differs at
+its ports and registers is given in the Alofi-TIE interface specification,
+section Two-channel derivative. It does not drop into the place of the
+four-channel block: its outline, pins and views are its own, and its cell
+name differs, so that a library cannot mix the two.
+
+* The die is 186.84 x 94.50 um (17,656.4 um²), and the core 184.68 x 92.34 um,
+  set in by 1.08 um on each side. The outline was fixed from the synthesis at
+  the derivative's RTL freeze (run 019).
+* It holds six SRAMs: four ``fakeram_256x64`` edge banks in one row along
+  the south edge of the west half (x 1.08 to 85.96 um, y 1.08 to 43.08 um),
+  and two ``fakeram7_128x64`` histogram SRAMs in the south-east corner.
+* ``make 2ch-views`` writes its GDS, LEF abstract, SS and FF Liberty models,
+  netlist, SPEF, the boundary SDCs of both modes and corners, the slice
+  script with its register list (``slice_registers_2ch.tsv``) and a manifest
+  into ``build/2ch/pnr/views/``. Every file and cell in them is named
+  ``alofi_tie_2ch``.
+
+.. list-table:: Pins of the derivative, in um from the die's lower left corner
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Interface
+     - Side, layer
+     - Position (um)
+     - Budget in ``func``
+   * - Record input, ``rec_*`` (69 pins)
+     - west, M4
+     - y 45.13 to 92.75
+     - as in release 1.1
+   * - Result output, ``res_*`` (69 pins)
+     - east, M4
+     - y 67.98 to 91.50
+     - as in release 1.1
+   * - Register ring, ``ring_*`` with ``ring_clk`` and ``ring_rst_n``
+       (104 pins)
+     - north, M5
+     - x 122.89 to 136.62
+     - 4.0 ns in and out
+   * - ``clk``, ``rst_n``
+     - south, M5
+     - at x 92.3, the centre of the edge
+     -
+   * - Scan, ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
+     - south, M5
+     - x 89.20 to 127.21
+     - 4.0 ns in ``shift``
+   * - ``VDD``, ``VSS``
+     - M9 straps
+     - 17 straps each, 0.8 um wide at a 10.8 um pitch
+     -
+
+.. list-table:: Figures of the derivative (run 021)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Limit
+   * - Insertion delay of ``clk``, latest arrival at any sink
+     - 229.9 ps at SS, 134.3 ps at FF
+     - 350 ps
+   * - Skew of ``clk`` over every sink, six SRAM clock pins included
+     - 38.8 ps at SS, 18.8 ps at FF
+     - 80 ps
+   * - Static IR drop (estimate)
+     - 1.50% (10.5 mV) on the worse rail
+     - 3% on each rail
+   * - Power at the workload (estimate)
+     - 45.4 mW at 1.125 GHz, of which 28.0 mW in the SRAMs
+     -
+   * - Scan chains
+     - 16 chains of 8,557 flops: chains 0 to 14 of ``clk`` flops, 537 or 538
+       long, and chain 15 of the 497 ``ring_clk`` flops
+     - lengths within a clock within 10%
+
+The SRAM clock pins are not fed early in the derivative, as in the 1.2 GHz
+grade, because a one-level lift took its bank clocks 80 ps ahead of the latest
+register. Balance the chip's tree to the derivative's ``clk`` pin with the
+mean arrival that its Liberty models give. The scan chains are cut from the
+derivative's own clock tree, and their order stands in
+``build/2ch/pnr/scan_chains_cts.txt``. The IR drop is fed over all M9 strap
+pins, as for the other parts (section Power), with 1.5 mW assumed for each
+SRAM of either size.
+
+
 Ports and pins
 ==============
 

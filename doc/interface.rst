@@ -748,3 +748,127 @@ testbench must accept either outcome.
      - The bit stays set.
    * - Beat addressed to this node with ``ring_in_ack`` already 1
      - Passes unchanged.
+
+
+Two-channel derivative
+======================
+
+The two-channel derivative ``alofi_tie_2ch`` is revision 2 built for channels
+0 and 1. It has the ports, pin edges, port budgets, register offsets, ring
+protocol, resets and scan mode of the sections above. This section gives
+what differs at its ports and registers. Everything that it does not name is
+as described above with ``NUM_CHANNELS`` = 2.
+
+.. list-table:: Differences at the ports and registers
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Four-channel block, revision 2
+     - Derivative
+   * - ID register (0x000)
+     - 0x71E00204
+     - 0x71E00202. [15:8] revision 0x02, [7:0] channel count 2.
+   * - Channels served
+     - 0 to 3
+     - 0 and 1
+   * - CTRL [3:2]
+     - Enable channels 2 and 3
+     - Stored and read back, no effect
+   * - Records with ``rec_tid`` 2 or 3
+     - Processed when the channel is enabled
+     - Accepted, dropped and counted by the drop counter. Their ``rec_tlast``
+       has no effect.
+   * - ``res_tid``
+     - 0 to 3
+     - 0 or 1
+   * - Throughput, both passes counted
+     - 250 edges per 1,000 cycles per channel, 1,000 for the block
+     - 250 edges per 1,000 cycles per channel, 500 for the block
+   * - Intake from empty banks
+     - 2,048 records (512 for each channel, interleaved) in 2,048 cycles
+     - 1,024 records (512 for each channel, interleaved) in 1,024 cycles
+   * - Intake with every bank kept busy
+     - One record per two cycles on average
+     - One record per four cycles on average
+   * - Histogram, DDJ and least-squares readback of channels 2 and 3
+     - The channel's counts and sums
+     - 0 in RB_DATA0 to RB_DATA2
+   * - Saturation flags (kind 3, index 2)
+     - RB_DATA0 [3:0]
+     - RB_DATA0 [1:0], with [3:2] reading 0
+   * - CLEAR
+     - Writes 256 words of both SRAMs
+     - Writes 128 words of both SRAMs
+   * - Wait of a histogram readback under traffic
+     - Up to one forward pass of the two channels that share the SRAM
+     - A few cycles
+
+Once its banks are busy, each channel still takes one record per eight
+cycles on average, and the workload run must reach at least 245 edges per
+1,000 cycles per channel. Records of channels 2 and 3 are taken at one per
+cycle, like those of a disabled channel, and never hold the stream. The drop counter counts them
+together with the records of a disabled channel 0 or 1.
+
+Readback of the derivative
+--------------------------
+
+RB_SEL keeps its fields, so its channel field [9:8] can still select
+channels 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Kind
+     - Channels 0 and 1
+     - Channels 2 and 3
+   * - 0, histogram
+     - Index *k* from 0 to 127 reads the count of bin 2\ *k* in RB_DATA0 and
+       of bin 2\ *k* + 1 in RB_DATA1, and 0 in RB_DATA2
+     - 0 in all three words at every index, without an SRAM access
+   * - 1, DDJ
+     - As in section Readback
+     - 0 at every index
+   * - 2, least-squares
+     - As in section Readback, the time origin at index 5 included
+     - 0 at every index, *t0* and *has_t0* included
+   * - 3, status
+     - The channel is ignored
+     - The channel is ignored
+
+Each histogram SRAM holds one channel in 128 words of 64 bits, SRAM A
+channel 0 and SRAM B channel 1. Word *k* holds bin 2\ *k* in bits [31:0] and
+bin 2\ *k* + 1 in bits [63:32], and the index field [6:0] reaches every word.
+A CLEAR writes zero to the 128 words of both SRAMs. Histogram counts of
+channels 0 and 1 are undefined after ``rst_n`` until a CLEAR, while channels 2
+and 3 read 0 at all times.
+
+A histogram readback still uses a read cycle of its SRAM that carries no
+update. The read cycles of channels 2 and 3 never carry one, so an answer
+comes within a few cycles of the request being taken, also while channels 0
+and 1 stream at full rate. A histogram readback of any channel that arrives
+during a clear is answered after the clear ends, as in section Requests that
+meet.
+
+Requests that meet in the derivative
+------------------------------------
+
+The cases of section Requests that meet hold for the derivative, together
+with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Histogram readback of channel 2 or 3 while channel 0 or 1 updates the
+       same bin number
+     - 0. The readback reads no SRAM word and takes no bypass.
+   * - Histogram readback of channel 2 or 3 against CLEAR
+     - 0, whichever comes first.
+   * - CTRL enables channel 2 or 3
+     - No effect. Records of those channels are still dropped and counted.
+   * - Record of channel 2 or 3 behind a record that waits for a bank
+     - Waits in order behind it, then is accepted and dropped.

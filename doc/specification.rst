@@ -1402,3 +1402,342 @@ edge 9 to edge 13 (section Clock model). At 833 ps the loop has
 4 x 833 = 3,332 ps (3.33 ns), against 3,556 ps at 889 ps, and each of its four
 register stages has 806 ps after the setup uncertainty. The loop is spread
 over registers only, so no stage carries more than one period of it.
+
+
+Two-channel derivative
+======================
+
+The two-channel derivative ``alofi_tie_2ch`` is revision 2 at
+``NUM_CHANNELS`` = 2, hardened as a block of its own. Its ports, register
+offsets, clocks (``clk`` at 889 ps, ``ring_clk`` at 10 ns), modes (``func``
+and ``shift``), port budgets and every target of the 1.125 GHz part hold for
+it in the same absolute figures. It serves channels 0 and 1 as the sections
+above describe for two channels, and it has its own memories, outline and
+layout. Its sign-off configuration is ``signoff/alofi_tie_2ch.toml``, and what
+you see at its ports and registers is given in the Alofi-TIE interface
+specification, section Two-channel derivative.
+
+.. list-table:: Differences from the 1.125 GHz part
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Item
+     - 1.125 GHz part
+     - Derivative
+   * - Top cell
+     - ``alofi_tie``
+     - ``alofi_tie_2ch``, in the netlist and in all its views, so that a
+       library cannot take one part's views for the other's
+   * - Edge banks
+     - Eight ``fakeram_256x64``, read mux across eight
+     - Four ``fakeram_256x64`` (``u_bank0`` to ``u_bank3``), banks 2\ *c*
+       and 2\ *c* + 1 for channel *c*, read mux across four
+   * - Histogram SRAMs
+     - Two ``fakeram_256x64``. SRAM A holds channels 0 and 2 and SRAM B
+       channels 1 and 3, at word address {*channel*\ [1], *bin*\ [7:1]}.
+     - Two ``fakeram7_128x64`` (16.72 x 21.6 um) behind the wrapper
+       ``sram_128x64``. SRAM A holds channel 0 and SRAM B channel 1, at word
+       address *bin*\ [7:1].
+   * - Histogram readback of channels 2 and 3
+     - Words that no channel updates
+     - 0, without an SRAM access
+   * - ID register
+     - Revision 0x02, channel count 4
+     - Revision 0x02, channel count 2
+   * - Slots
+     - One slot in four for each channel
+     - The same four-slot counter. Channels 0 and 1 keep slots 0 and 1, and
+       slots 2 and 3 stay empty.
+   * - Throughput
+     - 250 edges per 1,000 cycles per channel, 1,000 for the block
+     - 250 edges per 1,000 cycles per channel (at least 245), 500 for the
+       block
+   * - Size
+     - 48,922 placed cells and ten SRAMs
+     - About 38,000 placed cells (estimate) and six SRAMs
+
+The histogram schedule, the same-bin bypass and the clear of section
+Histograms are unchanged. The read and write cycles of channels 2 and 3 carry
+no update, and a clear writes zero to the 128 words of both SRAMs. A
+histogram readback of channel 2 or 3 must not read an SRAM, because the
+128-word address has no channel bit and would return the bins of channel 0 or
+1 (review row D3). The DDJ and least-squares readbacks of channels 2 and 3
+read 0, and their records are accepted, dropped and counted, as for any
+absent channel. The clock model's four-cycle loop and the 18 result credits
+stay as they are.
+
+The derivative's sources are a copy of revision 2 with the patches in
+``derivative/`` applied by make, as the ECO's sources are. The equivalence
+checker proves the patched sources at ``NUM_CHANNELS`` = 4 equal to revision
+2, which shows that the patches act only at two channels. The 1.0 files and
+the revision 2 patches are left as they are, and the 1.0, 1.1 and 1.2
+databases come out byte for byte as before. The derivative builds in
+``build/2ch`` with the layout scripts of the four-channel part, with its
+constraints and with the settings of ``flow/alofi_tie_2ch.tcl``.
+
+Sizes of the derivative
+-----------------------
+
+The outline is derived from the synthesized netlist of the derivative's RTL
+freeze, in the way that section Sizes gives, and is never changed after that.
+The freeze follows the last of the derivative's RTL changes (banks, histogram
+memories and readback, cell name) and a passing bench, because an outline
+taken from an earlier netlist would not start at 54% on the frozen one
+(review row D4). The floorplan script divides the area of the standard cells
+and the SRAMs by the 54% starting utilization and shapes the result at 2:1,
+with the height rounded to an even number of 0.27 um rows and the width to
+whole 0.054 um sites. The floorplan check then holds the starting utilization
+to 54% within half a point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Estimate
+     - RTL freeze
+   * - Standard cells
+     - About 5,150 um² (about 38,000 placed cells)
+     - 36,394 cells, 8,557 of them registers,
+       5,701.3 um²
+   * - SRAMs
+     - 4 x 16.72 x 42.00 + 2 x 16.72 x 21.60 = 3,531.3 um²
+     - 3,531.3 um²
+   * - Cells and SRAMs
+     - 8,681 um²
+     - 9,232.6 um²
+   * - Core
+     - 179.28 x 89.64 um (332 rows, 16,071 um²), 54.0% full at the start
+     - 184.68 x 92.34 um
+       (342 rows, 17,053.4 um²),
+       54.1% full at the start
+   * - Die
+     - Core plus 1.08 um on each side, 181.44 x 91.80 um (16,656 um²)
+     - 186.84 x 94.50 um
+       (17,656.4 um²)
+   * - Bank row
+     - 2 x (2 x 16.72 + 8) + 2 = 84.88 um wide, 42 um tall
+     - The same
+   * - Region above the bank row
+     - 89.64 - 42 - 2 = 45.64 um tall, above the row's halo
+     - 48.3 um
+   * - Statistics pair
+     - 2 x 16.72 + 20 = 53.44 um wide, 21.6 um tall
+     - The same
+
+The four-channel arrangement of two bank rows round a central channel of at
+least 20 um needs 104 um of height, which a core near 90 um cannot give. The
+derivative's four banks therefore stand in one row, and the floorplan script
+takes the core height less the bank row and its halo as the region above the
+row. That region must hold the first slice columns (section Slice columns of
+the derivative).
+
+Regions and pins of the derivative
+----------------------------------
+
+Each SRAM keeps its 2 um halo, and the rows are cut round it. Positions are
+measured from the core's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Placement
+   * - Bank row, south-west, x 0 to 84.88 um, y 0 to 42 um
+     - One row of four banks along the south edge, as two facing pairs with
+       channel 0 (banks 0 and 1) west and channel 1 (banks 2 and 3) east.
+       Each pair is 41.44 um wide across its 8 um pin channel, and the pairs
+       lie one halo apart. The west bank of each pair is R180 and the east
+       bank MX, as in the four-channel south row, so all read pins lie in
+       the upper 18 um of the row and face north.
+   * - Intake, west edge above the bank row
+     - Record pin registers, ingress and read mux, under the record pins and
+       next to the banks' read pins, from one halo above the row.
+   * - Datapath
+     - Bit-sliced columns in data-flow order from west to east. Columns 0 to
+       2 (interval and clock model) start above the bank row, east of the
+       intake and next to the read mux. Columns 3 and 4 (least-squares and
+       DDJ) stand east of the bank block and stop one halo short of the
+       histogram pair. The rest of the datapath is placed round them.
+   * - Statistics, south-east corner
+     - The two ``fakeram7_128x64`` as a facing pair across a 20 um pin
+       channel, ``u_hist_a`` R180 and ``u_hist_b`` MX, with their read pins
+       at the top. The pin channel holds the histogram pipeline.
+   * - East strip
+     - Result FIFO and result pin registers, north of the SRAM pair.
+   * - North strip
+     - Ring node and configuration registers under the ring pins, east of
+       the bank block.
+
+``fakeram7_128x64`` has the pins of the 256-word SRAM in the same order on
+its left edge, with read data in the lower 9.2 um, write data above it, and
+address, control and clock in the top 2.1 um. After the flips, the address,
+control and clock pins of all six SRAMs lie next to the core's south edge,
+within 4 um for the banks and 2.1 um for the histogram pair.
+
+The region above the banks needs only about 300 um² for the ingress and read
+mux, while the datapath holds about 3,700 flops and its multipliers in about
+3,000 um². Placed over the four-channel span (40% to 80% of the core width,
+stopping short of the histogram pair), the datapath would be packed into
+about 52 x 90 um at about 64% local density round fixed slice registers, next
+to an almost empty region, and the fixed outline could not be widened later
+(review row D1). Starting the columns above the bank row keeps the density
+even across the core.
+
+Pins keep the layers of section Pins, M4 on the east and west edges and M5 on
+the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Interface
+     - Edge
+     - Placement
+   * - Record input
+     - west
+     - From one halo above the bank row (y 44 um) to the top of the core
+   * - Result output
+     - east
+     - From one halo above the statistics pair (y 23.6 um) to the top of
+       the core
+   * - Register ring, ``ring_clk``, ``ring_rst_n``
+     - north
+     - From one halo east of the bank block (x 86.88 um) to the east end of
+       the core
+   * - ``clk``, ``rst_n``
+     - south
+     - Within 2 um of the centre of the edge
+   * - Scan
+     - south
+     - Between the bank block and the statistics pair, less one halo at each
+       end. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side.
+
+Budgets of the derivative
+-------------------------
+
+The port delays and the clock period are those of the 1.125 GHz part, so the
+block keeps the shares at 889 ps of section Budgets at 833 ps: 462 ps from
+the record inputs and from ``res_tready`` to their registers, and 507 ps from
+the registers to ``rec_tready`` and the result outputs. ``res_tready`` still
+needs about 190 ps in the east strip. A path that starts at an SRAM's read
+data has 889 - 27 - 218 = 644 ps, or about 620 ps after the 10% derate of the
+SRAM arc, for its wires, logic and register setup. A path into an SRAM also
+pays the SRAM's 50 ps setup. The floorplan changes the paths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Path
+     - Four-channel part
+     - Derivative
+   * - Record pins to their pin registers
+     - Pins in the central channel, registers beside them
+     - Pins above the bank row, registers beside them. The share is
+       unchanged.
+   * - Ingress to the bank write pins
+     - South row down its pin channels, north row across the central channel
+     - One row. The write data, address and control pins lie in the lower
+       23 um of the row, at most about 44 um below the ingress, as in the
+       four-channel south row.
+   * - Bank read pins to the mux register
+     - Eight banks, read pins in two rows, 8 to 1 select
+     - Four banks, read pins within about 20 um below the halo line, in two
+       pin channels 43.44 um apart, 4 to 1 select
+   * - Result register to the result FIFO and the histogram bin register
+     - Clock model in the middle of the datapath span, 72 um west of the
+       statistics pin channel (run 012)
+     - Clock model above the bank row, further west and north of the
+       statistics pin channel, by the column positions of section Slice
+       columns of the derivative
+   * - Histogram bin register to the SRAM pins
+     - Pin channel 42 um tall, address pins within 4 um of the south edge
+     - Pin channel 21.6 um tall, address pins within 2.1 um of the south
+       edge
+
+The read mux gets shorter wires and one select level less. In the 1.2 GHz
+grade no path of the bank read mux or of the histogram update came within
+60 ps of 833 ps (run 016), with the longer wires of eight banks in two rows.
+The paths from the result register to the result FIFO and to the histogram
+bin register are the ones that grow. Each has one full cycle, less the setup
+uncertainty, and the bin path also holds the shift, offset and clamp of the
+bin. The placement trial (run 020) reports them by class.
+
+The ``clk`` tree serves the registers and six SRAM clock pins from the root at
+the centre of the south edge, with the buffers, leaf rules and clock layers
+of section Clock tree. The six SRAM clock pins lie within 0.4 um of the south
+edge, beside the bank pin channels and the statistics pin channel, and at the
+estimated outline 21 to 73 um from the root. The farthest corner of the core
+lies about 179 um from the root there (half the core width plus its height),
+against 228 um in the four-channel part, whose latest arrival is 256.7 ps at
+SS (run 012). The tree must meet the 350 ps insertion cap and the 80 ps skew
+at each corner with all six SRAM clock pins among the sinks. Those pins lie
+close to the root, so a branch fed one level early can come near the root, as
+in the first tree of the 1.2 GHz grade, where the lift took the skew to
+81.9 ps (run 015). The clock-tree check measures the skew with all six pins
+included.
+
+The grid keeps the M8 and M9 straps and the SRAM stacks of section Power grid
+and routing layers over the derivative's outline. Static IR drop must stay
+within 3% on each rail, with 1.5 mW assumed for each SRAM of either size
+(9 mW for the six).
+
+Slice columns of the derivative
+-------------------------------
+
+The derivative slices the registers of section Bit-slice placement, with the
+lanes of two channels, from the register list
+``flow/slice_registers_2ch.tsv``. The bit pitch is derived again, because
+the core is lower and the first columns stand above the bank row.
+
+* Columns 0 to 2 (interval and clock model) start one halo above the bank
+  row with bit 0 at the south. Their widest registers are the 64-bit phase,
+  prediction and error, so their pitch can be at most the height of the
+  region above the bank row divided by 64, which is 45.64 / 64 = 0.71 um at
+  the estimated outline.
+* Columns 3 and 4 (least-squares and DDJ) take the core height. Their 80-bit
+  sums need 80 pitches, 86.4 um at the four-channel pitch of 1.08 um against
+  a core 89.64 um tall at the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 22 22
+
+   * - Group
+     - Columns
+     - Span in x (um)
+     - Bit 0 at y (um)
+     - Bit pitch (um)
+   * - West
+     - 0 to 2
+     - 50.5 to 85.8
+     - 44.0
+     - 0.54 (two rows)
+   * - East
+     - 3 and 4
+     - 95.7 to 119.4
+     - 2.7
+     - 1.08 (least-squares), 1.35 (DDJ)
+
+A pitch under four rows stacks fewer lanes on one bit, and in the
+four-channel part 0.81 um lost 36 ps of WNS against 1.08 um (run 003), so
+the placement trial (run 020) judges the west pitch with its
+density and congestion maps. Each register of the list must still be found
+and lie within 1 um of its slot after detailed placement.
+
+Constraints and models of the derivative
+----------------------------------------
+
+The layout constraints of the derivative hold ``scan_en`` at 0 in ``func``
+and time ``shift`` at 100 MHz, as the sign-off modes do. Those of the
+released parts leave ``scan_en`` free, and their flow also times the scan
+enable at speed. The derivative's flow therefore reports the slack that
+sign-off measures.
+
+The constraints that name an SRAM master name both masters, and the 10%
+derate of the typical-only views covers ``fakeram7_128x64`` as well. The kit
+ships only an empty stub of ``fakeram7_128x64`` for simulation, and the
+project's model in ``tests/models/`` stands in for it. Figures that rest on
+the SRAM views are estimates, as in the four-channel part.

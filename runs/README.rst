@@ -28,6 +28,14 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 016   Speed grade routed and signed off      sign-off (f)        +48.1      0         +10.4      168 (a)    0      15,650       630331d
 017   Release 1.2                            sign-off, release   +48.1      0         +10.4      168 (a)    0      15,650       2857988
 018   Release 1.2 rebuilt                    sign-off, release   +48.1      0         +10.4      168 (a)    0      15,650       289e2d5
+019   Two-channel derivative: synthesis at   synthesis           +89.6 (g)  0         n/a        n/a        n/a    n/a          e93bfba
+      RTL freeze
+020   Two-channel derivative: placement      detailed placement  +6.3       0         +12.9      33 (a)     n/a    10,094       bfdca24
+      trial
+021   Two-channel derivative routed and      sign-off            +35.1      0         +10.4      33 (a)     0      10,391       c219629
+      signed off
+022   Clean-checkout sign-off of the four    sign-off (h)        +35.1      0         +10.4      33 (a)     0      10,391       30f36b3
+      configurations
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -53,4 +61,10 @@ failed.
 (f) In the working tree, with the power workload at 833 ps from a later
 commit.
 
-The synthesis cell counts by unit are in the record of the first synthesis.
+(g) Synthesis' own estimate of the layout.
+
+(h) Figures of the derivative. Those of 1.0, 1.1 and 1.2 equal runs 017 and
+018.
+
+The synthesis cell counts by unit are in the record of the first synthesis,
+and those of the derivative in run 019.
