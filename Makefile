@@ -462,6 +462,12 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 2ch-floorplan-picture: 2ch-src
 	@$(MAKE) --no-print-directory picture $(DERIV_VARS) PICTURE=runs/2ch-floorplan.png
 
+# The copy's bench at two and three channels, with the 128-word SRAM model
+.PHONY: 2ch-channel-bench
+2ch-channel-bench: 2ch-src
+	@$(MAKE) --no-print-directory channel-bench BENCH_ROOT=$(DERIV_SRC) CHANNEL_DIR=$(DERIV_DIR)/channels \
+	  BENCH_RTL="$(DERIV_RTL_FILES) $(DERIV_SRC)/tests/models/fakeram7_128x64.v"
+
 2ch-model-test: 2ch-src
 	python3 -m unittest discover -s $(DERIV_SRC)/model -p 'test_*.py'
 
@@ -501,6 +507,7 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 # Continuous integration of the derivative, beside the other steps
 2ch-ci:
 	$(MAKE) --no-print-directory 2ch-model-test
+	$(MAKE) --no-print-directory 2ch-channel-bench
 	$(MAKE) --no-print-directory 2ch-bench
 	$(MAKE) --no-print-directory 2ch-slice-list
 	$(MAKE) --no-print-directory 2ch-ci-flow
