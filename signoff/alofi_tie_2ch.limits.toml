@@ -63,3 +63,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_edges_per_kcycle_per_channel"
 min = 245
+
+# outline fixed at RTL freeze: a 186.84 x 94.50 um die around a 184.68 x 92.34 um core, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 17656
+max = 17657
