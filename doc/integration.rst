@@ -59,6 +59,10 @@ are those of release 1.1, and it drops into the same place in the chip.
   ``make grade-views`` writes into ``build/grade_1200/pnr/views/``. Its
   models are written at 833 ps, and its ``func`` SDCs create ``clk`` at
   833 ps. The ``shift`` SDCs are those of the other grade's mode.
+* Its models are pessimistic against flat timing by up to 12.7 ps at the
+  ring inputs (10.6 ps in release 1.1) and by 10.5 ps in the hold arc of
+  ``rec_tdata[8]`` at SS. The worst flat path of each runs through a gate
+  with two inputs on one net (run 016).
 * Its port delays are the same absolute figures as in release 1.1 (400 ps
   into the block, 355 ps out of it), so the neighbours keep their budgets
   and the block keeps 56 ps less of each port path.

@@ -1350,15 +1350,19 @@ slice placement and throughput targets are therefore unchanged.
      - ``build/pnr`` and the ECO in ``build/eco``
      - ``build/grade_1200``
 
-The layout settings of the grade stand in ``flow/grade_1200.tcl``, which the
-flow reads after its own settings and which names the stage of each change.
+The grade keeps the floorplan, slice list and clock tree settings of 1.0 but
+for the pins and the SRAM clock branches. Its layout settings stand in
+``flow/grade_1200.tcl``, which the flow reads after its own settings and which
+names the stage of each change.
 The scripts and constraints are shared, so the 1.0 and 1.1 databases come out
 byte for byte as before.
 
 The grade's netlist starts at 54.8% utilization on the 1.0 core, against the
 54% that fixed the outline at RTL freeze. The floorplan check therefore judges
 the grade's outline against the frozen one and reports its starting
-utilization as a figure.
+utilization as a figure, because the footprint must not change. The sign-off
+command's frozen check holds the grade's ports, pins, pin order and outline to
+the 1.0 database.
 
 The SRAM clock branches are not fed early in the grade, because the tree
 builder hung four bank branches just below its second level, and one level

@@ -35,8 +35,8 @@ total              36           0
 
 The top-level cells are the inverters and tie cells by which the change
 feeds 1.0 gates of the status mux and the ID constant with new inputs. The
-goals of the ECO's configuration are therefore at most 72 cells added and
-none removed.
+goals of the ECO's configuration are set at twice this estimate, at most 72
+cells added and none removed.
 
 Layout change
 -------------
@@ -80,6 +80,9 @@ Cells added, removed, moved     n/a             38, 0, 0
 Nets routed again (sign-off)    n/a             82
 ==============================  ==============  ==============
 
+The 38 cells of the ECO are 5 scan flops, 11 gates, 17 inverters and 5 tie
+cells.
+
 Sign-off
 --------
 
@@ -97,6 +100,10 @@ Sign-off
    PASS  coverage     3 of 3 items passed, 413 s
    PASS  mutants      2 of 2 items passed, 529 s
    SIGNOFF PARTIAL alofi_tie_eco (not signed off): 5 passed; not run: gatesim, ...
+
+The frozen check holds ports, pins, pin order, outline, placement and the
+clock tree to the 1.0 database. Only the five new flops, which are new sinks
+of the tree, are excepted.
 
 Every own check passed on the ECO database: clock tree at SS and FF, layers,
 SLVT share (0.80% of 48,922), slice check, scan shift through all 16 chains

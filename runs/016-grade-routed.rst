@@ -5,7 +5,8 @@ The second build of the 1.2 GHz grade took its pins from the 1.0 floorplan
 and left the SRAM clock branches where the tree builder put them (run 015).
 Everything else was as in the trial. It was made at commit ``630331d`` and
 signed off in the working tree at ``b0cf9fb`` and later, with the power
-workload at 833 ps from the commit after it.
+workload at 833 ps from the commit after it. ``runs/grade-1200-layout.png``
+shows the routed grade.
 
 Paths and levers
 ----------------
@@ -123,6 +124,9 @@ missing record row, written later with ``--record``.
    PASS  gatesim      24 of 24 items passed, 1040 s
    PASS  power        4 of 4 items passed, 628 s
    PASS  ir           2 of 2 items passed, 736 s
+
+The frozen check holds the grade's ports, pins, pin order and outline to the
+1.0 database.
 
 Two own checks failed on this database at first and were mended in the
 checks, not in the design:

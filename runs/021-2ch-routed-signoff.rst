@@ -7,7 +7,8 @@ is byte for byte the one before it, because the frozen core equals the core
 that the netlist gives. It was built by ``make 2ch`` at commit ``e93bfba``
 (SHA-256 of ``build/2ch/pnr/final.def`` begins with ``1c423bec72b8``) and
 judged by the whole sign-off command with ``--record`` at commit ``c219629``,
-with the bench and model patches of that commit.
+with the bench and model patches of that commit. ``runs/2ch-layout.png`` shows
+the routed layout and ``runs/2ch-floorplan.png`` the placement.
 
 Flow
 ----
@@ -98,5 +99,5 @@ the four-state simulation at two channels, the floorplan check (54.14% at the
 start, aspect 2.0000, one south bank row, pins by side), the view read-back
 and the comparison of the SS and FF models with flat timing (every
 difference within 2.0 ps or listed), and the equivalence proof of the routed
-netlist against the derivative's RTL (EQUIVALENT, exit 0, six SRAMs compared
-at their pins).
+netlist against the derivative's RTL. The equivalence proof passed with exit
+status 0 and the six SRAMs compared at their pins.
