@@ -24,14 +24,18 @@ LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC=$(LAYOUT_SDC)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS)
 
 # Layout stages in order, with the files that each reads beside the one before
-STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_slice_place 7_place \
+# A part with spare cells names their stage, which runs before the scan stitch.
+SPARE_STAGE ?=
+STAGES := 1_floorplan 2_scan_swap 3_pdn 4_global_place $(SPARE_STAGE) 5_scan_stitch 6_slice_place 7_place \
   8_cts 9_groute 10_route final
 LATE_COMMON := flow/corners.tcl flow/hooks.tcl
 INPUTS_1_floorplan := $(SYNTH_NETLIST) $(LAYOUT_SDC) constraints/func.sdc $(FLOW_COMMON) flow/floorplan.tcl
 INPUTS_2_scan_swap := $(STAMP_DIR)/1_floorplan.sum $(FLOW_COMMON) flow/scan_swap.tcl
 INPUTS_3_pdn := $(STAMP_DIR)/2_scan_swap.sum $(FLOW_COMMON) flow/pdn.tcl
 INPUTS_4_global_place := $(STAMP_DIR)/3_pdn.sum $(FLOW_COMMON) flow/place.tcl
-INPUTS_5_scan_stitch := $(STAMP_DIR)/4_global_place.sum $(FLOW_COMMON) flow/scan_stitch.tcl
+INPUTS_4_spare_cells := $(STAMP_DIR)/4_global_place.sum $(FLOW_COMMON) flow/spare_cells.tcl flow/slice_slots.tcl \
+  $(SLICE_LIST)
+INPUTS_5_scan_stitch := $(STAMP_DIR)/$(or $(SPARE_STAGE),4_global_place).sum $(FLOW_COMMON) flow/scan_stitch.tcl
 INPUTS_6_slice_place := $(STAMP_DIR)/5_scan_stitch.sum $(FLOW_COMMON) flow/slice_place.tcl \
   flow/slice_slots.tcl flow/slice_registers.tsv
 INPUTS_7_place := $(STAMP_DIR)/6_slice_place.sum $(FLOW_COMMON) flow/detail_place.tcl
@@ -43,6 +47,7 @@ SCRIPT_1_floorplan := flow/floorplan.tcl
 SCRIPT_2_scan_swap := flow/scan_swap.tcl
 SCRIPT_3_pdn := flow/pdn.tcl
 SCRIPT_4_global_place := flow/place.tcl
+SCRIPT_4_spare_cells := flow/spare_cells.tcl
 SCRIPT_5_scan_stitch := flow/scan_stitch.tcl
 SCRIPT_6_slice_place := flow/slice_place.tcl
 SCRIPT_7_place := flow/detail_place.tcl
@@ -123,7 +128,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum | $(filter-out $(PNR_DIR)/$(1).odb,$(
 	@echo "layout: $(1), log in $(LOG_DIR)/$(1).log"
 	@FLOW_STAGE=$(1) $(LAYOUT_ENV) $(PNR) $(SCRIPT_$(1)) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/$(1).log; rm -f $$@; exit 1; }
-	@grep -E '^(saved checkpoint|cell area|core |core utilization|scan flops|chain |clk chains|fixed|slice|tns|wns)' $(LOG_DIR)/$(1).log || true
+	@grep -E '^(saved checkpoint|cell area|core |core utilization|scan flops|chain |clk chains|fixed|slice|spare cells|tns|wns)' $(LOG_DIR)/$(1).log || true
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
@@ -409,7 +414,7 @@ DERIV_VARS = DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)" PNR_DIR=$(DER
   SYNTH_LAYOUT_SDC=constraints/layout_2ch.sdc SYNTH_SDC_EXTRA="$(DERIV_SDC_FILES) constraints/shift.sdc" \
   GRADE_SETTINGS=flow/alofi_tie_2ch.tcl \
   GRADE_INPUTS="$(DERIV_SDC_FILES) constraints/shift.sdc flow/slice_registers_2ch.tsv" \
-  SLICE_LIST=flow/slice_registers_2ch.tsv CLOCK_FUNC_SDC=constraints/func_2ch.sdc
+  SLICE_LIST=flow/slice_registers_2ch.tsv CLOCK_FUNC_SDC=constraints/func_2ch.sdc SPARE_STAGE=4_spare_cells
 DERIV_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch
 .PHONY: 2ch 2ch-src 2ch-synth 2ch-place 2ch-ci-flow 2ch-placed-equivalence 2ch-early 2ch-lock 2ch-bench \
   2ch-model-test 2ch-ci
@@ -504,6 +509,27 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 	  echo "slice list: flow/slice_registers_2ch.tsv differs from the generated list, FAILED"; exit 1; \
 	fi
 
+# The floorplan check must fail on a layout with one spare cluster removed
+SPARE_FAULT_CLUSTER ?= 10
+.PHONY: 2ch-spare-fault spare-fault
+2ch-spare-fault: 2ch-src
+	@$(MAKE) --no-print-directory spare-fault $(DERIV_VARS)
+
+spare-fault: $(PNR_DIR)/6_slice_place.odb
+	@mkdir -p $(PNR_DIR)/spare_fault
+	@PLACED_DEF=$(PNR_DIR)/6_slice_place.def FAULT_DEF=$(PNR_DIR)/spare_fault/6_slice_place.def \
+	  SPARE_CLUSTER=$(SPARE_FAULT_CLUSTER) $(OPENROAD) scripts/remove_spare_cluster.tcl > $(LOG_DIR)/spare_fault.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/spare_fault.log; exit 1; }
+	@grep '^spare fault:' $(LOG_DIR)/spare_fault.log
+	@FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def PLACED_DEF=$(PNR_DIR)/spare_fault/6_slice_place.def PLACED_STAGE=global \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/spare_fault_check.log 2>&1; status=$$?; \
+	  line=$$(grep '^FAIL spare clusters' $(LOG_DIR)/spare_fault_check.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	    echo "spare fault: the floorplan check fails as it must"; echo "$$line"; \
+	  else \
+	    echo "spare fault: the floorplan check did not fail on spare clusters (exit $$status), see $(LOG_DIR)/spare_fault_check.log"; exit 1; \
+	  fi
+
 # Continuous integration of the derivative, beside the other steps
 2ch-ci:
 	$(MAKE) --no-print-directory 2ch-model-test
@@ -511,6 +537,7 @@ $(DERIV_SRC)/design.json: $(DERIV_DIR)/src.sum $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory 2ch-bench
 	$(MAKE) --no-print-directory 2ch-slice-list
 	$(MAKE) --no-print-directory 2ch-ci-flow
+	$(MAKE) --no-print-directory 2ch-spare-fault
 	$(MAKE) --no-print-directory 2ch-placed-equivalence
 	$(MAKE) --no-print-directory 2ch-early
 

@@ -36,3 +36,28 @@ set layout_modes {func constraints/layout_2ch.sdc shift constraints/shift_2ch.sd
 
 # Views: the derivative's own view constraints
 set view_sdc constraints/view_2ch.sdc
+
+# Spare cells: clusters placed after global placement, before the scan stitch
+# A cluster holds its cells in four rows, the scan flop behind its own clock
+# gate and the tie cells at the bottom, in the low-drive LVT masters that the
+# placed logic mostly uses. Clusters are placed until every row point lies
+# within the aim of one, short of the 20 um limit that the floorplan check
+# judges, and two of them stand on ring_clk beside the ring node.
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_gate ICGx2_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_rows [list \
+  [list $spare_flop $spare_tie_low $spare_tie_high] \
+  [list $spare_gate INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L] \
+  {BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L} \
+  {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L}]
+set spare_reach 20.0
+set spare_aim 18.0
+set spare_target_pitch 1.5
+set spare_candidate_pitch 2.0
+set spare_ring_clusters 2
+set spare_ring_unit u_ring_node.*
+set spare_port_groups {rec_* res_* ring_[io]*}
+set spare_ring_strip ring_\[io\]*
+set spare_strip_margin 1.0

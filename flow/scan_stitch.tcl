@@ -1,7 +1,8 @@
 # Scan chain stitching
 
 source flow/load.tcl
-load_checkpoint 4_global_place
+# A part with spare cells stitches the database of its spare stage
+load_checkpoint [expr {[info exists spare_rows] ? "4_spare_cells" : "4_global_place"}]
 
 set block [ord::get_db_block]
 

@@ -70,6 +70,7 @@ set gates 0
 set buffers 0
 set inverters 0
 set strays {}
+set spare_gates {}
 for {set level 0} {$level < 64 && [llength $frontier] > 0} {incr level} {
   set next {}
   foreach entry $frontier {
@@ -88,6 +89,9 @@ for {set level 0} {$level < 64 && [llength $frontier] > 0} {incr level} {
         lappend sinks [list sram $pin_name $inverted]
       } elseif {[$master findMTerm GCLK] ne "NULL" && [$mterm getName] eq "CLK"} {
         incr gates
+        if {[string match spare_* [$inst getName]]} {
+          lappend spare_gates [$inst getName]
+        }
         set output [[$inst findITerm GCLK] getNet]
         if {$output ne "NULL"} {
           lappend next [list $output "[$inst getName]/GCLK" 1 $inverted]
@@ -241,6 +245,55 @@ foreach name [lrange $missing 0 9] {
   puts "  $name has no clk arrival"
 }
 
+# Find the spare clusters' gates and flops among the sinks
+# Every spare clock gate whose clock comes from clk must be on the traced
+# tree, and its flop a timed sink behind it. The ring_clk clusters are on the
+# ring clock's tree, which this check does not trace.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set spare_expected 0
+set spare_ring 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    switch -- [clock_port [$inst findITerm CLK]] {
+      clk {incr spare_expected}
+      ring_clk {incr spare_ring}
+    }
+  }
+}
+set spare_flops [lsearch -all -inline -glob -index 1 $arrivals spare_*_flop/CLK]
+set spare_faults [expr {abs([llength $spare_gates] - $spare_expected) + abs([llength $spare_flops] - $spare_expected)}]
+foreach gate $spare_gates {
+  set flop [string map {_gate _flop} $gate]
+  if {[lsearch -exact -index 1 $spare_flops $flop/CLK] < 0} {
+    puts "  spare flop $flop is not a timed sink behind $gate"
+    incr spare_faults
+  }
+}
+if {[llength $spare_flops] > 0} {
+  set spare_late [lsort -real [lmap sink $spare_flops {lindex $sink 3}]]
+  set spare_detail [format "%d spare clock gates and %d spare flops among the clk sinks, late arrival %.1f to %.1f ps, %d spare gates on ring_clk" \
+    [llength $spare_gates] [llength $spare_flops] [lindex $spare_late 0] [lindex $spare_late end] $spare_ring]
+} else {
+  set spare_detail "[llength $spare_gates] spare clock gates and no spare flop among the clk sinks, $spare_ring spare gates on ring_clk"
+}
+
 # Judge the targets
 if {$parasitics eq "extract"} {
   judge "clock routing" [expr {$unrouted + $unannotated}] \
@@ -253,6 +306,11 @@ set srams [lsearch -all -inline -index 0 $arrivals sram]
 set misnamed [llength [lsearch -all -inline -not -regexp -index 1 $srams {^u_[^/]*\.u_ram/clk$}]]
 judge "sram clock pins" [expr {abs([llength $srams] - $sram_count) + $misnamed + ($sram_count == 0)}] \
   "[llength $srams] found on the tree, $sram_count expected as u_*.u_ram/clk"
+if {$spare_expected + $spare_ring + [llength $spare_gates] > 0} {
+  judge "spare sinks" $spare_faults $spare_detail
+} else {
+  puts "clock tree: no spare clock gate in this layout"
+}
 judge "sink coverage" [expr {$uncovered + $extra + [llength $missing] + [llength $strays] + ($count(register) == 0)}] \
   "[llength $arrivals] sinks timed, [dict size $timed] clk registers in the timer, [llength $strays] other loads of the network"
 if {![info exists extremes(all)]} {

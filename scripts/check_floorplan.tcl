@@ -338,6 +338,7 @@ proc scan_loads {net} {
 
 # Trace the chains from scan_in through SI and QN to scan_out
 set in_chain [dict create]
+set spare_on_chain [dict create clk 0 ring_clk 0]
 set chain_faults 0
 set lengths(clk) {}
 set lengths(ring_clk) {}
@@ -354,6 +355,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     dict set in_chain [$next getName] $chain
+    if {[string match spare_* [$next getName]]} {
+      dict incr spare_on_chain $expected_clock
+    }
     set clock [lindex [trace_back [$next findITerm CLK]] 0]
     if {$clock ne $expected_clock} {
       puts "  chain $chain holds [$next getName] on '$clock'"
@@ -412,8 +416,9 @@ set clk_shortest [tcl::mathfunc::min {*}$lengths(clk)]
 set clk_longest [tcl::mathfunc::max {*}$lengths(clk)]
 set spread [expr {$clk_longest > 0 ? double($clk_longest - $clk_shortest) / $clk_longest : 1.0}]
 judge "scan chains" [expr {$chain_faults + $stray + ($spread > $scan_length_spread)}] \
-  [format "%d chains, %d flops, clk chains %d to %d (%.1f %%), ring_clk chain %s" \
-    $scan_chains $flops $clk_shortest $clk_longest [expr {100 * $spread}] $lengths(ring_clk)]
+  [format "%d chains, %d flops, clk chains %d to %d (%.1f %%), ring_clk chain %s, spare flops on chains %d on clk and %d on ring_clk" \
+    $scan_chains $flops $clk_shortest $clk_longest [expr {100 * $spread}] $lengths(ring_clk) \
+    [dict get $spare_on_chain clk] [dict get $spare_on_chain ring_clk]]
 
 # Measure the scan_en buffer tree
 set widest 0
@@ -437,6 +442,146 @@ while {[llength $frontier] > 0 && $levels < 16} {
   set frontier $next
 }
 judge "scan_en tree" [expr {$levels < 2}] "$levels levels, widest net drives $widest pins"
+
+# Check the spare cell clusters
+# A part whose settings lay out spare clusters must hold them complete and
+# wired as laid out, with every row point within the reach of a cluster's
+# centre. The largest distance is found exactly along each row's centre line,
+# at the row ends and where two clusters are equally near.
+if {[info exists spare_rows]} {
+  set faults 0
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number role]} {
+      dict set clusters $number $role $inst
+    }
+  }
+  set expected [lsort [concat {*}$spare_rows]]
+  set by_clock [dict create clk 0 ring_clk 0]
+  set centres {}
+  dict for {number members} $clusters {
+    set masters [lsort [lmap inst [dict values $members] {[$inst getMaster] getName}]]
+    if {$masters ne $expected} {
+      puts "  spare cluster $number holds $masters"
+      incr faults
+      continue
+    }
+    set flop [dict get $members flop]
+    set gate [dict get $members gate]
+    set low [[[dict get $members tielo] findITerm L] getNet]
+    set high [[[dict get $members tiehi] findITerm H] getNet]
+    set clock [lindex [trace_back [$gate findITerm CLK]] 0]
+    set wiring {}
+    if {$clock ni {clk ring_clk}} {
+      lappend wiring "gate clocked from '$clock'"
+    }
+    if {[[$flop findITerm CLK] getNet] ne [[$gate findITerm GCLK] getNet]} {
+      lappend wiring "flop not behind its gate"
+    }
+    if {[[$gate findITerm ENA] getNet] ne $high} {
+      lappend wiring "gate enable not tied high"
+    }
+    if {[[$flop findITerm D] getNet] ne $low} {
+      lappend wiring "flop D not tied low"
+    }
+    foreach role [dict keys $members] {
+      if {$role in {flop gate tielo tiehi}} {
+        continue
+      }
+      set inst [dict get $members $role]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne $low && $net ne $high} {
+          lappend wiring "$role input [[$iterm getMTerm] getName] untied"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend wiring "$role output in use"
+        }
+      }
+    }
+    if {[llength $wiring] > 0} {
+      puts "  spare cluster $number: [join $wiring {, }]"
+      incr faults
+    } else {
+      dict incr by_clock $clock
+    }
+    set box {}
+    foreach inst [dict values $members] {
+      set cell [$inst getBBox]
+      set edges [list [um [$cell xMin]] [um [$cell yMin]] [um [$cell xMax]] [um [$cell yMax]]]
+      if {$box eq ""} {
+        set box $edges
+      } else {
+        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+          [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+      }
+    }
+    lassign $box lx ly ux uy
+    lappend centres [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+  }
+  if {[dict get $by_clock ring_clk] < $spare_ring_clusters || [dict get $by_clock clk] == 0} {
+    puts "  spare clusters by clock: $by_clock, at least $spare_ring_clusters on ring_clk wanted"
+    incr faults
+  }
+
+  # Find the largest distance from a row site to the nearest cluster centre
+  proc nearest {x y} {
+    set best ""
+    foreach point $::centres {
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    return $best
+  }
+  set worst 0.0
+  set worst_at {}
+  if {[llength $centres] > 0} {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      set low [expr {[um [$box xMin]] + $site_width / 2}]
+      set high [expr {[um [$box xMax]] - $site_width / 2}]
+      set points [list $low $high]
+      foreach first $centres {
+        lassign $first x1 y1
+        set d1 [expr {($y - $y1) * ($y - $y1)}]
+        foreach second $centres {
+          lassign $second x2 y2
+          if {$x2 <= $x1} {
+            continue
+          }
+          set d2 [expr {($y - $y2) * ($y - $y2)}]
+          set x [expr {($x2 * $x2 + $d2 - $x1 * $x1 - $d1) / (2 * ($x2 - $x1))}]
+          if {$x > $low && $x < $high} {
+            lappend points $x
+          }
+        }
+      }
+      foreach x $points {
+        set distance [nearest $x $y]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_at [list $x $y]
+        }
+      }
+    }
+  }
+  set count [dict size $clusters]
+  set cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_}]]
+  if {[llength $centres] == 0} {
+    puts "  no spare cluster found"
+    incr faults
+  } elseif {$worst > $spare_reach} {
+    puts [format "  row site at (%.2f, %.2f) lies %.2f um from the nearest cluster" {*}$worst_at $worst]
+    incr faults
+  }
+  judge "spare clusters" $faults [format "%d clusters of %d cells (%d cells), %d on clk and %d on ring_clk, largest distance from a row site %.2f um at (%.1f, %.1f), limit %.1f um" \
+    $count [llength $expected] $cells [dict get $by_clock clk] [dict get $by_clock ring_clk] $worst {*}[expr {$worst_at eq "" ? {0 0} : $worst_at}] $spare_reach]
+} else {
+  puts "floorplan: this part's settings lay out no spare cells"
+}
 
 # Check the layers of routing, pins and supply wires
 set bad_layers 0

@@ -198,6 +198,8 @@ def main():
         fail(f"expected chains 0 to {CHAINS - 1}, found {sorted(chains)}")
     plusargs = []
     problems = 0
+    spares = {"clk": 0, "ring_clk": 0}
+    spares_traced = set()
     for index in range(CHAINS):
         listed = chains[index]
         flops, inversions, error = trace(index, cells, drivers, aliases)
@@ -218,11 +220,21 @@ def main():
             problems += 1
             continue
         inverted = inversions % 2
-        say(f"chain {index}: {len(flops)} flops on {listed['clock']}, {inversions - len(flops)} inverters, "
-            f"scan_out is scan_in{' inverted' if inverted else ''}")
+        chain_spares = [flop for flop in flops if flop.startswith("spare_")]
+        spares[listed["clock"]] += len(chain_spares)
+        spares_traced.update(chain_spares)
+        say(f"chain {index}: {len(flops)} flops on {listed['clock']} ({len(chain_spares)} spare), "
+            f"{inversions - len(flops)} inverters, scan_out is scan_in{' inverted' if inverted else ''}")
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={inverted}"]
     if problems:
         fail(f"{problems} chains do not match their list")
+
+    # Every spare flop of the netlist must stand on a chain
+    spare_flops = {name for name, (cell, _) in cells.items() if re.fullmatch(r"spare_\d+_flop", name)}
+    say(f"spare flops on chains: {spares['clk']} on clk, {spares['ring_clk']} on ring_clk, "
+        f"{len(spare_flops)} in the netlist")
+    if spare_flops - spares_traced:
+        fail(f"spare flops on no chain: {sorted(spare_flops - spares_traced)[:10]}")
 
     # Shift the pattern in simulation
     own_models = sorted((ROOT / "tests" / "models").glob("*.v"))
