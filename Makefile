@@ -692,7 +692,7 @@ $(GRADE_PICTURE): $(GRADE_PNR)/final.odb scripts/layout_picture.tcl
 $(DERIV_PICTURE): $(DERIV_PNR)/final.odb scripts/layout_picture.tcl
 	@mkdir -p $(DERIV_PNR)/logs
 	@echo "picture of $(DERIV_PNR)/final.def"
-	@PICTURE_DEF=$(DERIV_PNR)/final.def PICTURE_PNG=$(DERIV_PNR)/layout.png PICTURE_WIDTH=1800 \
+	@PICTURE_DEF=$(DERIV_PNR)/final.def PICTURE_PNG=$(DERIV_PNR)/layout.png PICTURE_WIDTH=1800 PICTURE_SPARES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
 	  > $(DERIV_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(DERIV_PNR)/logs/layout_picture.log; exit 1; }
 	convert $(DERIV_PNR)/layout.png -resize 720x -colors 64 $@

@@ -46,6 +46,20 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 read_def $::env(CLOCK_DEF)
 set block [ord::get_db_block]
 
+# Lift the spare gates' enables off their tie nets, in this session only
+# The timer passes no rising edge through a clock gate whose enable a tie cell
+# holds at 1, and would show the spare flops unclocked. Nothing is written back.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    [$inst findITerm ENA] disconnect
+    incr lifted
+  }
+}
+if {$lifted > 0} {
+  puts "clock tree: $lifted spare gate enables lifted off their tie nets for timing"
+}
+
 # Count the SRAMs, whose clock pins the tree must reach
 set sram_count 0
 foreach inst [$block getInsts] {

@@ -61,6 +61,24 @@ if {[info exists ::env(PICTURE_MARK)]} {
   puts "marked $marked cells"
 }
 
+# Mark the spare clusters
+# The wiring is hidden, so that the clusters show at the picture's scale.
+if {[info exists ::env(PICTURE_SPARES)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      gui::highlight_inst [$inst getName] 1
+      lappend clusters $number
+    }
+  }
+  if {[llength $clusters] == 0} {
+    error "no spare cluster in the layout"
+  }
+  puts "marked [llength [lsort -unique $clusters]] spare clusters"
+}
+
 # Save the die as an image
 set block [ord::get_db_block]
 set units [$block getDefUnits]
