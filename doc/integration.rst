@@ -191,6 +191,40 @@ pins, as for the other parts (section Power), with 1.5 mW assumed for each
 SRAM of either size.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+The derivative holds 30 spare clusters of 15 cells (specification, section
+Spare cells of the derivative). Clusters ``spare_17`` and ``spare_19``, at
+about (122, 87) and (128, 87) um under the ring pins, have their flop on
+``ring_clk``. The other 28 are on ``clk``. Every row site lies within 20 um of
+a cluster's centre, so pick the cluster nearest the logic that the change
+touches.
+
+To make a change in the metal layers alone:
+
+* For a gate, disconnect the inputs that you use from ``spare_NN_low`` or
+  ``spare_NN_high`` and connect them to the logic's nets, then connect the
+  output to its loads. Leave unused inputs tied. The tie cells stay, and a
+  tie net must never be split or buffered.
+* For a state bit, connect the spare flop's D to the new logic in place of
+  ``spare_NN_low``. The flop has only QN, whose net already carries the scan
+  chain to the next SI: add the new loads to that net, through a spare
+  inverter where the true polarity is needed, and keep the chain link.
+* For a bit that holds its value, connect the spare gate's ENA to the load
+  enable in place of ``spare_NN_high``. The gate and flop are already sinks of
+  the tree, so the tree's cells and sinks stay as they are.
+* A configuration bit of the register ring must use a ``ring_clk`` cluster
+  and be written under the ring node's handshake.
+
+Such a change is judged by the sign-off command's frozen check with the base
+layers kept, its equivalence of the changed netlist with the changed RTL, and
+every timing, structure and layout check. The project's floorplan check
+judges the released set of unused clusters and fails on a cluster whose cells
+are in use, so the change that takes cells into use must also teach that
+check which cells it took. The scan check then shifts through every chain,
+the used spare flops included.
+
 Ports and pins
 ==============
 
