@@ -21,12 +21,23 @@ set frozen_core {184.680 92.340}
 set slice_list flow/slice_registers_2ch.tsv
 set datapath_span {0.22 0.70}
 
-# Clock tree: the SRAM clock branches stay where the tree builder puts them.
+# Clock tree: the edge banks' clock branches stay where the tree builder puts
+# them, and the histogram SRAMs' branches are fed one level up, as in 1.0.
 # Lifted by one level, the bank clocks came 80.0 ps ahead of the latest
-# register at SS, the whole skew limit (trial run). Hold repair pads the SRAM
-# inputs instead.
+# register at SS, the whole skew limit (trial run), so hold repair pads the
+# bank inputs instead. The histogram pair lifted alone left 51.1 ps of skew at
+# SS, and the hold buffers of this stage fell from 493 to 322 (trial).
 if {$part_stage eq "8_cts"} {
-  set sram_clock_lift 0
+  set sram_clock_lift {fakeram_256x64 0 fakeram7_128x64 1}
+}
+
+# Global route: repair only the ends that miss hold
+# With any margin from 0 to 10 ps, hold repair here also padded about 500 ends
+# that already met the margin, most by 12 to 30 ps at FF, and added 437
+# buffers for 24 ends that missed it. The routed repair then padded again on
+# extracted wires, so the margin was paid twice.
+if {$part_stage eq "9_groute"} {
+  set hold_missed_only 1
 }
 
 # Clock tree to final: the shift mode is timed beside the functional one, so

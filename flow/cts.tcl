@@ -67,7 +67,13 @@ foreach inst [$block getInsts] {
   if {$top eq "NULL"} {
     continue
   }
-  for {set level 0} {$level < $sram_clock_lift} {incr level} {
+
+  # Take the master's own levels where a part gives them in pairs
+  set levels $sram_clock_lift
+  if {[llength $sram_clock_lift] > 1} {
+    set levels [dict get $sram_clock_lift [[$inst getMaster] getName]]
+  }
+  for {set level 0} {$level < $levels} {incr level} {
     set input [$top findITerm A]
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -347,7 +353,7 @@ report_corner_timing
 run_hook pre_cts_repair
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ run_hook pre_groute_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options {*}$hold_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@
 # options which only that tool knows stay out of these scripts.
 set cts_options {}
 set repair_options {}
+set hold_options {}
 set route_options {}
 
 proc run_hook {name} {
