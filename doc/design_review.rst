@@ -12,7 +12,8 @@ specification, made in the same way. Rows D1 to D4 came from the review of
 the specification's section Two-channel derivative, which was given with the
 requirements and the kit's views of the two SRAMs. It was reviewed twice in
 the same way, and the second review started from the findings of the first.
-A fault is serious when it gives wrong
+Rows S1 to S4 came from the review of the plan for the derivative's spare
+cells. A fault is serious when it gives wrong
 results, loses data, stops the block or misses a target, and minor otherwise.
 A case that the specification already handled is marked none.
 
@@ -404,6 +405,53 @@ Pending means that nothing covers the row yet.
        is fixed, from the synthesis at that RTL freeze.
      - The derivative's floorplan check in CI (starting utilization 54%
        within half a point) and run 019
+   * - S1
+     - serious
+     - A later change adds a control bit to a ring register. The bit must be
+       a ``ring_clk`` register written under the existing handshake, but with
+       every spare flop on ``clk`` the bit would capture ring data in the
+       ``clk`` domain, a new and unlisted crossing. Moving a spare's clock pin
+       to ``ring_clk`` changes the sinks of both trees, which the frozen check
+       rejects.
+     - Two clusters beside the ring node's registers have their gate and flop
+       on ``ring_clk``, with the flop on the ring clock's chain.
+     - The derivative's floorplan check, which counts the clusters by clock
+       (28 on ``clk``, 2 on ``ring_clk``), and the scan check, which finds 2
+       spare flops on the ``ring_clk`` chain (run 023)
+   * - S2
+     - serious
+     - A later change takes spare flop k into use as a state bit. A flop
+       master without scan pins, inserted after the location-based stitch, is
+       on no chain, so the changed design fails full scan, and no metal
+       change can add scan pins.
+     - The spare flop is the design's scan flop master, with its scan enable
+       on ``scan_en`` and D tied low, inserted before the stitch and stitched
+       on a chain of its own clock.
+     - The scan shift check through every chain, which counts the 30 spare
+       flops on their chains, and the floorplan check's chain trace (run 023)
+   * - S3
+     - serious
+     - A fixed 20 um grid puts its columns on the edge banks (x 10 to 70 um)
+       and on the histogram SRAMs, so a histogram pipeline cell near
+       (164, 1) um is about 43 um from the nearest cluster. The longer legs
+       cost about 50 ps more than a 20 um leg on the histogram
+       read-modify-write, a listed critical path.
+     - Clusters are placed to meet a coverage limit, every row site within
+       20 um of a cluster, the channel between the histogram SRAMs included.
+     - The floorplan check, which reports the largest distance from a row
+       site to the nearest cluster (18.56 um against 20 um) and fails with
+       cluster 10 removed (``make 2ch-spare-fault``, in CI), and run 023
+   * - S4
+     - minor
+     - A later change needs a bit that holds its value. A free-running spare
+       flop loads every cycle, clocking it from a unit's clock gate changes
+       the tree's sinks, and a recirculating mux takes most of a cluster's
+       gates.
+     - Each spare flop sits behind its own spare clock gate with its enable
+       tied high, so the tree is built through it and a change rewires only
+       the enable.
+     - The clock tree check, which finds the 28 ``clk`` spare gates and their
+       flops among the tree's sinks (run 023)
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

@@ -181,9 +181,9 @@ name differs, so that a library cannot mix the two.
        long, and chain 15 of the 497 ``ring_clk`` flops
      - lengths within a clock within 10%
 
-The SRAM clock pins are not fed early in the derivative, as in the 1.2 GHz
-grade, because a one-level lift took its bank clocks 80 ps ahead of the latest
-register. Balance the chip's tree to the derivative's ``clk`` pin with the
+The edge banks' clock pins are not fed early in the derivative, because a
+one-level lift took them 80 ps ahead of the latest register. The histogram
+SRAMs' pins are fed one level early, as in the four-channel part. Balance the chip's tree to the derivative's ``clk`` pin with the
 mean arrival that its Liberty models give. The scan chains are cut from the
 derivative's own clock tree, and their order stands in
 ``build/2ch/pnr/scan_chains_cts.txt``. The IR drop is fed over all M9 strap

@@ -1681,7 +1681,11 @@ at each corner with all six SRAM clock pins among the sinks. Those pins lie
 close to the root, so a branch fed one level early can come near the root, as
 in the first tree of the 1.2 GHz grade, where the lift took the skew to
 81.9 ps (run 015). The clock-tree check measures the skew with all six pins
-included.
+included. The edge banks' branches stay where the tree builder puts them,
+because a one-level lift took their clocks 80 ps ahead of the latest register
+at SS (run 020). The histogram pair's branches are fed one level early, as in
+the four-channel part, which spared about 80 hold buffers at its inputs
+(run 023).
 
 The grid keeps the M8 and M9 straps and the SRAM stacks of section Power grid
 and routing layers over the derivative's outline. Static IR drop must stay
@@ -1745,3 +1749,85 @@ derate of the typical-only views covers ``fakeram7_128x64`` as well. The kit
 ships only an empty stub of ``fakeram7_128x64`` for simulation, and the
 project's model in ``tests/models/`` stands in for it. Figures that rest on
 the SRAM views are estimates, as in the four-channel part.
+
+Spare cells of the derivative
+-----------------------------
+
+The derivative is released with spare cells, so that a later change of a few
+gates and at most a few state bits can be made in the metal layers alone on
+its released database. Every existing cell then keeps its place, and the clock
+tree keeps its cells and sinks. The four-channel parts have no spare cells.
+
+The cells stand in clusters of 15, in the LVT, low-drive masters that the
+placed logic mostly uses.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Master
+     - Count
+     - Wiring as released
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs tied, alternately low and high, outputs open
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - 1 each
+     - inputs tied, alternately low and high, outputs open
+   * - ``SDFHx1``, the design's scan flop
+     - 1
+     - clock from the cluster's own gate, D tied low, SE on ``scan_en``, on a
+       scan chain of its clock
+   * - ``ICGx2``, the design's clock gate
+     - 1
+     - clock from ``clk`` or ``ring_clk``, enable tied high, SE on ``scan_en``
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - drive the cluster's tie nets ``spare_NN_low`` and ``spare_NN_high``
+
+A cluster takes four rows and about 1.9 um of width, with the flop and the tie
+cells in the bottom row and the clock gate above them. Its cells are named
+``spare_NN_<role>`` (``inv_0``, ``nand2_1``, ``flop``, ``gate``, ``tielo``, ``tiehi``), and the
+flop's gated clock net is ``spare_NN_gclk``. The gates and tie cells and the
+two tie nets are marked do-not-touch, so that no repair step buffers or splits
+a tie net. The flop and its gate stay free, because the tree builder rebuilds
+the nets at their clock pins. A flop taken into use is already scanned, and
+its bit is held by rewiring only the gate's enable.
+
+Most clusters are on ``clk``. Two stand beside the ring node's registers,
+just south of the north pin strip, with their gate and flop on ``ring_clk``
+and the flop on the ring clock's chain. A new configuration bit must be a
+``ring_clk`` register written under the existing handshake, because a
+``clk`` register that captured ring data would be a new crossing.
+
+The clusters are placed to meet a coverage limit, not on a fixed grid. Every
+row site must lie within 20 um of a cluster's centre, so that a new gate sits
+at most about a 20 um leg away from the logic that it joins. The flow stage
+``4_spare_cells``, which runs after the first global placement and before the
+scan stitch, finds the rows, the macros with their halos, the slice lanes
+that the slice stage will fill and the port-register strips of the west,
+east and north edges from the database. It then places the two ``ring_clk``
+clusters and adds ``clk`` clusters greedily, each time at the clear spot that
+reaches the most uncovered row points within 18 um, and drops any cluster
+that the others make redundant. A 2 um margin is kept under the limit because
+the stage samples the rows, while the floorplan check measures the distance
+exactly. The pin channels between facing edge banks are 4 um wide after their
+halos and hold no rows. The 16 um channel between the histogram SRAMs holds
+rows and is covered like the rest.
+
+.. list-table:: Spare cells at the derivative's layout (run 023)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 30 (28 on ``clk``, 2 on ``ring_clk``)
+   * - Cells
+     - 450, 52.9 um²
+   * - Largest distance from a row site to a cluster centre
+     - 18.56 um, limit 20 um
+   * - Starting utilization of the frozen outline
+     - 54.14% without and 54.45% with the spare cells
+   * - Spare flops on scan chains
+     - 28 on the ``clk`` chains, 2 on the ``ring_clk`` chain

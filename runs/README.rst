@@ -36,6 +36,8 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
       signed off
 022   Clean-checkout sign-off of the four    sign-off (h)        +35.1      0         +10.4      33 (a)     0      10,391       30f36b3
       configurations
+023   Two-channel derivative with spare      sign-off            +39.8      0         +11.1      104 (a)    0      10,525       a589fa9
+      cells, and its hold buffers
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.

@@ -28,19 +28,19 @@ alofi_tie_1200mhz,synth_cells,44956
 alofi_tie_1200mhz,timed_endpoints,47648
 alofi_tie_1200mhz,wire_length_um,454105
 alofi_tie_2ch,bench_edges_per_kcycle_per_channel,250
-alofi_tie_2ch,cell_area_um2,6859.28
+alofi_tie_2ch,cell_area_um2,6945.71
 alofi_tie_2ch,core_area_um2,17053.4
 alofi_tie_2ch,die_area_um2,17656.4
 alofi_tie_2ch,excepted_endpoints,1104
 alofi_tie_2ch,exceptions,18
-alofi_tie_2ch,hold_slack_ns,0.010426
+alofi_tie_2ch,hold_slack_ns,0.011124
 alofi_tie_2ch,max_delays_ns,10.889
 alofi_tie_2ch,period_ns,0.889
-alofi_tie_2ch,power_mw,45.409
-alofi_tie_2ch,setup_slack_ns,0.035127
+alofi_tie_2ch,power_mw,45.8193
+alofi_tie_2ch,setup_slack_ns,0.039848
 alofi_tie_2ch,synth_cells,36394
-alofi_tie_2ch,timed_endpoints,35420
-alofi_tie_2ch,wire_length_um,330887
+alofi_tie_2ch,timed_endpoints,35480
+alofi_tie_2ch,wire_length_um,333668
 alofi_tie_eco,bench_edges_per_kcycle_per_channel,250
 alofi_tie_eco,cell_area_um2,8551.97
 alofi_tie_eco,core_area_um2,25964.6
