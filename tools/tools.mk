@@ -55,8 +55,8 @@ SYNTH_STAMP := $(SYNTH_DIR)/inputs.sum
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS) $(SYNTH_LIKE); echo "leak $(SYNTH_LEAK_PRICE) aim $(SYNTH_AIM)$(if $(SYNTH_PARAMETERS), parameters $(SYNTH_PARAMETERS))"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+	@{ sha256sum $(SYNTH_INPUTS) $(SYNTH_LIKE); echo "leak $(SYNTH_LEAK_PRICE) aim $(SYNTH_AIM)$(if $(SYNTH_PARAMETERS), parameters $(SYNTH_PARAMETERS))"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "synth: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
