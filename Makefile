@@ -116,10 +116,12 @@ picture: $(PICTURE)
 # Stage stamps
 # A stamp holds the digests of a stage's inputs and is rewritten only when they
 # change, so a stage reruns when the content before it changes, not its date.
+# Each make writes its digests to a file of its own first, because CI runs
+# steps side by side that check the same stamps.
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
+	@sha256sum $(INPUTS_$*) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "layout: inputs of $* changed"; fi
 
 define stage_rule
 $(STAMP_DIR)/$(1).sum: $(INPUTS_$(1))
@@ -258,8 +260,8 @@ eco-src: $(ECO_SRC)/design.json
 $(ECO_DIR)/src.sum: FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(ECO_PATCHES) scripts/eco_design.py \
-	  $$(find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources or patches changed"; fi
+	  $$(find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "eco: sources or patches changed"; fi
 
 # Generate the copy's cases with its own generator and model
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.sum
@@ -291,8 +293,8 @@ INPUTS_eco_layout := $(ECO_PNR)/stamps/eco_netlist.sum $(FLOW_COMMON) $(LATE_COM
 
 $(ECO_PNR)/stamps/%.sum: FORCE
 	@mkdir -p $(ECO_PNR)/stamps
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $* changed"; fi
+	@sha256sum $(INPUTS_$*) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "eco: inputs of $* changed"; fi
 
 $(ECO_PNR)/stamps/eco_netlist.sum: $(PNR_DIR)/final.odb eco-synth
 
@@ -426,8 +428,8 @@ DERIV_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch
 
 $(DERIV_DIR)/src.sum: $(ECO_SRC)/design.json FORCE
 	@mkdir -p $(DERIV_DIR)
-	@sha256sum $(ECO_DIR)/src.sum $(DERIV_PATCHES) design.json scripts/eco_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "2ch: sources or patches changed"; fi
+	@sha256sum $(ECO_DIR)/src.sum $(DERIV_PATCHES) design.json scripts/eco_design.py > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "2ch: sources or patches changed"; fi
 
 # Copy revision 2, rename its top, apply the derivative's patches and generate
 # the copy's cases with its own generator and model
