@@ -16,7 +16,9 @@ These notes describe release 1.1, which is revision 2 of the block. Figures
 that depend on the layout come from run 014, the release 1.1 run, in which the
 routed databases of releases 1.0 and 1.1 both passed the whole sign-off under
 its release bars. They stand in the tables of ports, figures and scan chains
-below.
+below. Release 1.2 adds the 1.2 GHz grade, and release 1.3 the two-channel
+derivative with its spare cells, each in a section of its own. The
+four-channel databases are the same in all three releases.
 
 
 Release 1.1
@@ -157,7 +159,7 @@ name differs, so that a library cannot mix the two.
      - 17 straps each, 0.8 um wide at a 10.8 um pitch
      -
 
-.. list-table:: Figures of the derivative (run 021)
+.. list-table:: Figures of the derivative at release 1.3 (run 024)
    :header-rows: 1
    :widths: 40 40 20
 
@@ -165,26 +167,28 @@ name differs, so that a library cannot mix the two.
      - Value
      - Limit
    * - Insertion delay of ``clk``, latest arrival at any sink
-     - 229.9 ps at SS, 134.3 ps at FF
+     - 244.4 ps at SS, 145.3 ps at FF
      - 350 ps
    * - Skew of ``clk`` over every sink, six SRAM clock pins included
-     - 38.8 ps at SS, 18.8 ps at FF
+     - 50.4 ps at SS, 29.8 ps at FF
      - 80 ps
    * - Static IR drop (estimate)
-     - 1.50% (10.5 mV) on the worse rail
+     - 1.54% (10.8 mV) on the worse rail
      - 3% on each rail
    * - Power at the workload (estimate)
-     - 45.4 mW at 1.125 GHz, of which 28.0 mW in the SRAMs
+     - 45.8 mW at 1.125 GHz, of which 28.0 mW in the SRAMs
      -
    * - Scan chains
-     - 16 chains of 8,557 flops: chains 0 to 14 of ``clk`` flops, 537 or 538
-       long, and chain 15 of the 497 ``ring_clk`` flops
+     - 16 chains of 8,587 flops, 30 spare flops among them: chains 0 to 14
+       of ``clk`` flops, 539 or 540 long, and chain 15 of the 499
+       ``ring_clk`` flops
      - lengths within a clock within 10%
 
 The edge banks' clock pins are not fed early in the derivative, because a
 one-level lift took them 80 ps ahead of the latest register. The histogram
-SRAMs' pins are fed one level early, as in the four-channel part. Balance the chip's tree to the derivative's ``clk`` pin with the
-mean arrival that its Liberty models give. The scan chains are cut from the
+SRAMs' pins are fed one level early, as in the four-channel part. Balance
+the chip's tree to the derivative's ``clk`` pin with the mean arrival that its
+Liberty models give. The scan chains are cut from the
 derivative's own clock tree, and their order stands in
 ``build/2ch/pnr/scan_chains_cts.txt``. The IR drop is fed over all M9 strap
 pins, as for the other parts (section Power), with 1.5 mW assumed for each

@@ -38,6 +38,7 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
       configurations
 023   Two-channel derivative with spare      sign-off            +39.8      0         +11.1      104 (a)    0      10,525       a589fa9
       cells, and its hold buffers
+024   Release 1.3                            sign-off, release   +39.8 (h)  0         +11.1 (h)  104 (a)    0      10,525       777f849
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
