@@ -872,3 +872,129 @@ with the cases below.
      - No effect. Records of those channels are still dropped and counted.
    * - Record of channel 2 or 3 behind a record that waits for a bank
      - Waits in order behind it, then is accepted and dropped.
+
+Revision 3 of the derivative
+============================
+
+Revision 3 of the derivative (release 1.4) adds a rising-edge mode for clock
+TIE. In this mode the falling edges, whose timing carries the duty-cycle
+distortion, are left out of every result. The top cell, ports, pins, budgets
+and every behaviour that this section does not name are those of the
+derivative.
+
+.. list-table:: Differences from the derivative
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Derivative, revision 2
+     - Revision 3
+   * - ID register (0x000)
+     - 0x71E00202
+     - 0x71E00302. [15:8] revision 0x03, [7:0] channel count 2.
+   * - CTRL [5]
+     - Reads 0, writes ignored
+     - RISE, read and write. 1 selects the rising-edge mode.
+   * - Record of an enabled channel 0 or 1 with polarity 0
+     - Processed
+     - Processed with RISE = 0. Accepted and discarded with RISE = 1, not
+       counted, and its ``rec_tlast`` closes the channel's segment.
+
+.. list-table:: CTRL in revision 3
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [3:0]
+     - Enable
+     - Channel enables, as before. Bits [3:2] are stored with no effect.
+   * - [4]
+     - REF
+     - 1 selects the reference clock, as before.
+   * - [5]
+     - RISE
+     - 1 keeps only the rising edges (polarity 1) of channels 0 and 1.
+   * - [31:6]
+     -
+     - Read 0, writes ignored.
+
+RISE resets to 0 with ``ring_rst_n`` and keeps its value through ``rst_n``, as
+the other CTRL fields do. It is sent to the ``clk`` domain in the
+configuration snapshot and takes effect there at once, like the channel
+enables. A record that is in the intake when a new value arrives may see
+either value, so change RISE between acquisitions. After ``rst_n`` the
+``clk`` domain takes RISE again from the snapshot that the ring node sends
+once that domain is out of reset. Intake stays closed until that snapshot has
+arrived, so no record meets a RISE value from before the reset.
+
+Intake in rising-edge mode
+--------------------------
+
+With RISE at 1 the intake sorts each record when it reaches the main entry
+of the intake buffer, in arrival order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Record
+     - Outcome with RISE = 1
+   * - Enabled channel 0 or 1, polarity 1
+     - Kept, as with RISE = 0.
+   * - Enabled channel 0 or 1, polarity 0, ``rec_tlast`` low
+     - Accepted and discarded in one cycle. The drop counter does not count
+       it.
+   * - Enabled channel 0 or 1, polarity 0, ``rec_tlast`` high
+     - Accepted and discarded in one cycle, not counted. The channel's partly
+       filled segment closes, as at STOP for every channel, and is replayed.
+       If the channel has kept no record since its current segment began,
+       the record has no other effect.
+   * - Disabled channel, or channel 2 or 3, either polarity
+     - Accepted, dropped and counted, as with RISE = 0. Its ``rec_tlast`` has
+       no effect.
+
+A discarded record never waits for a bank, so it takes one cycle, like a
+dropped record. A record behind a kept record that waits for a bank waits in
+order behind it. The closed segment is replayed backward and forward, as any
+segment closed by ``rec_tlast`` is, so the state word's bit 3 falls once the
+tail of the acquisition has been replayed, with no STOP after the last
+record.
+
+Results in rising-edge mode
+---------------------------
+
+TIE, period, the histograms and the least-squares sums are formed from the
+kept rising edges alone. Program RECIP for the nominal interval between
+rising edges (the clock period), so that the UI count between two kept
+edges is the number of clock periods between them. The bit history takes a
+transition at every kept edge, as with RISE = 0, so the DDJ sums describe a
+data signal only with RISE at 0. With RISE at 1 they are formed but have no
+data-dependent meaning.
+
+Requests that meet in revision 3
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - CTRL write that changes RISE while records stream
+     - Each record in the intake when the snapshot arrives is sorted with the
+       old or the new value. Results after the change are exact only from the
+       next START.
+   * - Discarded record with ``rec_tlast`` in the cycle in which STOP or START
+       closes every segment
+     - The segment closes once. The outcome is that of STOP or START alone.
+   * - Discarded record with ``rec_tlast`` while the channel's other bank is
+       still replayed
+     - The FILL bank closes and waits in FULL until its replay slot comes, as
+       a segment closed by a kept record's ``rec_tlast`` does.
+   * - ``ring_rst_n`` alone with RISE = 1
+     - CTRL reads 0 after the reset. The ``clk`` domain keeps RISE = 1 until
+       the next snapshot, which the first configuration write sends.
+   * - CTRL write in the first ``ring_clk`` cycle after ``ring_rst_n`` ends
+     - Takes effect as any CTRL write does.
