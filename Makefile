@@ -570,6 +570,138 @@ DERIV_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 2ch-picture: 2ch
 	@$(MAKE) --no-print-directory $(DERIV_PICTURE) $(DERIV_VARS)
 
+# Revision 3 of the derivative: a rising-edge mode made in metal alone on the
+# 1.3 database. Its sources are a copy of the derivative's with the patches of
+# eco/2ch/ applied, and their synthesis is the reference netlist that the
+# changed layout must equal.
+REV3_DIR := build/2ch_eco
+REV3_SRC := $(REV3_DIR)/src
+REV3_PNR := $(REV3_DIR)/pnr
+REV3_PATCHES := $(sort $(wildcard eco/2ch/*.patch))
+REV3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV3_SRC)/design.json"))["files"]))' 2>/dev/null)
+REV3_SYNTH_VARS = $(DERIV_VARS) SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL_FILES)" \
+  SYNTH_LIKE=$(DERIV_DIR)/synth/choices.txt
+REV3_NETLIST := $(REV3_DIR)/synth/$(DERIV_TOP).v
+.PHONY: 2ch-eco-src 2ch-eco-synth 2ch-eco-model-test 2ch-eco-bench 2ch-eco-synth-equivalence 2ch-eco-ci
+
+2ch-eco-src: $(REV3_SRC)/design.json
+
+$(REV3_DIR)/src.sum: $(DERIV_SRC)/design.json FORCE
+	@mkdir -p $(REV3_DIR)
+	@sha256sum $(DERIV_DIR)/src.sum $(REV3_PATCHES) derivative/design.patch design.json scripts/eco_design.py > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "2ch-eco: sources or patches changed"; fi
+
+# Copy the derivative's sources, apply the patches of revision 3 and generate
+# the copy's cases with its own generator and model
+$(REV3_SRC)/design.json: $(REV3_DIR)/src.sum $(DERIV_SRC)/design.json
+	@rm -rf $(REV3_SRC)
+	@mkdir -p $(REV3_SRC)
+	@cp -r $(DERIV_SRC)/rtl $(DERIV_SRC)/model $(DERIV_SRC)/tb $(DERIV_SRC)/tests $(REV3_SRC)/
+	@cp design.json $(REV3_SRC)/
+	@rm -rf $(REV3_SRC)/tests/cases/*.hex $$(find $(REV3_SRC) -name __pycache__)
+	@for patch in derivative/design.patch $(REV3_PATCHES); do \
+	  echo "2ch-eco: applying $$patch"; \
+	  patch -s -d $(REV3_SRC) -p1 --no-backup-if-mismatch < $$patch || { rm -f $(REV3_SRC)/design.json; exit 1; }; \
+	done
+	@python3 $(REV3_SRC)/tests/gen_cases.py --seed 1 > $(REV3_DIR)/cases.log 2>&1 \
+	  || { cat $(REV3_DIR)/cases.log; rm -f $(REV3_SRC)/design.json; exit 1; }
+	@echo "2ch-eco: $$(grep -c '^generating' $(REV3_DIR)/cases.log) cases generated in $(REV3_SRC)/tests/cases"
+	@python3 scripts/eco_design.py $(REV3_SRC)
+
+2ch-eco-synth: 2ch-eco-src
+	@$(MAKE) --no-print-directory synth $(REV3_SYNTH_VARS)
+
+2ch-eco-model-test: 2ch-eco-src
+	python3 -m unittest discover -s $(REV3_SRC)/model -p 'test_*.py'
+
+# Bench, coverage and mutants of revision 3 under its own configuration
+2ch-eco-bench: 2ch-eco-synth
+	signoff run signoff/alofi_tie_2ch_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2ch_eco
+
+# Prove the synthesis of revision 3 equal to its RTL
+2ch-eco-synth-equivalence: 2ch-eco-synth
+	@$(MAKE) --no-print-directory equivalence $(REV3_SYNTH_VARS) EQ_NETLIST=$(REV3_NETLIST) EQ_DIR=$(REV3_DIR)/proof_synth
+
+# The metal-only change on the routed 1.3 database, with its GDS
+REV3_ENV := PNR_DIR=$(REV3_PNR) ECO_START_DIR=$(DERIV_PNR) ECO_SETTINGS=flow/alofi_tie_2ch_eco.tcl \
+  GRADE_SETTINGS=flow/alofi_tie_2ch.tcl SDC=constraints/layout_2ch.sdc FLOW_STAGE=metal_eco
+INPUTS_metal_eco := $(DERIV_PNR)/final.odb flow/settings.tcl flow/load.tcl flow/corners.tcl flow/hooks.tcl \
+  flow/alofi_tie_2ch.tcl flow/alofi_tie_2ch_eco.tcl flow/metal_eco.tcl $(DERIV_SDC_FILES) constraints/shift.sdc \
+  $(wildcard $(PNR_HOOKS)/*route*.tcl)
+.PHONY: 2ch-eco
+
+2ch-eco: 2ch
+	@$(MAKE) --no-print-directory $(REV3_PNR)/final.gds DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)"
+
+$(REV3_PNR)/stamps/metal_eco.sum: FORCE
+	@mkdir -p $(REV3_PNR)/stamps
+	@sha256sum $(INPUTS_metal_eco) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "2ch-eco: inputs of the metal change changed"; fi
+
+$(REV3_PNR)/final.odb: $(REV3_PNR)/stamps/metal_eco.sum
+	@mkdir -p $(REV3_PNR)/logs
+	@echo "2ch-eco: metal change, log in $(REV3_PNR)/logs/metal_eco.log"
+	@$(REV3_ENV) $(PNR) flow/metal_eco.tcl > $(REV3_PNR)/logs/metal_eco.log 2>&1 \
+	  || { tail -n 30 $(REV3_PNR)/logs/metal_eco.log; rm -f $@; exit 1; }
+	@grep -E '^(start cells|eco (spare|route|rewire:.*pins|base)|touched path|worst slack|saved checkpoint)' $(REV3_PNR)/logs/metal_eco.log
+
+# Prove the changed layout's netlist equal to the RTL of revision 3
+.PHONY: 2ch-eco-equivalence
+2ch-eco-equivalence: 2ch-eco
+	@$(MAKE) --no-print-directory equivalence $(REV3_SYNTH_VARS) EQ_NETLIST=$(REV3_PNR)/final.v EQ_DIR=$(REV3_DIR)/proof
+
+# The committed list of spare cells taken must equal the one that the change
+# script writes
+.PHONY: 2ch-eco-spare-list 2ch-eco-layers 2ch-eco-views 2ch-eco-footprint-check 2ch-eco-own-checks \
+  2ch-eco-layout-reports
+REV3_SPARES := flow/alofi_tie_2ch_eco_spares.tsv
+2ch-eco-spare-list: $(REV3_PNR)/final.odb
+	@if cmp -s $(REV3_SPARES) $(REV3_PNR)/spares_taken.tsv; then \
+	  echo "spare list: $(REV3_SPARES) equals the list that the change wrote"; \
+	else \
+	  diff $(REV3_SPARES) $(REV3_PNR)/spares_taken.tsv; \
+	  echo "spare list: $(REV3_SPARES) differs from the list that the change wrote, FAILED"; exit 1; \
+	fi
+
+# Layers whose shapes differ from the 1.3 GDS, for the mask order
+2ch-eco-layers: 2ch-eco
+	@python3 scripts/gds_layer_diff.py $(DERIV_PNR)/final.gds $(REV3_PNR)/final.gds --top $(DERIV_TOP) \
+	  --lyp $(ASAP7_DIR)/KLayout/asap7.lyp > $(REV3_PNR)/logs/gds_layers.log 2>&1 \
+	  || { tail -n 5 $(REV3_PNR)/logs/gds_layers.log; exit 1; }
+	@grep 'layers differ' $(REV3_PNR)/logs/gds_layers.log
+
+2ch-eco-views: 2ch-eco
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(REV3_PNR) $(DERIV_VARS)
+
+# The abstract of revision 3 must equal the derivative's in pins and outline
+2ch-eco-footprint-check: 2ch-eco-views 2ch-views
+	@echo "footprint check of $(REV3_PNR)/views/$(DERIV_TOP).lef against $(DERIV_PNR)/views/$(DERIV_TOP).lef"
+	@scripts/compare_lef_pins.py $(DERIV_PNR)/views/$(DERIV_TOP).lef $(REV3_PNR)/views/$(DERIV_TOP).lef
+
+# The own checks on the changed layout, with the copy's RTL and bench
+REV3_CHECK_VARS = FINAL_DIR=$(REV3_PNR) BENCH_RTL="$(REV3_RTL_FILES)" BENCH_ROOT=$(REV3_SRC) \
+  FOUR_STATE_DIR=$(REV3_DIR)/four_state SCAN_CHECK_DIR=$(REV3_DIR)/scan_check \
+  FOUR_STATE_TOP=$(DERIV_TOP) FOUR_STATE_CHANNELS=2 SCAN_TOP=$(DERIV_TOP) \
+  FOUR_STATE_MODELS="$(foreach master,$(DERIV_SRAMS),tests/models/$(master).v)" \
+  FOUR_STATE_TB=$(REV3_SRC)/tests/four_state_tb.sv SPARE_TAKEN=$(REV3_SPARES)
+REV3_OWN_CHECKS = $(DERIV_OWN_CHECKS) 2ch-eco-spare-list 2ch-eco-footprint-check
+2ch-eco-own-checks: 2ch-eco
+	@status=0; \
+	for check in $(REV3_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(DERIV_VARS) $(REV3_CHECK_VARS) || { echo "own check $$check on revision 3 FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+2ch-eco-layout-reports: 2ch-eco
+	@$(MAKE) --no-print-directory 2ch-eco-layers
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(REV3_PNR) $(DERIV_VARS)
+
+# Continuous integration of revision 3, beside the other steps
+2ch-eco-ci:
+	$(MAKE) --no-print-directory 2ch-eco-model-test
+	$(MAKE) --no-print-directory 2ch-eco-bench
+	$(MAKE) --no-print-directory 2ch-eco-synth-equivalence
+
 # Routed layout, GDS and picture
 # Views, pictures and the own checks of the routed layout read the database in
 # FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.

@@ -22,7 +22,8 @@ top=${FOUR_STATE_TOP:-alofi_tie}
 read -r -a models <<< "${FOUR_STATE_MODELS:-tests/models/fakeram_256x64.v}"
 models+=(tests/models/icg_asap7.v)
 
-for file in "${rtl_files[@]}" tests/four_state_tb.sv "${models[@]}"; do
+bench=${FOUR_STATE_TB:-tests/four_state_tb.sv}
+for file in "${rtl_files[@]}" "$bench" "${models[@]}"; do
   if [ ! -f "$file" ]; then
     echo "four-state: missing $file"
     echo "four-state: FAIL"
@@ -37,7 +38,7 @@ echo "four-state: ${#rtl_files[@]} RTL files of $top, log in $log"
 printf '`define ALOFI_TOP %s\n`define ALOFI_CHANNELS %s\n' "$top" "${FOUR_STATE_CHANNELS:-4}" > "$work/top.sv"
 
 # Simulate and echo the harness's progress
-$SIM "${rtl_files[@]}" "${models[@]}" "$work/top.sv" tests/four_state_tb.sv \
+$SIM "${rtl_files[@]}" "${models[@]}" "$work/top.sv" "$bench" \
   > "$log" 2>&1 &
 simulation=$!
 tail -n +1 -f --pid=$simulation "$log" | grep --line-buffered '^four-state:' | grep -v -E '^four-state: (PASS|FAIL)$'
