@@ -684,7 +684,7 @@ REV3_CHECK_VARS = FINAL_DIR=$(REV3_PNR) BENCH_RTL="$(REV3_RTL_FILES)" BENCH_ROOT
   FOUR_STATE_TOP=$(DERIV_TOP) FOUR_STATE_CHANNELS=2 SCAN_TOP=$(DERIV_TOP) \
   FOUR_STATE_MODELS="$(foreach master,$(DERIV_SRAMS),tests/models/$(master).v)" \
   FOUR_STATE_TB=$(REV3_SRC)/tests/four_state_tb.sv SPARE_TAKEN=$(REV3_SPARES)
-REV3_OWN_CHECKS = $(DERIV_OWN_CHECKS) 2ch-eco-spare-list 2ch-eco-footprint-check
+REV3_OWN_CHECKS = $(DERIV_OWN_CHECKS) 2ch-eco-spare-list 2ch-eco-spare-fault 2ch-eco-footprint-check
 2ch-eco-own-checks: 2ch-eco
 	@status=0; \
 	for check in $(REV3_OWN_CHECKS); do \
@@ -695,6 +695,41 @@ REV3_OWN_CHECKS = $(DERIV_OWN_CHECKS) 2ch-eco-spare-list 2ch-eco-footprint-check
 2ch-eco-layout-reports: 2ch-eco
 	@$(MAKE) --no-print-directory 2ch-eco-layers
 	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(REV3_PNR) $(DERIV_VARS)
+
+# The floorplan check must fail on revision 3 when every gate of one more
+# cluster is listed as taken
+.PHONY: 2ch-eco-spare-fault
+2ch-eco-spare-fault: 2ch-eco
+	@mkdir -p $(REV3_PNR)/spare_fault $(REV3_PNR)/logs
+	@GRADE_SETTINGS=flow/alofi_tie_2ch.tcl PLACED_DEF=$(REV3_PNR)/final.def SPARE_TAKEN=$(REV3_SPARES) \
+	  FAULT_TAKEN=$(REV3_PNR)/spare_fault/spares_taken.tsv SPARE_CLUSTER=$(SPARE_FAULT_CLUSTER) \
+	  $(OPENROAD) scripts/take_spare_gates.tcl > $(REV3_PNR)/logs/spare_fault.log 2>&1 \
+	  || { tail -n 20 $(REV3_PNR)/logs/spare_fault.log; exit 1; }
+	@grep '^spare fault:' $(REV3_PNR)/logs/spare_fault.log
+	@GRADE_SETTINGS=flow/alofi_tie_2ch.tcl FLOORPLAN_DEF=$(DERIV_PNR)/1_floorplan.def PLACED_DEF=$(REV3_PNR)/final.def \
+	  PLACED_STAGE=detail SPARE_TAKEN=$(REV3_PNR)/spare_fault/spares_taken.tsv \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(REV3_PNR)/logs/spare_fault_check.log 2>&1; status=$$?; \
+	  line=$$(grep '^FAIL spare clusters' $(REV3_PNR)/logs/spare_fault_check.log); \
+	  reach=$$(grep 'from the nearest cluster with free gates' $(REV3_PNR)/logs/spare_fault_check.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ] && [ -n "$$reach" ]; then \
+	    echo "spare fault: the floorplan check fails as it must"; echo "$$reach"; echo "$$line"; \
+	  else \
+	    echo "spare fault: the floorplan check did not fail on the reach of free gates (exit $$status), see $(REV3_PNR)/logs/spare_fault_check.log"; exit 1; \
+	  fi
+
+# Picture of revision 3 with the spare cells taken and the nets rewired
+REV3_PICTURE := runs/2ch-eco-layout.png
+.PHONY: 2ch-eco-picture
+2ch-eco-picture: 2ch-eco
+	@$(MAKE) --no-print-directory $(REV3_PICTURE) $(DERIV_VARS)
+
+$(REV3_PICTURE): $(REV3_PNR)/final.odb scripts/layout_picture.tcl $(REV3_SPARES)
+	@mkdir -p $(REV3_PNR)/logs
+	@echo "picture of $(REV3_PNR)/final.def with the spare cells of $(REV3_SPARES)"
+	@PICTURE_DEF=$(REV3_PNR)/final.def PICTURE_PNG=$(REV3_PNR)/layout.png PICTURE_WIDTH=1800 PICTURE_TAKEN=$(REV3_SPARES) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(REV3_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(REV3_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(REV3_PNR)/layout.png -resize 720x -colors 64 $@
 
 # Continuous integration of revision 3, beside the other steps
 2ch-eco-ci:
@@ -844,8 +879,9 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 # The command judges each routed database, and the project's own scripts judge
 # the targets that it does not measure. Every script runs even when one before
 # it fails, and the target fails at the end if any did. The command judges
-# release 1.0 beside the ECO that makes release 1.1 from it, and then the
-# 1.2 GHz grade beside the two-channel derivative, and each log follows its pair.
+# release 1.0 beside the ECO that makes release 1.1 from it, then the 1.2 GHz
+# grade beside the two-channel derivative, and then revision 3 of the
+# derivative alone on every core, and each log follows its group.
 SIGNOFF_OUT := build/signoff/alofi_tie
 ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
 OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
@@ -856,31 +892,36 @@ ECO_CHECK_VARS = FINAL_DIR=$(ECO_PNR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ROOT=$(
 SIGNOFF_FLAGS ?=
 # Two configurations are judged at a time, each on half the cores
 SIGNOFF_CORES ?= 7
+REV3_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch_eco
 SIGNOFF_LOGS := build/signoff/logs
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
-signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch
+signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco
 	@$(MAKE) --no-print-directory layout-reports
 	@$(MAKE) --no-print-directory grade-layout-reports
 	@$(MAKE) --no-print-directory 2ch-layout-reports
+	@$(MAKE) --no-print-directory 2ch-eco-layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory 2ch-own-checks || status=1; \
+	$(MAKE) --no-print-directory 2ch-eco-own-checks || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
-	for pair in "alofi_tie:$(SIGNOFF_OUT) alofi_tie_eco:$(ECO_SIGNOFF_OUT)" \
-	    "alofi_tie_1200mhz:$(GRADE_SIGNOFF_OUT) alofi_tie_2ch:$(DERIV_SIGNOFF_OUT)"; do \
+	for group in "alofi_tie:$(SIGNOFF_OUT) alofi_tie_eco:$(ECO_SIGNOFF_OUT)" \
+	    "alofi_tie_1200mhz:$(GRADE_SIGNOFF_OUT) alofi_tie_2ch:$(DERIV_SIGNOFF_OUT)" \
+	    "alofi_tie_2ch_eco:$(REV3_SIGNOFF_OUT)"; do \
 	  jobs=""; \
-	  for run in $$pair; do \
+	  cores=$$(( 2 * $(SIGNOFF_CORES) / $$(echo $$group | wc -w) )); \
+	  for run in $$group; do \
 	    config=$${run%%:*}; out=$${run#*:}; \
 	    echo "signoff: $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $$cores --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	  done; \
 	  for job in $$jobs; do wait $$job || status=1; done; \
-	  for run in $$pair; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
+	  for run in $$group; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
 	done; \
 	exit $$status
 
@@ -888,7 +929,7 @@ signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
 	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200 \
-	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch
+	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch REV3_SIGNOFF_OUT=build/signoff/release_2ch_eco
 
 # Reports for the run record: hold buffers by class, global-route overflow by
 # place, and leakage at TT and SS

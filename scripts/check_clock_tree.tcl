@@ -49,11 +49,17 @@ set block [ord::get_db_block]
 # Lift the spare gates' enables off their tie nets, in this session only
 # The timer passes no rising edge through a clock gate whose enable a tie cell
 # holds at 1, and would show the spare flops unclocked. Nothing is written back.
+# A gate that a change took has its enable on logic, which stays.
 set lifted 0
 foreach inst [$block getInsts] {
   if {[string match spare_*_gate [$inst getName]]} {
-    [$inst findITerm ENA] disconnect
-    incr lifted
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net ne "NULL" && [set tie [$net getFirstOutput]] ne "NULL" \
+        && [string match TIEHI* [[[$tie getInst] getMaster] getName]]} {
+      $enable disconnect
+      incr lifted
+    }
   }
 }
 if {$lifted > 0} {
@@ -308,6 +314,73 @@ if {[llength $spare_flops] > 0} {
   set spare_detail "[llength $spare_gates] spare clock gates and no spare flop among the clk sinks, $spare_ring spare gates on ring_clk"
 }
 
+# Find the spare flops that a change took, each with its gate, among the sinks
+# of its clock. A clk flop must be a timed sink behind a gate on the traced
+# tree. A ring_clk gate must lead back to ring_clk through buffers, with its
+# flop behind it and clocked by ring_clk in the timer.
+set taken_flops {}
+if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+  set file [open $::env(SPARE_TAKEN)]
+  set header ""
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {role cell master pin net}} {
+        error "$::env(SPARE_TAKEN): the header is '$line', not role, cell, master, pin and net"
+      }
+    } elseif {[llength $fields] != 5} {
+      error "$::env(SPARE_TAKEN): cannot read '$line'"
+    } elseif {[regexp {^(spare_\d+)_(flop|gate)$} [lindex $fields 1] -> cluster]} {
+      if {[lsearch -exact -index 0 $taken_flops ${cluster}_flop] < 0} {
+        lappend taken_flops [list ${cluster}_flop [lindex $fields 0]]
+      }
+    }
+  }
+  close $file
+  if {$header eq ""} {
+    error "$::env(SPARE_TAKEN) holds no header"
+  }
+  set ring_registers {}
+  foreach pin [all_registers -clock ring_clk -clock_pins] {
+    dict set ring_registers [get_full_name $pin] 1
+  }
+  set taken_faults 0
+  set taken_clocks [dict create clk 0 ring_clk 0]
+  foreach entry $taken_flops {
+    lassign $entry flop role
+    set gate [string map {_flop _gate} $flop]
+    set flop_inst [$block findInst $flop]
+    set gate_inst [$block findInst $gate]
+    if {$flop_inst eq "NULL" || $gate_inst eq "NULL"} {
+      puts "clock tree: taken spare flop $flop ($role) or its gate is not in the layout"
+      incr taken_faults
+      continue
+    }
+    set clock [clock_port [$gate_inst findITerm CLK]]
+    set behind [expr {[[$flop_inst findITerm CLK] getNet] eq [[$gate_inst findITerm GCLK] getNet]}]
+    set sink [lsearch -exact -inline -index 1 $arrivals $flop/CLK]
+    if {$clock eq "clk" && $behind && $gate in $spare_gates && $sink ne ""} {
+      puts [format "clock tree: taken spare flop %s (%s) behind %s, a clk sink on the tree, late arrival %.1f ps" \
+        $flop $role $gate [lindex $sink 3]]
+      dict incr taken_clocks clk
+    } elseif {$clock eq "ring_clk" && $behind && [dict exists $ring_registers $flop/CLK]} {
+      set pin [sta::find_pin $flop/CLK]
+      set late [expr {[get_property $pin arrival_max_rise] / $ps}]
+      puts [format "clock tree: taken spare flop %s (%s) behind %s, a ring_clk sink in the timer, late arrival %.1f ps" \
+        $flop $role $gate $late]
+      dict incr taken_clocks ring_clk
+    } else {
+      puts "clock tree: taken spare flop $flop ($role) with $gate is no sink of its clock\
+        (gate from '$clock', flop [expr {$behind ? "behind" : "not behind"}] the gate)"
+      incr taken_faults
+    }
+  }
+}
+
 # Judge the targets
 if {$parasitics eq "extract"} {
   judge "clock routing" [expr {$unrouted + $unannotated}] \
@@ -324,6 +397,12 @@ if {$spare_expected + $spare_ring + [llength $spare_gates] > 0} {
   judge "spare sinks" $spare_faults $spare_detail
 } else {
   puts "clock tree: no spare clock gate in this layout"
+}
+if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+  judge "taken spare sinks" $taken_faults \
+    [format "%d taken spare flops with their gates among their clocks' sinks, %d on clk and %d on ring_clk, listed in %s" \
+      [expr {[dict get $taken_clocks clk] + [dict get $taken_clocks ring_clk]}] [dict get $taken_clocks clk] \
+      [dict get $taken_clocks ring_clk] $::env(SPARE_TAKEN)]
 }
 judge "sink coverage" [expr {$uncovered + $extra + [llength $missing] + [llength $strays] + ($count(register) == 0)}] \
   "[llength $arrivals] sinks timed, [dict size $timed] clk registers in the timer, [llength $strays] other loads of the network"

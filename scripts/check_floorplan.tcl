@@ -448,8 +448,56 @@ judge "scan_en tree" [expr {$levels < 2}] "$levels levels, widest net drives $wi
 # wired as laid out, with every row point within the reach of a cluster's
 # centre. The largest distance is found exactly along each row's centre line,
 # at the row ends and where two clusters are equally near.
+# After a change that takes spare cells, SPARE_TAKEN names its list of taken
+# pins and their nets. Those pins must be on their listed nets, the reach is
+# held for the clusters that still have free gates, and the free flops are
+# only reported, because a change may take every flop of one clock.
 if {[info exists spare_rows]} {
   set faults 0
+
+  # Read the pins of the taken spare cells and their nets
+  set taken [dict create]
+  set taken_list ""
+  if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+    set taken_list $::env(SPARE_TAKEN)
+    set file [open $taken_list]
+    set header ""
+    set line_number 0
+    while {[gets $file line] >= 0} {
+      incr line_number
+      if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+      }
+      set fields [split $line \t]
+      if {$header eq ""} {
+        set header $fields
+        if {$header ne {role cell master pin net}} {
+          error "$taken_list: the header is '$line', not role, cell, master, pin and net"
+        }
+        continue
+      }
+      lassign $fields role cell master pin net
+      if {[llength $fields] != 5 || $net eq "" || [dict exists $taken $cell pins $pin] \
+          || ([dict exists $taken $cell master] && [dict get $taken $cell master] ne $master)} {
+        error "$taken_list line $line_number is not a new pin of a cell with its net: $line"
+      }
+      dict set taken $cell master $master
+      dict set taken $cell pins $pin $net
+    }
+    close $file
+    if {$header eq ""} {
+      error "$taken_list holds no header"
+    }
+    puts "floorplan: [dict size $taken] spare cells taken in $taken_list"
+  }
+  proc listed {inst pin} {
+    set name [$inst getName]
+    if {[dict exists $::taken $name pins $pin]} {
+      return [dict get $::taken $name pins $pin]
+    }
+    return ""
+  }
+
   set clusters [dict create]
   foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> number role]} {
@@ -459,6 +507,7 @@ if {[info exists spare_rows]} {
   set expected [lsort [concat {*}$spare_rows]]
   set by_clock [dict create clk 0 ring_clk 0]
   set centres {}
+  set gate_centres {}
   dict for {number members} $clusters {
     set masters [lsort [lmap inst [dict values $members] {[$inst getMaster] getName}]]
     if {$masters ne $expected} {
@@ -478,10 +527,29 @@ if {[info exists spare_rows]} {
     if {[[$flop findITerm CLK] getNet] ne [[$gate findITerm GCLK] getNet]} {
       lappend wiring "flop not behind its gate"
     }
-    if {[[$gate findITerm ENA] getNet] ne $high} {
+
+    # Hold each taken pin to its listed net
+    dict for {role inst} $members {
+      if {![dict exists $taken [$inst getName]]} {
+        continue
+      }
+      dict for {pin joined} [dict get $taken [$inst getName] pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          lappend wiring "$role has no pin $pin"
+        } elseif {[set net [$iterm getNet]] eq "NULL" || [$net getName] ne $joined} {
+          lappend wiring "$role $pin not on $joined"
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          lappend wiring "$role $pin drives nothing"
+        }
+      }
+    }
+
+    # Check the pins that no change took
+    if {[listed $gate ENA] eq "" && [[$gate findITerm ENA] getNet] ne $high} {
       lappend wiring "gate enable not tied high"
     }
-    if {[[$flop findITerm D] getNet] ne $low} {
+    if {[listed $flop D] eq "" && [[$flop findITerm D] getNet] ne $low} {
       lappend wiring "flop D not tied low"
     }
     foreach role [dict keys $members] {
@@ -490,6 +558,9 @@ if {[info exists spare_rows]} {
       }
       set inst [dict get $members $role]
       foreach iterm [$inst getITerms] {
+        if {[listed $inst [[$iterm getMTerm] getName]] ne ""} {
+          continue
+        }
         set net [$iterm getNet]
         if {[$iterm isInputSignal] && $net ne $low && $net ne $high} {
           lappend wiring "$role input [[$iterm getMTerm] getName] untied"
@@ -517,17 +588,47 @@ if {[info exists spare_rows]} {
       }
     }
     lassign $box lx ly ux uy
-    lappend centres [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+    set centre [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+    lappend centres $centre
+
+    # Count the cells still free, tie cells apart
+    set free_gates 0
+    dict for {role inst} $members {
+      if {$role in {tielo tiehi} || [dict exists $taken [$inst getName]]} {
+        continue
+      }
+      incr free($clock,[[$inst getMaster] getName])
+      if {$role eq "flop"} {
+        lappend flop_centres($clock) $centre
+      } elseif {$role ne "gate"} {
+        set free_gates 1
+      }
+    }
+    if {$free_gates} {
+      lappend gate_centres $centre
+    }
   }
   if {[dict get $by_clock ring_clk] < $spare_ring_clusters || [dict get $by_clock clk] == 0} {
     puts "  spare clusters by clock: $by_clock, at least $spare_ring_clusters on ring_clk wanted"
     incr faults
   }
 
-  # Find the largest distance from a row site to the nearest cluster centre
-  proc nearest {x y} {
+  # Find each taken cell in a cluster, of its listed master
+  dict for {name entry} $taken {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_(\d+)_(\w+)$} $name -> number role] || ![dict exists $clusters $number $role]} {
+      puts "  taken cell $name is not a spare cell of this layout"
+      incr faults
+    } elseif {[[$inst getMaster] getName] ne [dict get $entry master]} {
+      puts "  taken cell $name is [[$inst getMaster] getName], listed as [dict get $entry master]"
+      incr faults
+    }
+  }
+
+  # Find the largest distance from a row site to the nearest of a set of cluster centres
+  proc nearest {centres x y} {
     set best ""
-    foreach point $::centres {
+    foreach point $centres {
       set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
       if {$best eq "" || $distance < $best} {
         set best $distance
@@ -535,14 +636,17 @@ if {[info exists spare_rows]} {
     }
     return $best
   }
-  set worst 0.0
-  set worst_at {}
-  if {[llength $centres] > 0} {
-    foreach row [$block getRows] {
+  proc farthest {centres} {
+    set worst 0.0
+    set worst_at {}
+    if {[llength $centres] == 0} {
+      return [list $worst $worst_at]
+    }
+    foreach row [$::block getRows] {
       set box [$row getBBox]
       set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-      set low [expr {[um [$box xMin]] + $site_width / 2}]
-      set high [expr {[um [$box xMax]] - $site_width / 2}]
+      set low [expr {[um [$box xMin]] + $::site_width / 2}]
+      set high [expr {[um [$box xMax]] - $::site_width / 2}]
       set points [list $low $high]
       foreach first $centres {
         lassign $first x1 y1
@@ -560,27 +664,77 @@ if {[info exists spare_rows]} {
         }
       }
       foreach x $points {
-        set distance [nearest $x $y]
+        set distance [nearest $centres $x $y]
         if {$distance > $worst} {
           set worst $distance
           set worst_at [list $x $y]
         }
       }
     }
+    return [list $worst $worst_at]
   }
+
+  # Judge the reach of every cluster, or after a change of those with free gates
   set count [dict size $clusters]
   set cells [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^spare_\d+_}]]
-  if {[llength $centres] == 0} {
-    puts "  no spare cluster found"
-    incr faults
-  } elseif {$worst > $spare_reach} {
-    puts [format "  row site at (%.2f, %.2f) lies %.2f um from the nearest cluster" {*}$worst_at $worst]
-    incr faults
+  if {$taken_list eq ""} {
+    lassign [farthest $centres] worst worst_at
+    if {[llength $centres] == 0} {
+      puts "  no spare cluster found"
+      incr faults
+    } elseif {$worst > $spare_reach} {
+      puts [format "  row site at (%.2f, %.2f) lies %.2f um from the nearest cluster" {*}$worst_at $worst]
+      incr faults
+    }
+    judge "spare clusters" $faults [format "%d clusters of %d cells (%d cells), %d on clk and %d on ring_clk, largest distance from a row site %.2f um at (%.1f, %.1f), limit %.1f um" \
+      $count [llength $expected] $cells [dict get $by_clock clk] [dict get $by_clock ring_clk] $worst {*}[expr {$worst_at eq "" ? {0 0} : $worst_at}] $spare_reach]
+  } else {
+    lassign [farthest $gate_centres] worst worst_at
+    if {[llength $gate_centres] == 0} {
+      puts "  no spare cluster with free gates found"
+      incr faults
+    } elseif {$worst > $spare_reach} {
+      puts [format "  row site at (%.2f, %.2f) lies %.2f um from the nearest cluster with free gates" {*}$worst_at $worst]
+      incr faults
+    }
+    judge "spare clusters" $faults [format "%d clusters of %d cells (%d cells), %d on clk and %d on ring_clk, %d cells taken, %d clusters with free gates, largest distance from a row site to one %.2f um at (%.1f, %.1f), limit %.1f um" \
+      $count [llength $expected] $cells [dict get $by_clock clk] [dict get $by_clock ring_clk] [dict size $taken] \
+      [llength $gate_centres] $worst {*}[expr {$worst_at eq "" ? {0 0} : $worst_at}] $spare_reach]
+
+    # Report the free cells by clock and master, and the reach of the free flops
+    set free_masters {}
+    foreach master [concat {*}$spare_rows] {
+      if {$master ni [list $spare_tie_low $spare_tie_high] && $master ni $free_masters} {
+        lappend free_masters $master
+      }
+    }
+    puts [format "  %-26s %8s %8s" "free spare cells" clk ring_clk]
+    set totals {0 0}
+    foreach master $free_masters {
+      set row {}
+      foreach clock {clk ring_clk} {
+        lappend row [expr {[info exists free($clock,$master)] ? $free($clock,$master) : 0}]
+      }
+      set totals [lmap total $totals number $row {expr {$total + $number}}]
+      puts [format "  %-26s %8d %8d" $master {*}$row]
+    }
+    puts [format "  %-26s %8d %8d" total {*}$totals]
+    foreach clock {clk ring_clk} {
+      if {![info exists flop_centres($clock)]} {
+        puts "  free flops on $clock: none left"
+        continue
+      }
+      lassign [farthest $flop_centres($clock)] distance at
+      puts [format "  free flops on %s: %d, largest distance from a row site to a cluster with a free flop %.2f um at (%.1f, %.1f), not judged" \
+        $clock [llength $flop_centres($clock)] $distance {*}$at]
+    }
   }
-  judge "spare clusters" $faults [format "%d clusters of %d cells (%d cells), %d on clk and %d on ring_clk, largest distance from a row site %.2f um at (%.1f, %.1f), limit %.1f um" \
-    $count [llength $expected] $cells [dict get $by_clock clk] [dict get $by_clock ring_clk] $worst {*}[expr {$worst_at eq "" ? {0 0} : $worst_at}] $spare_reach]
 } else {
-  puts "floorplan: this part's settings lay out no spare cells"
+  if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+    judge "spare clusters" 1 "SPARE_TAKEN names $::env(SPARE_TAKEN), but this part's settings lay out no spare cells"
+  } else {
+    puts "floorplan: this part's settings lay out no spare cells"
+  }
 }
 
 # Check the layers of routing, pins and supply wires

@@ -61,6 +61,66 @@ if {[info exists ::env(PICTURE_MARK)]} {
   puts "marked $marked cells"
 }
 
+# Mark the spare cells that a change took, and the nets that it rewired
+# The other wiring is hidden, as for the cells of a change. The rewired nets
+# are the change's own (eco_*) and those that its list of taken pins names.
+if {[info exists ::env(PICTURE_TAKEN)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set cells [dict create]
+  set nets [dict create]
+  set file [open $::env(PICTURE_TAKEN)]
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string match "role\t*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] role cell master pin net
+    if {[$block findInst $cell] eq "NULL" || [$block findNet $net] eq "NULL"} {
+      error "taken cell $cell or its net $net is not in the layout"
+    }
+    dict set cells $cell 1
+    dict set nets $net 1
+  }
+  close $file
+  foreach net [$block getNets] {
+    if {[string match eco_* [$net getName]]} {
+      dict set nets [$net getName] 1
+    }
+  }
+  if {[dict size $cells] == 0} {
+    error "no taken cell in $::env(PICTURE_TAKEN)"
+  }
+  foreach net [dict keys $nets] {
+    gui::highlight_net $net 1
+  }
+
+  # Mark the taken cells, number their clusters, and explain the colours over the bank row
+  set places [dict create]
+  foreach cell [dict keys $cells] {
+    gui::highlight_inst $cell 0
+    set box [[$block findInst $cell] getBBox]
+    if {![regexp {^spare_(\d+)_} $cell -> cluster]} {
+      error "taken cell $cell is not a spare cell"
+    }
+    dict lappend places $cluster [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] [expr {double([$box yMax]) / $units}]
+  }
+  dict for {cluster place} $places {
+    set xs [lmap {x y} $place {set x}]
+    set ys [lmap {x y} $place {set y}]
+    gui::add_label [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {[tcl::mathfunc::max {*}$ys] + 0.5}] $cluster "bottom center" white 28
+  }
+  set die [$block getDieArea]
+  set left [expr {([$die xMin] + 0.015 * [$die dx]) / $units}]
+  set top [expr {([$die yMin] + 0.43 * [$die dy]) / $units}]
+  gui::add_label $left $top "[dict size $cells] spare cells taken (green)" "top left" white 32
+  gui::add_label $left [expr {$top - 0.065 * [$die dy] / $units}] "[dict size $nets] nets rewired (yellow)" "top left" white 32
+  gui::set_display_controls "Misc/Labels" visible true
+  puts "marked [dict size $cells] taken spare cells in [dict size $places] clusters and [dict size $nets] nets"
+}
+
 # Mark the spare clusters
 # The wiring is hidden, so that the clusters show at the picture's scale.
 if {[info exists ::env(PICTURE_SPARES)]} {

@@ -85,6 +85,31 @@ def read_chains(path):
     return chains
 
 
+def read_taken(path):
+    """Spare flops named in a change's list of taken spare pins, with their roles."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    flops = {}
+    header = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != ["role", "cell", "master", "pin", "net"]:
+                fail(f"{path}: the header is '{line}', not role, cell, master, pin and net")
+            continue
+        if len(fields) != 5 or not all(fields):
+            fail(f"cannot read line {number} of {path}: {line[:80]}")
+        role, cell = fields[0], fields[1]
+        if re.fullmatch(r"spare_\d+_flop", cell):
+            flops.setdefault(cell, role)
+    if header is None:
+        fail(f"{path} holds no header")
+    return flops
+
+
 # Walk a chain backward from its output port to its input port
 def trace(index, cells, drivers, aliases):
     net = aliases.get(f"scan_out[{index}]", f"scan_out[{index}]")
@@ -174,6 +199,8 @@ def main():
     parser.add_argument("--work", default=os.environ.get("SCAN_CHECK_DIR", "build/scan_check"))
     parser.add_argument("--bits", type=int, default=128, help="pattern bits checked at each output")
     parser.add_argument("--top", default=os.environ.get("SCAN_TOP", "alofi_tie"), help="module of the design")
+    parser.add_argument("--spare-taken", default=os.environ.get("SPARE_TAKEN"),
+                        help="list of the spare pins that a change took, whose flops must stay on chains")
     args = parser.parse_args()
 
     netlist = pathlib.Path(args.netlist)
@@ -199,7 +226,7 @@ def main():
     plusargs = []
     problems = 0
     spares = {"clk": 0, "ring_clk": 0}
-    spares_traced = set()
+    spares_traced = {}
     for index in range(CHAINS):
         listed = chains[index]
         flops, inversions, error = trace(index, cells, drivers, aliases)
@@ -222,7 +249,8 @@ def main():
         inverted = inversions % 2
         chain_spares = [flop for flop in flops if flop.startswith("spare_")]
         spares[listed["clock"]] += len(chain_spares)
-        spares_traced.update(chain_spares)
+        for flop in chain_spares:
+            spares_traced[flop] = (index, flops.index(flop) + 1, len(flops), listed["clock"])
         say(f"chain {index}: {len(flops)} flops on {listed['clock']} ({len(chain_spares)} spare), "
             f"{inversions - len(flops)} inverters, scan_out is scan_in{' inverted' if inverted else ''}")
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={inverted}"]
@@ -233,8 +261,24 @@ def main():
     spare_flops = {name for name, (cell, _) in cells.items() if re.fullmatch(r"spare_\d+_flop", name)}
     say(f"spare flops on chains: {spares['clk']} on clk, {spares['ring_clk']} on ring_clk, "
         f"{len(spare_flops)} in the netlist")
-    if spare_flops - spares_traced:
-        fail(f"spare flops on no chain: {sorted(spare_flops - spares_traced)[:10]}")
+    if spare_flops - spares_traced.keys():
+        fail(f"spare flops on no chain: {sorted(spare_flops - spares_traced.keys())[:10]}")
+
+    # Find the spare flops that a change took on their chains
+    if args.spare_taken:
+        taken = read_taken(pathlib.Path(args.spare_taken))
+        say(f"{len(taken)} spare flops taken in {args.spare_taken}")
+        astray = []
+        for flop, role in sorted(taken.items()):
+            if flop not in spares_traced:
+                say(f"taken spare flop {flop} ({role}) is on no chain"
+                    f"{'' if flop in cells else ', and not in the netlist'}")
+                astray.append(flop)
+                continue
+            index, position, length, clock = spares_traced[flop]
+            say(f"taken spare flop {flop} ({role}): chain {index} on {clock}, position {position} of {length}")
+        if astray:
+            fail(f"{len(astray)} taken spare flops on no chain")
 
     # Shift the pattern in simulation
     own_models = sorted((ROOT / "tests" / "models").glob("*.v"))

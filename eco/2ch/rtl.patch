@@ -230,7 +230,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    localparam logic [7:0] CHANNEL_COUNT = 8'(NUM_CHANNELS);
 -  localparam int SNAPSHOT_W = 4 + 1 + RECIP_W + 2 * GAIN_W + PHASE_W + PERIOD_W + SHIFT_W + 3;
-+  localparam int SNAPSHOT_W = 4 + 2 + RECIP_W + 2 * GAIN_W + PHASE_W + PERIOD_W + SHIFT_W + 3;
++  localparam int SNAPSHOT_W = 1 + 4 + 1 + RECIP_W + 2 * GAIN_W + PHASE_W + PERIOD_W + SHIFT_W + 3;
  
    logic                  clk_alive_sync;
    logic                  clk_configured_sync;
@@ -272,12 +272,12 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
  
    always_ff @(posedge snapshot_clk) begin
 -    snapshot_q <= {enable_q, ref_q, recip_q, kp_q, ki_q, start_hi_q, start_lo_q, period_hi_q, period_lo_q,
-+    snapshot_q <= {enable_q, ref_q, rise_q, recip_q, kp_q, ki_q, start_hi_q, start_lo_q, period_hi_q, period_lo_q,
++    snapshot_q <= {rise_q, enable_q, ref_q, recip_q, kp_q, ki_q, start_hi_q, start_lo_q, period_hi_q, period_lo_q,
                     shift_q, run_q, start_pending_q, clear_pending_q};
    end
  
 -  assign {snap_enable, snap_ref, snap_recip, snap_kp, snap_ki, snap_phase0, snap_period0,
-+  assign {snap_enable, snap_ref, snap_rise, snap_recip, snap_kp, snap_ki, snap_phase0, snap_period0,
++  assign {snap_rise, snap_enable, snap_ref, snap_recip, snap_kp, snap_ki, snap_phase0, snap_period0,
            snap_shift, snap_run, snap_start, snap_clear} = snapshot_q;
  
    // Start a readback
