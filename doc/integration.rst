@@ -223,11 +223,96 @@ To make a change in the metal layers alone:
 
 Such a change is judged by the sign-off command's frozen check with the base
 layers kept, its equivalence of the changed netlist with the changed RTL, and
-every timing, structure and layout check. The project's floorplan check
-judges the released set of unused clusters and fails on a cluster whose cells
-are in use, so the change that takes cells into use must also teach that
-check which cells it took. The scan check then shifts through every chain,
-the used spare flops included.
+every timing, structure and layout check. The change lists the spare cells
+that it took, and the project's floorplan check reads that list (revision 3
+below). The scan check then shifts through every chain, the used spare flops
+included.
+
+
+Revision 3 of the derivative
+----------------------------
+
+Revision 3 (release 1.4) is the derivative with a rising-edge mode, CTRL[5]
+RISE, and ID 0x71E00302 (interface specification, section Revision 3 of the
+derivative). Its footprint, pins, abstract, clocks, budgets, scan chains and
+clock tree are those of release 1.3, so you can drop its views in place of
+the derivative's. Read the ID register to tell the two apart.
+
+The change is made in the metal layers alone. Its GDS differs from the 1.3
+GDS only on these layers, so only their masks need to be made again:
+
+.. list-table:: Layers that differ from the 1.3 GDS (run 025)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Content
+   * - M2 to M7
+     - Wires of the 47 changed nets
+   * - V1 to V6
+     - Their vias
+
+Every cell, filler and tap cell keeps its master and place, so the layers up
+to M1 and V0 are unchanged, as are M8, M9 and their vias. The grid's straps
+and vias are not touched.
+
+RISE crosses from ``ring_clk`` to ``clk`` with the rest of the configuration
+snapshot, held until the acknowledge returns. The registers that capture
+across that crossing are the applied configuration registers of
+``u_clk_ctrl`` and the spare flop ``spare_01_flop``, which holds the ``clk``
+copy of RISE beside the intake. The snapshot bit that launches it is
+``spare_17_flop``, and CTRL[5] itself is ``spare_19_flop``. If you mask
+registers for a capture cycle across the crossing, mask ``spare_01_flop`` with
+the applied configuration registers.
+
+.. list-table:: Spare cells after revision 3
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Master
+     - At release 1.3
+     - Taken by revision 3
+     - Free
+   * - ``SDFHx1`` with its ``ICGx2``, on ``clk``
+     - 28
+     - 1
+     - 27
+   * - ``SDFHx1`` with its ``ICGx2``, on ``ring_clk``
+     - 2
+     - 2
+     - 0
+   * - ``INVx1``
+     - 60
+     - 6
+     - 54
+   * - ``BUFx2``
+     - 60
+     - 0
+     - 60
+   * - ``NAND2x1``
+     - 60
+     - 2
+     - 58
+   * - ``NOR2x1``
+     - 60
+     - 3
+     - 57
+   * - ``AOI22x1``
+     - 30
+     - 1
+     - 29
+   * - ``OAI22x1``
+     - 30
+     - 3
+     - 27
+   * - ``XOR2x2``
+     - 30
+     - 0
+     - 30
+
+No ``ring_clk`` spare flop is left, so a further configuration bit of the
+register ring can no longer be made in metal alone. The cells taken, with the
+pin and net of each, stand in ``flow/alofi_tie_2ch_eco_spares.tsv``.
 
 Ports and pins
 ==============

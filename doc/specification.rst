@@ -1831,3 +1831,134 @@ rows and is covered like the rest.
      - 54.14% without and 54.45% with the spare cells
    * - Spare flops on scan chains
      - 28 on the ``clk`` chains, 2 on the ``ring_clk`` chain
+
+Revision 3 of the derivative
+============================
+
+Revision 3 gives the derivative the rising-edge mode of the interface
+specification (section Revision 3 of the derivative). It is made in the metal
+layers alone on the released 1.3 database, from the derivative's spare cells,
+so that the derivative's base-layer masks are reused. The top cell, outline,
+pins and abstract are those of the derivative, and the ID register tells the
+two revisions apart. Clocks, modes, port budgets and constraints are the
+derivative's.
+
+The RTL, model and bench changes are patches in ``eco/2ch/``, which make
+applies to a copy of the derivative's sources, as the revision 2 patches are
+applied to a copy of 1.0. The synthesis of that copy is the reference
+netlist, and the changed layout's netlist must be equivalent to it and to its
+RTL. Every file that builds 1.0 to 1.3 stays as it is, so make still rebuilds
+those databases byte for byte.
+
+Logic of the change
+-------------------
+
+The change adds three state bits and about fifteen gates. Each state bit is
+a spare scan flop behind its cluster's own spare clock gate, and the gate's
+enable is rewired from its tie to the load enable of the register that the
+bit joins. The scan flop has no reset pin and only an inverted output, so
+CTRL[5] is reset through its enable and D, and each flop that loads another
+flop's value does so through a spare inverter.
+
+.. list-table:: State bits of revision 3
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Bit
+     - Clock
+     - Load enable (spare gate's enable)
+     - D
+   * - CTRL[5], RISE
+     - ``ring_clk``
+     - CTRL write or the ring domain's synchronized reset, the net that
+       already loads CTRL[4:0]
+     - Write data bit 5 ANDed with the inverted reset, an existing net
+   * - RISE in the snapshot
+     - ``ring_clk``
+     - The snapshot's load enable
+     - RISE, through a spare inverter
+   * - RISE in the ``clk`` domain
+     - ``clk``
+     - The load enable of the applied configuration
+     - The snapshot bit, through a spare inverter beside the ring node
+
+The ``clk`` copy has no reset, like the other applied configuration bits. It
+is loaded again from the whole snapshot that the ring node sends after every
+``rst_n``, before intake opens.
+
+.. list-table:: Gates of revision 3
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Function
+     - Spare gates
+     - Joins
+   * - CTRL bit 5 in the ring read mux
+     - ``OAI22``
+     - Replaces the inverter at the end of bit 5's read mux, so the read
+       value becomes the old one OR (RISE AND offset = CTRL)
+   * - ID bit 8 (revision 0x03)
+     - ``NAND2``
+     - Replaces the inverter at the end of bit 8's read mux, with the
+       offset = ID decode
+   * - Falling edge in rising-edge mode
+     - ``NOR2``
+     - RISE and the main entry's polarity bit
+   * - Keep term of the intake
+     - ``AOI22`` (as a NOR), ``INV``
+     - Takes over every load of the net "main entry not valid or its
+       channel disabled", so that replay and the intake's ready logic see a
+       discarded record as taken, while the drop counter keeps its own term
+   * - Close of a discarded last record
+     - ``NOR2``, ``NAND2``
+     - Valid, last flag and falling edge
+   * - Drain of each channel
+     - ``OAI22`` and ``INV`` for each channel
+     - The drain ORed with the channel's close, both polarities
+   * - Copy of the shared drain gate for channel 1
+     - ``INV``, ``NOR2``
+     - Channel 1's loads of the gate that merges the last flag with the
+       drain
+
+Synthesis merged the drain, which closes every channel's FILL bank at STOP and
+START, with the record's last flag in one gate that feeds the banks of both
+channels, so no single net carries a per-channel close. The change therefore
+follows the drain's repeater tree, sorts each load by the replay registers
+that it reaches (bank states, hold marks and fill selects of channel 0 or 1),
+and gives each channel its own drain, ORed with that channel's close. The
+loads that reach no bank (the intake's ready register and the drain counter)
+keep the shared drain. The one gate that reaches both channels takes channel
+0's drain, and a copy of it from spares serves channel 1's loads. The
+equivalence check proves the result against the synthesized RTL.
+
+The change script, ``flow/metal_eco.tcl``, finds each net that it joins by a
+query on the 1.3 database, anchored on register names (the output of a
+register, the pin of the cell that drives a register's D, or the one load of
+a given master on a net) and guarded by the master of its driver or, for the
+two address decodes, by a cone that holds only ``ring_in_addr``. It takes each
+spare cell from the cluster nearest the logic that it joins, in the order of
+the change list in ``flow/alofi_tie_2ch_eco.tcl``, with the ``ring_clk``
+flops from the two ring clusters and the ``clk`` copy from the cluster beside
+the intake. It then rewires the pins, destroys the wires of every changed net,
+routes those nets by incremental global and detailed routing, and writes the
+database, DEF, netlist, parasitics and the list of spare cells taken
+(``flow/alofi_tie_2ch_eco_spares.tsv``, a committed copy of what the script
+writes). It stops with an error if any cell was added, removed, moved or
+resized.
+
+Rules of the metal-only change
+------------------------------
+
+No cell is added, removed, moved or resized, filler and tap cells included,
+and the grid's straps and vias are not touched, because the change rewires
+only signal nets. Antennas are repaired by routing only, and hold by spare
+buffers or routing only, never by new cells. The sign-off command's frozen
+check holds the base layers, ports, pins, pin order, outline and clock tree
+to the 1.3 database, and the change's own goals hold cells added, removed,
+moved and resized at 0 and record the nets routed again.
+
+The new crossing, from the snapshot bit to its ``clk`` copy, is part of the
+qualified snapshot, held until the acknowledge returns. It is bounded with
+every other path from ``ring_clk`` to ``clk`` by the maximum delay of one
+``clk`` period, so the constraints are unchanged. The sign-off crossing check
+covers both spare flops.
