@@ -95,5 +95,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Nets routed again, recorded beside the estimate from the change list: the
+# 47 nets that the change script rewires (its line "eco route: 47 nets changed")
 [[goal]]
 figure = "nets_rerouted"
+
+[[goal]]
+figure = "nets_rerouted_estimate"
+value = "47"
