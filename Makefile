@@ -60,10 +60,11 @@ SCRIPT_final := flow/final.tcl
 # The steps of the speed grade and of the two-channel derivative run beside the
 # others, and their logs follow.
 .PHONY: ci ci-main grade-ci model-test bench-signoff
-ci: eco-src 2ch-src $(PNR_DIR)/1_floorplan.odb
+ci: eco-src 2ch-eco-src $(PNR_DIR)/1_floorplan.odb
 	@mkdir -p build
 	@$(MAKE) --no-print-directory grade-ci > build/ci_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory 2ch-ci > build/ci_2ch.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory 2ch-eco-ci > build/ci_2ch_eco.log 2>&1 & revision3=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory ci-main || status=1; \
 	wait $$grade || { echo "ci: speed grade steps FAILED"; status=1; }; \
@@ -72,6 +73,9 @@ ci: eco-src 2ch-src $(PNR_DIR)/1_floorplan.odb
 	wait $$derivative || { echo "ci: two-channel derivative steps FAILED"; status=1; }; \
 	echo "ci: two-channel derivative steps, from build/ci_2ch.log"; \
 	cat build/ci_2ch.log; \
+	wait $$revision3 || { echo "ci: revision 3 steps FAILED"; status=1; }; \
+	echo "ci: revision 3 of the derivative, from build/ci_2ch_eco.log"; \
+	cat build/ci_2ch_eco.log; \
 	exit $$status
 
 ci-main: model-test bench-signoff four-state channel-bench ci-flow

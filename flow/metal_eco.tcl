@@ -609,7 +609,8 @@ report_touched after [list "intake keep and ready" [through [role_output keep]] 
   "drain into channel 0" [through [role_output drain0]] "drain into channel 1" [through [role_output drain1]] \
   "RISE into the intake" [through [role_output discard]] {*}$read_probes \
   "crossing leg" [list -from [get_pins [[lindex [dict get $chosen rise_snap] 0] getName]/CLK] \
-    -to [get_pins [[lindex [dict get $chosen rise_copy] 0] getName]/D]]]
+    -to [get_pins [[lindex [dict get $chosen rise_copy] 0] getName]/D]] \
+  "load enable of the clk copy" [list -to [get_pins [[lindex [dict get $chosen rise_copy] 1] getName]/ENA]]]
 report_corner_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
