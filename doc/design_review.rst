@@ -13,7 +13,8 @@ the specification's section Two-channel derivative, which was given with the
 requirements and the kit's views of the two SRAMs. It was reviewed twice in
 the same way, and the second review started from the findings of the first.
 Rows S1 to S4 came from the review of the plan for the derivative's spare
-cells. A fault is serious when it gives wrong
+cells, and rows E1 to E5 from the review of the plan for revision 3 of the
+derivative, its metal-only change. A fault is serious when it gives wrong
 results, loses data, stops the block or misses a target, and minor otherwise.
 A case that the specification already handled is marked none.
 
@@ -452,6 +453,64 @@ Pending means that nothing covers the row yet.
        the enable.
      - The clock tree check, which finds the 28 ``clk`` spare gates and their
        flops among the tree's sinks (run 023)
+   * - E1
+     - serious
+     - RISE = 1, and channel 0 sends 1,000 alternating records whose last one
+       is falling with ``rec_tlast``. 500 are kept and bank 1 holds 244 in
+       FILL. If the discarded record's ``rec_tlast`` is ignored, the state
+       word's bit 3 never falls, and a later START replays the 244 edges into
+       the old sums and clears them, while their histogram updates land after
+       a CLEAR in the next acquisition. The plan's reason (no close without a
+       write) does not hold, since STOP and START already close a FILL bank
+       without one.
+     - A discarded record with ``rec_tlast`` closes its channel's partly
+       filled segment, as STOP does for every channel. With no record kept
+       since the segment began it has no effect.
+     - Bench run ``commands`` (``test=commands``): the last record of each
+       channel is a falling edge with ``rec_tlast`` and no STOP follows, bit 3
+       falls, and the sums and histogram words of every kept edge match the
+       model. Model tests ``test_rising_edges.py``
+   * - E2
+     - minor
+     - RISE = 1, then ``ring_rst_n`` alone. A spare gate enabled by the CTRL
+       write alone passes no edge during the reset, so RISE stays 1, CTRL
+       reads 0x20 and the next write sends RISE = 1.
+     - The gate's enable is the CTRL write or the synchronized ring reset,
+       and D is the write data gated by that reset.
+     - The four-state check of revision 3, which reads CTRL as 0 after
+       ``ring_rst_n`` alone from RISE = 1, and bench run ``reset_ring``
+   * - E3
+     - minor
+     - RISE = 1, ``rst_n`` alone in mid-traffic, and CTRL written with RISE =
+       0 during the reset. The ``clk`` copy has no reset and only the resent
+       snapshot clears it, which no planned case checked.
+     - Bench cases added, with a CTRL write that sets RISE at the first
+       ``ring_clk`` edge after ``ring_rst_n`` ends.
+     - Bench runs ``reset_clk`` (``rst_n`` alone with RISE = 1 and a CTRL
+       write clearing RISE during the reset) and ``reset_ring`` (a CTRL write
+       with RISE held from the release until the node serves it at edge 4)
+   * - E4
+     - minor
+     - After the change both ``ring_clk`` spare flops and the flop beside the
+       intake are taken, so a coverage figure over free flops cannot meet
+       20 um, and a check that reported the limit only would drop it.
+     - The floorplan check holds 20 um for the clusters that still have free
+       gates, and reports the free flops by clock with their largest
+       distance.
+     - The floorplan check on the changed layout (18.56 um to the
+       clusters with free gates, free flops reported), and its failure with
+       cluster 10's gates also taken (``make 2ch-eco-spare-fault``), run 025
+   * - E5
+     - minor
+     - The crossing configuration named only the spare flop that launches the
+       new snapshot bit. Its capture flop in ``clk`` is a spare flop whose
+       name matches none of the applied configuration registers.
+     - The crossing configuration covers both spare flops, and the
+       integration notes list the ``clk`` copy among the registers that
+       capture across the crossing.
+     - The sign-off crossing check on the changed design, whose
+       configuration names ``spare_17_flop`` and ``spare_01_flop`` (run 025),
+       and the integration notes, section Revision 3 of the derivative
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no
