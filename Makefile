@@ -577,14 +577,14 @@ DERIV_OWN_CHECKS = $(filter-out channel-bench,$(OWN_CHECKS))
 # Revision 3 of the derivative: a rising-edge mode made in metal alone on the
 # 1.3 database. Its sources are a copy of the derivative's with the patches of
 # eco/2ch/ applied, and their synthesis is the reference netlist that the
-# changed layout must equal.
+# changed layout must equal. It is built without the derivative's operator
+# choices, because CI builds the two syntheses side by side.
 REV3_DIR := build/2ch_eco
 REV3_SRC := $(REV3_DIR)/src
 REV3_PNR := $(REV3_DIR)/pnr
 REV3_PATCHES := $(sort $(wildcard eco/2ch/*.patch))
 REV3_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV3_SRC)/design.json"))["files"]))' 2>/dev/null)
-REV3_SYNTH_VARS = $(DERIV_VARS) SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL_FILES)" \
-  SYNTH_LIKE=$(DERIV_DIR)/synth/choices.txt
+REV3_SYNTH_VARS = $(DERIV_VARS) SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL_FILES)"
 REV3_NETLIST := $(REV3_DIR)/synth/$(DERIV_TOP).v
 .PHONY: 2ch-eco-src 2ch-eco-synth 2ch-eco-model-test 2ch-eco-bench 2ch-eco-synth-equivalence 2ch-eco-ci
 

@@ -324,7 +324,8 @@ The registers reset to 0 with ``ring_rst_n`` and keep their values through
    * - 0x004
      - CTRL
      - RW
-     - [3:0] channel enable, [4] REF (1 selects the reference clock)
+     - [3:0] channel enable, [4] REF (1 selects the reference clock), [5]
+       RISE in revision 3 of the derivative
    * - 0x008
      - RECIP
      - RW
@@ -996,5 +997,7 @@ Requests that meet in revision 3
    * - ``ring_rst_n`` alone with RISE = 1
      - CTRL reads 0 after the reset. The ``clk`` domain keeps RISE = 1 until
        the next snapshot, which the first configuration write sends.
-   * - CTRL write in the first ``ring_clk`` cycle after ``ring_rst_n`` ends
-     - Takes effect as any CTRL write does.
+   * - CTRL write at the first ``ring_clk`` edge at which the node serves
+       beats after ``ring_rst_n`` ends, edge 4 (5) after the pin rises
+     - Takes effect as any CTRL write does, RISE included. Beats sampled
+       before that edge are lost, as section Resets at the ports gives.

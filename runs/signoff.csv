@@ -41,6 +41,21 @@ alofi_tie_2ch,setup_slack_ns,0.039848
 alofi_tie_2ch,synth_cells,36394
 alofi_tie_2ch,timed_endpoints,35480
 alofi_tie_2ch,wire_length_um,333668
+alofi_tie_2ch_eco,bench_edges_per_kcycle_per_channel,250
+alofi_tie_2ch_eco,cell_area_um2,6945.71
+alofi_tie_2ch_eco,core_area_um2,17053.4
+alofi_tie_2ch_eco,die_area_um2,17656.4
+alofi_tie_2ch_eco,excepted_endpoints,1108
+alofi_tie_2ch_eco,exceptions,18
+alofi_tie_2ch_eco,hold_slack_ns,0.011124
+alofi_tie_2ch_eco,max_delays_ns,10.889
+alofi_tie_2ch_eco,nets_rerouted_estimate,47
+alofi_tie_2ch_eco,period_ns,0.889
+alofi_tie_2ch_eco,power_mw,45.8171
+alofi_tie_2ch_eco,setup_slack_ns,0.039848
+alofi_tie_2ch_eco,synth_cells,36626
+alofi_tie_2ch_eco,timed_endpoints,35492
+alofi_tie_2ch_eco,wire_length_um,334137
 alofi_tie_eco,bench_edges_per_kcycle_per_channel,250
 alofi_tie_eco,cell_area_um2,8551.97
 alofi_tie_eco,core_area_um2,25964.6

@@ -23,20 +23,22 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  
  Channels 0 and 1 carry the traffic. Records with ``rec_tid`` 2 or 3 are called
  absent below. They must be taken, dropped and counted, and every readback of
-@@ -41,17 +42,22 @@
+@@ -41,17 +42,21 @@
                      backward pass of a full segment while no credit is free
  ``drop``            records for disabled and absent channels in mid-traffic,
                      every word of channels 2 and 3 before any CLEAR, absent
 -                    records back to back
 -``ring``            every register over the ring, readback at another clock
+-                    ratio, commands and configuration written on consecutive
+-                    ring cycles, with settled ``ring_clk`` edges and absent
+-                    records in the traffic
 +                    records back to back, rising-edge acquisitions among
 +                    disabled and absent channels, RISE changed with START,
 +                    discarded records back to back while both banks are full
 +``ring``            every register over the ring, RISE included, readback at
-+                    another clock
-                     ratio, commands and configuration written on consecutive
-                     ring cycles, with settled ``ring_clk`` edges and absent
-                     records in the traffic
++                    another clock ratio, commands and configuration written
++                    on consecutive ring cycles, with settled ``ring_clk``
++                    edges and absent records in the traffic
  ``reset_clk``       ``rst_n`` alone in mid-traffic and in every cycle of the
                      handshakes, access in the first cycle after reset, a
                      readback written before CONFIGURED rises, a CLEAR written
@@ -51,7 +53,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  ``reset_both``      both resets together from a random start state, likewise
  ``saturation``      saturated TIE on one pattern and its DDJ sum, UI counts
                      that need all 32 bits, on both sides of the PLL's restart
-@@ -59,10 +65,156 @@
+@@ -59,10 +64,156 @@
  ``commands``        START, STOP and CLEAR in mid-traffic, a readback during
                      the drain of a START, a stopped acquisition followed by
                      one with a new configuration, START while both channels
@@ -75,10 +77,10 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
 +carry a clock whose falling edges are 5 to 11 ps late, with RECIP set for the
 +clock period, and some carry random data. Each case was seen to fail on a copy
 +of the revision 3 RTL with one fault, built outside the repository, and the
-+failure column quotes the bench. The sign-off command's mutant check of
-+revision 3 draws four survivors with the cases above. Three are those of the
-+derivative (section Known limits), and the fourth led to the case of a
-+disabled channel's ``rec_tlast``.
++failure column quotes the bench. Before the case of a disabled channel's
++``rec_tlast`` was added, the sign-off command's mutant check of revision 3
++left four survivors. Three are those of the derivative (section Known
++limits), and that case was written for the fourth.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -210,7 +212,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  Absent channels
  ---------------
  
-@@ -139,7 +291,7 @@
+@@ -139,7 +290,7 @@
         too.
     * - Channel count in ID
       - ``ring``, ``saturation``, ``commands``, after each ``ring_rst_n``
@@ -219,7 +221,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
       - A channel count of 4: ``ID 71e00204, expected 71e00202`` and ``first
         access after ring reset read ID 71e00204``.
  
-@@ -305,7 +457,7 @@
+@@ -305,7 +456,7 @@
       - As above.
     * - Revision in ID
       - ``saturation``, ``commands``, ``ring``, after each ``ring_rst_n``
@@ -228,7 +230,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
         value from the generator, and the reset runs from the bench.
       - A copy of the RTL at revision 1.
     * - Readback in a drain
-@@ -416,7 +568,7 @@
+@@ -416,7 +567,7 @@
  bench against a netlist without parameters, so this bench is not listed in
  ``design.json`` and runs through make only::
  
@@ -237,7 +239,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  
  ``BENCH_RTL`` names the copy's RTL files and the simulation model of the
  128-word SRAM. Before each run, ``tests/gen_channel_cases.py`` writes the case
-@@ -463,8 +615,8 @@
+@@ -463,8 +614,8 @@
         late channels only, and the absent channels' bits must read 0.
  
  After each block the drop counter must equal the number of absent records
@@ -248,7 +250,7 @@ diff -ruN -x '*.hex' -x __pycache__ a/tb/README.rst b/tb/README.rst
  1,000 cycles on every channel, which is 500 for the block at two channels and
  750 at three. The bench was seen to fail on the copies of the RTL of revision 2
  below, with one fault each, built outside the repository.
-@@ -631,6 +783,16 @@
+@@ -631,6 +782,16 @@
    ``rec_tid``. That an absent record is never held behind a channel whose
    banks are full is therefore not aimed at, only that absent records pass at
    one per cycle while banks are free.
