@@ -626,7 +626,8 @@ $(REV3_SRC)/design.json: $(REV3_DIR)/src.sum $(DERIV_SRC)/design.json
 2ch-eco-synth-equivalence: 2ch-eco-synth
 	@$(MAKE) --no-print-directory equivalence $(REV3_SYNTH_VARS) EQ_NETLIST=$(REV3_NETLIST) EQ_DIR=$(REV3_DIR)/proof_synth
 
-# The metal-only change on the routed 1.3 database, with its GDS
+# The metal-only change on the routed 1.3 database, with its GDS, and the
+# revision 3 copy with its synthesis, which its checks read
 REV3_ENV := PNR_DIR=$(REV3_PNR) ECO_START_DIR=$(DERIV_PNR) ECO_SETTINGS=flow/alofi_tie_2ch_eco.tcl \
   GRADE_SETTINGS=flow/alofi_tie_2ch.tcl SDC=constraints/layout_2ch.sdc FLOW_STAGE=metal_eco
 INPUTS_metal_eco := $(DERIV_PNR)/final.odb flow/settings.tcl flow/load.tcl flow/corners.tcl flow/hooks.tcl \
@@ -634,7 +635,7 @@ INPUTS_metal_eco := $(DERIV_PNR)/final.odb flow/settings.tcl flow/load.tcl flow/
   $(wildcard $(PNR_HOOKS)/*route*.tcl)
 .PHONY: 2ch-eco
 
-2ch-eco: 2ch
+2ch-eco: 2ch 2ch-eco-synth
 	@$(MAKE) --no-print-directory $(REV3_PNR)/final.gds DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)"
 
 $(REV3_PNR)/stamps/metal_eco.sum: FORCE
