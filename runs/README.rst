@@ -39,6 +39,9 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 023   Two-channel derivative with spare      sign-off            +39.8      0         +11.1      104 (a)    0      10,525       a589fa9
       cells, and its hold buffers
 024   Release 1.3                            sign-off, release   +39.8 (h)  0         +11.1 (h)  104 (a)    0      10,525       777f849
+025   Revision 3 of the derivative, a        sign-off            +39.8      0         +11.1      n/a (d)    0      10,525       c2abaf7
+      metal-only change
+026   Release 1.4                            sign-off, release   +39.8 (h)  0         +11.1 (h)  n/a (d)    0      10,525       0215be2
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -66,8 +69,8 @@ commit.
 
 (g) Synthesis' own estimate of the layout.
 
-(h) Figures of the derivative. Those of 1.0, 1.1 and 1.2 equal runs 017 and
-018.
+(h) Figures of the derivative in run 024 and of revision 3 in run 026, which
+are equal. Those of 1.0, 1.1 and 1.2 equal runs 017 and 018.
 
 The synthesis cell counts by unit are in the record of the first synthesis,
 and those of the derivative in run 019.
