@@ -43,20 +43,89 @@ proc registers_below {net} {
   return $count
 }
 
+proc drives_registers {net} {
+  foreach sink [$net getITerms] {
+    if {![$sink isOutputSignal] && [regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Lift each SRAM's own clock branch up the tree
 # The SRAM inputs need 50 ps of hold, and their launching registers sit at the
 # same depth, so each input needed hold buffers. The SRAM's own branch is fed
 # from further up, which makes its clock earlier by one buffer per level. Its
 # inputs and read data have hundreds of ps of setup slack to spare.
+# A clock gate in front of an SRAM's clock pin is passed through its CLK pin
+# as a buffer through its A pin.
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 proc sram_branch_top {pin} {
   set net [$pin getNet]
   set top NULL
   while {[registers_below $net] == 0} {
     set top [[$net getFirstOutput] getInst]
-    set net [[$top findITerm A] getNet]
+    set net [[clock_input $top] getNet]
   }
   return $top
 }
+
+# Let each SRAM clock gate drive its clock pin alone
+# The tree builder gives the net behind a gate a buffer of its own, and a gate
+# that it clusters alone a leaf buffer of its own. Both are taken out, so that
+# the gate stands where the leaf buffer of an SRAM without a gate stands.
+proc bypass_buffer {iterm} {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+      || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set upper [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend srams $inst
+  }
+}
+set bypassed 0
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  set gate NULL
+  set net [$pin getNet]
+  while {[registers_below $net] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate $driver
+      break
+    }
+    set net [[clock_input $driver] getNet]
+  }
+  if {$gate eq "NULL"} {
+    continue
+  }
+  while {[bypass_buffer $pin]} {
+    incr bypassed
+  }
+  while {[bypass_buffer [$gate findITerm CLK]]} {
+    incr bypassed
+  }
+}
+puts "sram clock buffers taken out beside the gates: $bypassed"
 
 set lifted 0
 foreach inst [$block getInsts] {
@@ -73,8 +142,15 @@ foreach inst [$block getInsts] {
   if {[llength $sram_clock_lift] > 1} {
     set levels [dict get $sram_clock_lift [[$inst getMaster] getName]]
   }
+
+  # Lift a gate off a leaf net to the net that feeds the leaf buffers
+  # A gate stands in the place of a leaf buffer, so it is fed where the leaf
+  # buffers are. Sinks of their own make the gate's level, not the setting.
+  if {[string match ICG* [[$top getMaster] getName]]} {
+    set levels [drives_registers [[$top findITerm CLK] getNet]]
+  }
   for {set level 0} {$level < $levels} {incr level} {
-    set input [$top findITerm A]
+    set input [clock_input $top]
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
@@ -95,7 +171,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm clk] getNet]
   set levels 0
   while {[registers_below $net] == 0} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set net [[clock_input [[$net getFirstOutput] getInst]] getNet]
     incr levels
   }
   puts "sram clock [$inst getName] joins the register tree $levels levels up, at [$net getName] with [registers_below $net] registers below"

@@ -17,6 +17,12 @@ estimate_parasitics -placement
 repair_design
 report_net scan_en
 
+# Fix the SRAM clock gates of a part that has them by their macros' clock pins
+if {[info exists sram_gate_master]} {
+  source flow/sram_gates.tcl
+  place_sram_gates
+}
+
 # Legalize the placement
 detailed_placement
 optimize_mirroring

@@ -1,0 +1,75 @@
+# Release 1.5: the low-power build of the 1.125 GHz part, revision 2 with each
+# SRAM clock gated by its chip enable, on the 1.0 footprint
+include = "signoff/alofi_tie_lp.limits.toml"
+design = "build/lp/src/design.json"
+patience = 3
+
+# The build's own netlist of its RTL, synthesized at 889 ps
+[files]
+synth = "build/lp/synth/alofi_tie.v"
+def = "build/lp/pnr/final.def"
+gds = "build/lp/pnr/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched by location after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out drivers are added by the layout flow; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+# Resets and clock crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cfg_send.req_q", "u_ring_node.u_rb_send.req_q", "u_ring_node.alive_q",
+        "u_clk_ctrl.u_cfg_answer.ack_q", "u_clk_ctrl.u_rb_answer.ack_q", "u_clk_ctrl.alive_q", "u_clk_ctrl.configured_q"]
+modes = ["func"]
+reason = "four-phase request and acknowledge, and each domain's out-of-reset and configured flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_q", "u_ring_node.sel_kind_q", "u_ring_node.sel_channel_q", "u_ring_node.sel_index_q",
+        "u_clk_ctrl.answer_q"]
+modes = ["func"]
+reason = "configuration snapshot, readback selector and readback answer, held until the acknowledge returns"
+
+# Record bits 63:49 are reserved and never read
+[[allow]]
+what = "unread_input"
+names = ["rec_tdata[63]", "rec_tdata[62]", "rec_tdata[61]", "rec_tdata[60]", "rec_tdata[59]", "rec_tdata[58]",
+         "rec_tdata[57]", "rec_tdata[56]", "rec_tdata[55]", "rec_tdata[54]", "rec_tdata[53]", "rec_tdata[52]",
+         "rec_tdata[51]", "rec_tdata[50]", "rec_tdata[49]"]
+reason = "the record format reserves these bits, and the block does not read them"
+
+# Drop-in footprint: one LEF serves 1.1 and this build
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the build takes the place of release 1.1 in the chip, so it keeps the 1.0 outline, ports, pin shapes and pin order"
+
+# Power by group beside the locked goal on power_mw: the clock network, with
+# the gates, and the SRAMs, with the 1.5 mW that the limits add for each
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
