@@ -60,9 +60,10 @@ SCRIPT_final := flow/final.tcl
 # The steps of the speed grade and of the two-channel derivative run beside the
 # others, and their logs follow.
 .PHONY: ci ci-main grade-ci model-test bench-signoff
-ci: eco-src 2ch-eco-src $(PNR_DIR)/1_floorplan.odb
+ci: eco-src 2ch-eco-src lp-src $(PNR_DIR)/1_floorplan.odb
 	@mkdir -p build
 	@$(MAKE) --no-print-directory grade-ci > build/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory lp-ci > build/ci_lp.log 2>&1 & lowpower=$$!; \
 	$(MAKE) --no-print-directory 2ch-ci > build/ci_2ch.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory 2ch-eco-ci > build/ci_2ch_eco.log 2>&1 & revision3=$$!; \
 	status=0; \
@@ -76,6 +77,9 @@ ci: eco-src 2ch-eco-src $(PNR_DIR)/1_floorplan.odb
 	wait $$revision3 || { echo "ci: revision 3 steps FAILED"; status=1; }; \
 	echo "ci: revision 3 of the derivative, from build/ci_2ch_eco.log"; \
 	cat build/ci_2ch_eco.log; \
+	wait $$lowpower || { echo "ci: low-power build steps FAILED"; status=1; }; \
+	echo "ci: low-power build, from build/ci_lp.log"; \
+	cat build/ci_lp.log; \
 	exit $$status
 
 ci-main: model-test bench-signoff four-state channel-bench ci-flow
@@ -742,6 +746,236 @@ $(REV3_PICTURE): $(REV3_PNR)/final.odb scripts/layout_picture.tcl $(REV3_SPARES)
 	$(MAKE) --no-print-directory 2ch-eco-bench
 	$(MAKE) --no-print-directory 2ch-eco-synth-equivalence
 
+# Release 1.5: low-power build of the 1.125 GHz part
+# Revision 2 with a clock gate in front of each SRAM's clock pin. Its sources
+# are a copy of revision 2's with the patches of lowpower/ applied, and it
+# builds anew at the 1.125 GHz part's period with the shared flow scripts and
+# constraints in its own folder, on the 1.0 floorplan and pins, with the
+# settings of flow/alofi_tie_lp.tcl. Each lp target runs the shared target of
+# that name with the build's variables.
+LP_DIR := build/lp
+LP_SRC := $(LP_DIR)/src
+LP_PNR := $(LP_DIR)/pnr
+LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
+LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["files"]))' 2>/dev/null)
+LP_VARS = PNR_DIR=$(LP_PNR) SYNTH_DIR=$(LP_DIR)/synth RTL_FILES="$(LP_RTL_FILES)" \
+  GRADE_SETTINGS=flow/alofi_tie_lp.tcl GRADE_INPUTS="flow/sram_gates.tcl $(GRADE_PINS).def"
+LP_CHECK_VARS = FINAL_DIR=$(LP_PNR) BENCH_RTL="$(LP_RTL_FILES)" BENCH_ROOT=$(LP_SRC) \
+  CHANNEL_DIR=$(LP_DIR)/channels FOUR_STATE_DIR=$(LP_DIR)/four_state SCAN_CHECK_DIR=$(LP_DIR)/scan_check \
+  FOUR_STATE_ICG=$(LP_SRC)/tests/models/icg_asap7.v
+LP_SIGNOFF_OUT ?= build/signoff/alofi_tie_lp
+.PHONY: lp lp-src lp-synth lp-place lp-ci-flow lp-placed-equivalence lp-early lp-lock lp-bench lp-equivalence \
+  lp-views lp-layout-reports lp-ci
+
+lp: lp-src $(GRADE_PINS).odb
+	@$(MAKE) --no-print-directory $(LP_PNR)/final.gds $(LP_VARS)
+
+lp-src: $(LP_SRC)/design.json
+
+$(LP_DIR)/src.sum: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(LP_DIR)
+	@sha256sum $(ECO_DIR)/src.sum $(LP_PATCHES) scripts/eco_design.py > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "lp: sources or patches changed"; fi
+
+# Copy revision 2 with its cases and design description, and apply the
+# build's patches
+$(LP_SRC)/design.json: $(LP_DIR)/src.sum $(ECO_SRC)/design.json
+	@rm -rf $(LP_SRC)
+	@mkdir -p $(LP_SRC)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(LP_SRC)/
+	@rm -rf $$(find $(LP_SRC) -name __pycache__)
+	@for patch in $(LP_PATCHES); do \
+	  echo "lp: applying $$patch"; \
+	  patch -s -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@sed 's|$(ECO_SRC)/|$(LP_SRC)/|g' $(ECO_SRC)/design.json > $@
+	@echo "lp: $@ names $$(grep -c '$(LP_SRC)/rtl/' $@) RTL files under $(LP_SRC)"
+
+lp-synth: lp-src
+	@$(MAKE) --no-print-directory synth $(LP_VARS)
+
+lp-place: lp-src $(GRADE_PINS).odb
+	@$(MAKE) --no-print-directory place $(LP_VARS)
+
+# Continuous integration: flow through global placement with the constraint,
+# floorplan and scan checks, the equivalence proof of the placed netlist and
+# the early sign-off of the placed design
+lp-ci-flow: lp-src $(GRADE_PINS).odb
+	@$(MAKE) --no-print-directory ci-flow $(LP_VARS)
+
+lp-placed-equivalence: lp-src $(GRADE_PINS).odb
+	@$(MAKE) --no-print-directory equivalence $(LP_VARS) EQ_NETLIST=$(LP_PNR)/6_slice_place.v \
+	  EQ_DIR=$(LP_DIR)/proof_placed
+
+lp-early: lp-src $(GRADE_PINS).odb
+	@$(MAKE) --no-print-directory $(LP_PNR)/6_slice_place.odb $(LP_VARS)
+	signoff run signoff/alofi_tie_lp.toml --early $(LP_PNR)/6_slice_place.def --out build/signoff/early_lp
+
+lp-lock: lp-src
+	signoff run signoff/alofi_tie_lp.toml --only lock,design --out build/signoff/ci_lp
+
+# Bench, coverage and mutants of the low-power RTL under its own configuration
+lp-bench: lp-synth
+	signoff run signoff/alofi_tie_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lp_bench
+
+# Prove the routed netlist equal to the low-power RTL
+lp-equivalence: lp
+	@$(MAKE) --no-print-directory equivalence $(LP_VARS) EQ_NETLIST=$(LP_PNR)/final.v EQ_DIR=$(LP_DIR)/proof
+
+lp-views: lp
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(LP_PNR) $(LP_VARS)
+
+lp-layout-reports: lp
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(LP_PNR) $(LP_VARS)
+	@$(MAKE) --no-print-directory lp-gate-slack
+
+# Setup and hold slack of the SRAM gates' enables at SS and FF
+.PHONY: lp-gate-slack
+lp-gate-slack: lp
+	@for corner in slow fast; do \
+	  GRADE_SETTINGS=flow/alofi_tie_lp.tcl GATE_CORNER=$$corner GATE_DEF=$(LP_PNR)/final.def GATE_SPEF=$(LP_PNR)/final.spef \
+	    GATE_SDC=constraints/func.sdc $(OPENROAD) scripts/gate_slack.tcl > $(LP_PNR)/logs/gate_slack_$$corner.log 2>&1 \
+	    || { tail -n 5 $(LP_PNR)/logs/gate_slack_$$corner.log; exit 1; }; \
+	  grep '^gate ' $(LP_PNR)/logs/gate_slack_$$corner.log; \
+	done
+
+# The own checks on the build's database, with its copy's RTL and bench
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-equivalence lp-footprint-check lp-gate-fault
+.PHONY: lp-own-checks lp-footprint-check lp-gate-fault lp-clock-tree-check
+lp-own-checks: lp
+	@status=0; \
+	for check in $(LP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(LP_VARS) $(LP_CHECK_VARS) || { echo "own check $$check on the low-power build FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+lp-clock-tree-check: lp
+	@$(MAKE) --no-print-directory clock-tree-check $(LP_VARS) $(LP_CHECK_VARS)
+
+# The floorplan check must fail on a copy of the routed DEF with the gate of
+# bank 0 moved 20 um east of where the flow placed it
+lp-gate-fault: lp
+	@mkdir -p $(LP_PNR)/gate_fault $(LP_PNR)/logs
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)); \
+	  pattern = r"(- u_replay\.u_bank0\.u_clock_gate \S+ \+ \w+ \( )(\d+) (\d+)"; \
+	  moved, count = re.subn(pattern, lambda m: m.group(1) + str(int(m.group(2)) + 20 * units) + " " + m.group(3), text); \
+	  sys.exit("gate fault: the gate of bank 0 is not in the DEF") if count != 1 else open(sys.argv[2], "w").write(moved)' \
+	  $(LP_PNR)/final.def $(LP_PNR)/gate_fault/final.def
+	@echo "gate fault: the gate of bank 0 moved 20 um east in $(LP_PNR)/gate_fault/final.def"
+	@GRADE_SETTINGS=flow/alofi_tie_lp.tcl FLOORPLAN_DEF=$(LP_PNR)/1_floorplan.def PLACED_DEF=$(LP_PNR)/gate_fault/final.def \
+	  PLACED_STAGE=detail $(OPENROAD) scripts/check_floorplan.tcl > $(LP_PNR)/logs/gate_fault.log 2>&1; status=$$?; \
+	  line=$$(grep '^FAIL sram gates' $(LP_PNR)/logs/gate_fault.log); far=$$(grep 'u_bank0.u_clock_gate.*too far' $(LP_PNR)/logs/gate_fault.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ] && [ -n "$$far" ]; then \
+	    echo "gate fault: the floorplan check fails as it must"; echo "$$far"; echo "$$line"; \
+	  else \
+	    echo "gate fault: the floorplan check did not fail on the moved gate (exit $$status), see $(LP_PNR)/logs/gate_fault.log"; exit 1; \
+	  fi
+
+# The build's LEF abstract against that of 1.1: outline and every pin
+lp-footprint-check: lp-views
+	@$(MAKE) --no-print-directory views
+	@echo "footprint check of $(LP_PNR)/views/$(DESIGN_TOP).lef against $(ECO_PNR)/views/$(DESIGN_TOP).lef"
+	@scripts/compare_lef_pins.py $(ECO_PNR)/views/$(DESIGN_TOP).lef $(LP_PNR)/views/$(DESIGN_TOP).lef
+
+# SRAM clock power of the low-power build
+# The bench's workload runs on the build's RTL with a counter bound into every
+# SRAM wrapper. Each macro's figure in a sign-off power run is then held to its
+# leakage and the clock pin energy of the cycles in which it was enabled.
+LP_POWER_DIR := $(LP_DIR)/power
+LP_ACCESS := $(LP_POWER_DIR)/sram_access.tsv
+LP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["bench"]["files"]))' 2>/dev/null)
+LP_ACCESS_MODELS = $(addprefix $(LP_SRC)/tests/models/,fakeram_256x64.v icg_asap7.v)
+SRAM_LIBERTY := $(ASAP7_LIB)/fakeram_256x64.lib
+LP_POWER_RUN ?= $(LP_SIGNOFF_OUT)
+SRAM_POWER_CHECK = python3 scripts/check_sram_power.py --counts $(LP_ACCESS) --liberty $(SRAM_LIBERTY) \
+  --limits signoff/alofi_tie_lp.limits.toml
+.PHONY: lp-access-count lp-power-check lp-power-fault
+
+# The counter prints one line for each wrapper when the run ends:
+# SRAM ACCESS instance enabled_cycles gated_pulses scan_cycles cycles end_ns
+lp-access-count: lp-src
+	@mkdir -p $(LP_POWER_DIR)
+	@rm -f $(LP_ACCESS)
+	@printf '`define ALOFI_CASE_DIR "%s/tests/cases/"\n' $(LP_SRC) > $(LP_POWER_DIR)/cases.sv
+	@echo "access count: workload on the RTL of $(LP_SRC), log in $(LP_POWER_DIR)/workload.log"
+	@{ timeout 600 $(SIM) $(LP_POWER_DIR)/cases.sv $(LP_ACCESS_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) \
+	  lowpower/sram_access_count.sv +test=workload; echo "simulation exit $$?"; } > $(LP_POWER_DIR)/workload.log 2>&1
+	@grep -q '^simulation exit 0$$' $(LP_POWER_DIR)/workload.log && grep -q '^BENCH PASS$$' $(LP_POWER_DIR)/workload.log \
+	  && ! grep -q '^BENCH FAIL' $(LP_POWER_DIR)/workload.log \
+	  || { tail -n 20 $(LP_POWER_DIR)/workload.log; echo "access count: workload FAILED"; exit 1; }
+	@awk 'BEGIN { OFS = "\t"; print "instance", "enabled_cycles", "workload_cycles", "workload_ns" } \
+	  $$1 == "SRAM" && $$2 == "ACCESS" { \
+	    if (NF != 8) { print "access count: line not understood: " $$0 > "/dev/stderr"; bad = 1; next } \
+	    if ($$4 != $$5) { print "access count: " $$3 " has " $$5 " gated pulses in " $$4 " enabled cycles" > "/dev/stderr"; bad = 1 } \
+	    if ($$6 != 0) { print "access count: scan_en was set in " $$6 " cycles at " $$3 > "/dev/stderr"; bad = 1 } \
+	    print $$3, $$4, $$7, $$8; count++ } \
+	  END { if (count == 0) { print "access count: no SRAM reported" > "/dev/stderr"; bad = 1 } exit bad }' \
+	  $(LP_POWER_DIR)/workload.log > $(LP_ACCESS).new || { rm -f $(LP_ACCESS).new; exit 1; }
+	@mv $(LP_ACCESS).new $(LP_ACCESS)
+	@cat $(LP_ACCESS)
+
+# Check a sign-off power run, the build's own unless LP_POWER_RUN names another
+lp-power-check: lp-access-count
+	@$(SRAM_POWER_CHECK) --run $(LP_POWER_RUN)
+
+# Fault: the clock gate of bank 0 held open
+# A copy of the routed DEF has the macro's clk pin moved from the gated net to
+# the net of the gate's CLK pin, so that the pin sees every clock edge. The wires
+# stay as routed, because the power run takes its netlist from the connections.
+# The check must fail on bank 0 and pass the other nine.
+LP_FAULT_DIR := $(LP_DIR)/power_fault
+LP_FAULT_START ?= $(LP_PNR)/final.def
+LP_FAULT_GATE := u_replay.u_bank0.u_clock_gate
+LP_FAULT_RAM := u_replay.u_bank0.u_ram
+LP_FAULT_OUT := build/signoff/lp_power_fault
+lp-power-fault: lp-access-count
+	@rm -rf $(LP_FAULT_DIR)
+	@mkdir -p $(LP_FAULT_DIR)
+	@echo "power fault: $(LP_FAULT_RAM) clk moved to the CLK net of $(LP_FAULT_GATE) in a copy of $(LP_FAULT_START)"
+	@awk -v pin="( $(LP_FAULT_RAM) clk )" -v gate="( $(LP_FAULT_GATE) CLK )" ' \
+	  /^NETS / { nets = 1 } \
+	  /^END NETS/ { nets = 0 } \
+	  nets && (at = index($$0, " " pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + 1 + length(pin)); moved++ } \
+	  nets && (at = index($$0, gate)) { $$0 = substr($$0, 1, at - 1 + length(gate)) " " pin substr($$0, at + length(gate)); tapped++ } \
+	  { print } \
+	  END { if (moved != 1 || tapped != 1) { print "power fault: pin found " moved + 0 " times, gate " tapped + 0 " times" > "/dev/stderr"; exit 1 } }' \
+	  $(LP_FAULT_START) > $(LP_FAULT_DIR)/final.def
+	@sed 's|^def = "$(LP_PNR)/final.def"$$|def = "$(LP_FAULT_DIR)/final.def"|' signoff/alofi_tie_lp.toml \
+	  > $(LP_FAULT_DIR)/alofi_tie_lp_fault.toml
+	@grep -q '^def = "$(LP_FAULT_DIR)/final.def"$$' $(LP_FAULT_DIR)/alofi_tie_lp_fault.toml \
+	  || { echo "power fault: no def line to replace in signoff/alofi_tie_lp.toml"; exit 1; }
+	signoff run $(LP_FAULT_DIR)/alofi_tie_lp_fault.toml --only power -j 4 --out $(LP_FAULT_OUT)
+	@$(SRAM_POWER_CHECK) --run $(LP_FAULT_OUT) > $(LP_FAULT_DIR)/check.log; status=$$?; \
+	cat $(LP_FAULT_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^$(LP_FAULT_RAM) .* FAIL$$' $(LP_FAULT_DIR)/check.log \
+	  && [ "$$(grep -c '^u_.* FAIL$$' $(LP_FAULT_DIR)/check.log)" -eq 1 ]; then \
+	  echo "power fault: the check fails on $(LP_FAULT_RAM) alone, as it must"; \
+	else \
+	  echo "power fault: the check did not fail on $(LP_FAULT_RAM) alone"; exit 1; \
+	fi
+
+# Picture of the low-power build with the SRAM clock gates marked
+LP_PICTURE := runs/lp-layout.png
+.PHONY: lp-picture
+lp-picture: lp
+	@$(MAKE) --no-print-directory $(LP_PICTURE) $(LP_VARS)
+
+$(LP_PICTURE): $(LP_PNR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(LP_PNR)/logs
+	@echo "picture of $(LP_PNR)/final.def with the SRAM clock gates"
+	@PICTURE_DEF=$(LP_PNR)/final.def PICTURE_PNG=$(LP_PNR)/layout.png PICTURE_WIDTH=1800 PICTURE_GATES=ICGx5_ASAP7_75t_L \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LP_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(LP_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(LP_PNR)/layout.png -resize 720x -colors 64 $@
+
+# Continuous integration of the low-power build, beside the other steps
+lp-ci:
+	$(MAKE) --no-print-directory lp-lock
+	$(MAKE) --no-print-directory lp-bench
+	$(MAKE) --no-print-directory lp-ci-flow
+	$(MAKE) --no-print-directory lp-placed-equivalence
+	$(MAKE) --no-print-directory lp-early
+
 # Routed layout, GDS and picture
 # Views, pictures and the own checks of the routed layout read the database in
 # FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.
@@ -886,7 +1120,7 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 # it fails, and the target fails at the end if any did. The command judges
 # release 1.0 beside the ECO that makes release 1.1 from it, then the 1.2 GHz
 # grade beside the two-channel derivative, and then revision 3 of the
-# derivative alone on every core, and each log follows its group.
+# derivative beside the low-power build, and each log follows its group.
 SIGNOFF_OUT := build/signoff/alofi_tie
 ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
 OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
@@ -902,21 +1136,23 @@ SIGNOFF_LOGS := build/signoff/logs
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
-signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco
+signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco lp
 	@$(MAKE) --no-print-directory layout-reports
 	@$(MAKE) --no-print-directory grade-layout-reports
 	@$(MAKE) --no-print-directory 2ch-layout-reports
 	@$(MAKE) --no-print-directory 2ch-eco-layout-reports
+	@$(MAKE) --no-print-directory lp-layout-reports
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory 2ch-own-checks || status=1; \
 	$(MAKE) --no-print-directory 2ch-eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	for group in "alofi_tie:$(SIGNOFF_OUT) alofi_tie_eco:$(ECO_SIGNOFF_OUT)" \
 	    "alofi_tie_1200mhz:$(GRADE_SIGNOFF_OUT) alofi_tie_2ch:$(DERIV_SIGNOFF_OUT)" \
-	    "alofi_tie_2ch_eco:$(REV3_SIGNOFF_OUT)"; do \
+	    "alofi_tie_2ch_eco:$(REV3_SIGNOFF_OUT) alofi_tie_lp:$(LP_SIGNOFF_OUT)"; do \
 	  jobs=""; \
 	  cores=$$(( 2 * $(SIGNOFF_CORES) / $$(echo $$group | wc -w) )); \
 	  for run in $$group; do \
@@ -928,13 +1164,15 @@ signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco
 	  for job in $$jobs; do wait $$job || status=1; done; \
 	  for run in $$group; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
 	done; \
+	$(MAKE) --no-print-directory lp-power-check LP_POWER_RUN=$(LP_SIGNOFF_OUT) || { echo "own check lp-power-check FAILED"; status=1; }; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing open
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
 	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200 \
-	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch REV3_SIGNOFF_OUT=build/signoff/release_2ch_eco
+	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch REV3_SIGNOFF_OUT=build/signoff/release_2ch_eco \
+	  LP_SIGNOFF_OUT=build/signoff/release_lp
 
 # Reports for the run record: hold buffers by class, global-route overflow by
 # place, and leakage at TT and SS

@@ -234,6 +234,11 @@ foreach kind {register gated sram all} {
   set extremes($kind) [list $first $last $early_min]
 }
 
+# List each SRAM clock pin's arrival
+foreach entry [lsort -index 1 [lsearch -all -inline -index 0 $arrivals sram]] {
+  puts [format "sram pin %-30s late arrival %.1f ps, early arrival %.1f ps" [lindex $entry 1] [lindex $entry 3] [lindex $entry 2]]
+}
+
 # Compare the sinks with the registers that the timer clocks on clk
 set timed {}
 foreach pin [all_registers -clock clk -clock_pins] {

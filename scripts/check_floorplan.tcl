@@ -737,6 +737,66 @@ if {[info exists spare_rows]} {
   }
 }
 
+# Check the SRAM clock gates
+# A part whose settings name an SRAM gate master must have one such gate in
+# front of each SRAM's clock pin, driving that pin alone. Once cells are legal,
+# each gate must stand at the row site nearest to its pin outside the halo,
+# within the width of two taps and the gate beside it. Distances run from the
+# gate's centre to the pin's centre, in x plus y.
+if {[info exists sram_gate_master]} {
+  set gate_faults 0
+  set gate_distances {}
+  set pin_slack [expr {2 * [um [[$db findMaster $tap_master] getWidth]] + 2 * [um [[$db findMaster $sram_gate_master] getWidth]]}]
+  foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+    set pin [$sram findITerm clk]
+    set net [$pin getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $sram_gate_master \
+        || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      puts "  [$sram getName]: no $sram_gate_master gate drives its clock pin alone"
+      incr gate_faults
+      continue
+    }
+    set gate [$driver getInst]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gate_box [$gate getBBox]
+    set width [expr {[$gate_box xMax] - [$gate_box xMin]}]
+    set height [expr {[$gate_box yMax] - [$gate_box yMin]}]
+    set distance [um [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - $pin_x) \
+      + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - $pin_y)}]]
+
+    # Find the nearest row site, whatever stands on it
+    set nearest ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x [expr {max([$box xMin], min([$box xMax] - $width, $pin_x - $width / 2))}]
+      set row_distance [um [expr {abs($x + $width / 2 - $pin_x) + abs([$box yMin] + $height / 2 - $pin_y)}]]
+      if {$nearest eq "" || $row_distance < $nearest} {
+        set nearest $row_distance
+      }
+    }
+    if {$::env(PLACED_STAGE) eq "detail"} {
+      set limit [expr {$nearest + $pin_slack}]
+      set fault [expr {$distance > $limit}]
+      incr gate_faults $fault
+      puts [format "  %s: %.2f um from the clock pin of %s, nearest row site %.2f um, limit %.2f um%s" \
+        [$gate getName] $distance [$sram getName] $nearest $limit [expr {$fault ? ", too far" : ""}]]
+    }
+    lappend gate_distances $distance
+  }
+  if {$::env(PLACED_STAGE) eq "detail"} {
+    set range [expr {[llength $gate_distances] ? [format "%.2f to %.2f um" [tcl::mathfunc::min {*}$gate_distances] \
+      [tcl::mathfunc::max {*}$gate_distances]] : "none"}]
+    judge "sram gates" $gate_faults [format "%d of %d SRAM clock pins driven alone by a %s gate, %s from the pin" \
+      [llength $gate_distances] [llength $srams] $sram_gate_master $range]
+  } else {
+    judge "sram gates" $gate_faults [format "%d of %d SRAM clock pins driven alone by a %s gate, placed after legalization" \
+      [llength $gate_distances] [llength $srams] $sram_gate_master]
+  }
+}
+
 # Check the layers of routing, pins and supply wires
 set bad_layers 0
 set tech [ord::get_db_tech]

@@ -20,7 +20,7 @@ fi
 # Take the top and the SRAM models of the part, the 1.0 ones by default
 top=${FOUR_STATE_TOP:-alofi_tie}
 read -r -a models <<< "${FOUR_STATE_MODELS:-tests/models/fakeram_256x64.v}"
-models+=(tests/models/icg_asap7.v)
+models+=("${FOUR_STATE_ICG:-tests/models/icg_asap7.v}")
 
 bench=${FOUR_STATE_TB:-tests/four_state_tb.sv}
 for file in "${rtl_files[@]}" "$bench" "${models[@]}"; do

@@ -139,6 +139,50 @@ if {[info exists ::env(PICTURE_SPARES)]} {
   puts "marked [llength [lsort -unique $clusters]] spare clusters"
 }
 
+# Mark the SRAM clock gates and the nets that they drive
+# The other wiring is hidden, so that the gates show at the picture's scale.
+if {[info exists ::env(PICTURE_GATES)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set gates 0
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PICTURE_GATES)} {
+      continue
+    }
+    gui::highlight_inst [$inst getName] 0
+    gui::highlight_net [[[$inst findITerm GCLK] getNet] getName] 1
+    set box [$inst getBBox]
+    set x [expr {round(double([$box xMin] + [$box xMax]) / 2 / $units)}]
+    set y [expr {round(double([$box yMin] + [$box yMax]) / 2 / $units)}]
+    dict lappend places "$x $y" [string map {bank b hist_ h} \
+      [regsub {^u_[a-z]+\.u_([a-z0-9_]+)\.u_clock_gate$} [$inst getName] {\1}]]
+    incr gates
+  }
+
+  # Label gates that stand together once, above them in the south half and
+  # below them in the north half
+  set middle [expr {double([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 / $units}]
+  dict for {place names} $places {
+    lassign $place x y
+    if {$y < $middle} {
+      gui::add_label $x [expr {$y + 1.0}] [join [lsort $names] " "] "bottom center" white 22
+    } else {
+      gui::add_label $x [expr {$y - 1.0}] [join [lsort $names] " "] "top center" white 22
+    }
+  }
+  if {$gates == 0} {
+    error "no $::env(PICTURE_GATES) gate in the layout"
+  }
+  set die [$block getDieArea]
+  gui::add_label [expr {([$die xMin] + 0.40 * [$die dx]) / $units}] [expr {([$die yMin] + 0.5 * [$die dy]) / $units}] \
+    "$gates SRAM clock gates, their nets in yellow" "top left" white 28
+  gui::set_display_controls "Misc/Labels" visible true
+  puts "marked $gates SRAM clock gates"
+}
+
 # Save the die as an image
 set block [ord::get_db_block]
 set units [$block getDefUnits]
