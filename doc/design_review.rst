@@ -14,9 +14,11 @@ requirements and the kit's views of the two SRAMs. It was reviewed twice in
 the same way, and the second review started from the findings of the first.
 Rows S1 to S4 came from the review of the plan for the derivative's spare
 cells, and rows E1 to E5 from the review of the plan for revision 3 of the
-derivative, its metal-only change. A fault is serious when it gives wrong
-results, loses data, stops the block or misses a target, and minor otherwise.
-A case that the specification already handled is marked none.
+derivative, its metal-only change. Rows L1 to L3 came from the review of
+the plan for the low-power build of the 1.125 GHz part. A fault is serious
+when it gives wrong results, loses data, stops the block or misses a target,
+and minor otherwise. A case that the specification already handled is marked
+none.
 
 The "covered by" column names the testbench run (by its ``test=`` plusarg),
 the model's unit tests, the check in CI or the run record that shows the fix.
@@ -511,6 +513,60 @@ Pending means that nothing covers the row yet.
      - The sign-off crossing check on the changed design, whose
        configuration names ``spare_17_flop`` and ``spare_01_flop`` (run 025),
        and the integration notes, section Revision 3 of the derivative
+   * - L1
+     - serious
+     - The plan clocked each SRAM through an ``ICGx2``, the master of the
+       block's other gates, and the resizer never changes an ICG master.
+       Facing bank clock pins lie across 8 um pin channels without rows, so a gate
+       stands tens of um from its pin (the nearest leaf drivers were 18 to
+       63 um away in run 006) and drives about 32 fF, about 100 ps at SS,
+       twice the delay of 1.1's SRAM leaf buffer. As a leaf sink a bank pin
+       arrives near 350 to 377 ps, over the insertion cap, with skew over
+       100 ps. Balanced into the register spread, the SRAM inputs need 218
+       hold buffers against 109 (run 016), and held to 1.1's arrival the tap
+       moves up two levels and skew passes 80 ps (runs 010 and 015). The
+       plan also gave the read mux as the reason for the early arrival,
+       though the read data keeps more than 230 ps of setup slack.
+     - The gate is ``ICGx5`` in LVT, fixed in the wrapper. Like ``ICGx4DC``
+       it takes 48 to 53 ps at SS (40 ps slew into 23 fF) against 48 ps for
+       ``BUFx8``, and it is the smaller of the two. It is fixed at the row
+       site nearest its pin and takes the place of the SRAM's leaf buffer.
+       The clock tree stage takes out the buffers that the tree builder puts
+       beside a gate and feeds each gate from the net that feeds the leaf
+       buffers, so that the SRAM pins lead the registers, for hold at the
+       SRAM inputs. Where that window is not held, the run record gives the
+       hold buffers that it costs.
+     - The clock-tree check at SS and FF through the gates, the floorplan
+       check of the gates' distance, and the hold buffers by class against
+       1.1 in run 027 (the window is held for six of the ten pins, 221 hold
+       buffers at the SRAM inputs against 109)
+   * - L2
+     - serious
+     - The clock tree stage walks up from each SRAM's clock net to its branch
+       through each driver's ``A`` pin. A gate in front of the SRAM has
+       ``CLK``, ``ENA``, ``SE`` and ``GCLK`` pins and no ``A``, so the walk
+       finds no input and the stage stops with a Tcl error, whatever the
+       lift setting, and again in its report loop. CI stops at global
+       placement, so the fault would first show in a full build.
+     - The walk passes a gate's ``CLK`` pin as it passes a buffer's ``A``
+       pin, and a gate is lifted from the leaf net on which the tree builder
+       hangs it.
+     - The clock tree stage of the low-power build in the flow (``make lp``,
+       run 027) and its clock-tree check
+   * - L3
+     - minor
+     - The planned monitor compared the gate's enable with the macro's
+       ``ce_in``, which are one net, so it could never fail and no mutant of
+       the enable logic sets them apart. The netlists are flat, so a bound
+       monitor has nothing to bind to there, and the sign-off bench does not
+       reach inside the design.
+     - The power check holds each SRAM's power in the sign-off power run's
+       per-instance figures to its leakage, its assumed 1.5 mW and the clock
+       energy of its accesses in the workload. A surviving mutant that holds
+       a gate open is listed in the testbench notes with this check.
+     - The power check on the routed netlist (``make lp-power-check``), and
+       its failure on a copy with one gate held open
+       (``make lp-power-fault``)
 
 A histogram readback of a word whose update is still in flight was also worked
 through. The same-bin bypass returns the in-flight count, so it needs no

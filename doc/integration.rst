@@ -314,6 +314,37 @@ No ``ring_clk`` spare flop is left, so a further configuration bit of the
 register ring can no longer be made in metal alone. The cells taken, with the
 pin and net of each, stand in ``flow/alofi_tie_2ch_eco_spares.tsv``.
 
+Low-power build
+===============
+
+The low-power build (release 1.5) is release 1.1's function with each SRAM's
+clock gated by its chip enable (specification, section Low-power build of
+the 1.125 GHz part). Its top cell is ``alofi_tie``, and its LEF abstract
+equals 1.1's in outline and in every pin, layer, shape and direction (make
+``lp-footprint-check``), so you can put its views in place of 1.1's. Ports,
+budgets, registers, the ID register (0x71E00204), resets and scan are 1.1's,
+and firmware cannot tell the two apart. The views' manifest names the build
+folder, ``build/lp/pnr``, from which they were written (``make lp-views``).
+
+What changes for the chip:
+
+* Power at the workload (TT, estimate) falls from 64.6 mW to 38.9 mW, of
+  which the ten SRAMs draw 21.1 mW with the 1.5 mW that the limits assume for
+  each, against 46.6 mW (run 028). The SRAM clock pins toggle only in the
+  cycles in which their macro is accessed, and stand still from ``rst_n``
+  until the first access. In ``shift`` mode they toggle every cycle as in
+  1.1.
+* Static IR drop falls from 1.09% to 0.84% of VDD at that power, fed over all
+  M9 straps as in section Power.
+* The layout is new: cells, clock tree, scan chain order, netlist, SPEF, GDS
+  and timing models all differ from 1.1's. Time the chip with the build's own
+  Liberty views. Setup slack at SS is +31.8 ps and hold slack +10.1 ps inside
+  the block (run 028), and the timing models are compared with flat timing as
+  for 1.1 (section Hand-off views).
+* The clock-tree figures change a little: insertion delay 251.8 ps at SS and
+  146.9 ps at FF, skew 54.2 ps and 32.1 ps with the SRAM pins counted through
+  their gates (1.1: 256.8 and 148.8 ps, 69.1 and 40.1 ps).
+
 Ports and pins
 ==============
 

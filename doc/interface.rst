@@ -1001,3 +1001,33 @@ Requests that meet in revision 3
        beats after ``ring_rst_n`` ends, edge 4 (5) after the pin rises
      - Takes effect as any CTRL write does, RISE included. Beats sampled
        before that edge are lost, as section Resets at the ports gives.
+
+
+Low-power build
+===============
+
+The low-power build of the 1.125 GHz part (release 1.5) is revision 2 with
+the clock of each SRAM gated by that SRAM's chip enable. Its ports, pin
+edges, port budgets, register offsets, ring protocol, resets, scan mode and
+ID register (0x71E00204) are those of release 1.1, result for result and
+cycle for cycle, and its abstract equals 1.1's in outline and in every pin.
+The chip sees a difference in power alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Release 1.1
+     - Low-power build
+   * - Power at the workload (TT), with 1.5 mW assumed for each SRAM
+       (estimates)
+     - 64.6 mW
+     - 38.9 mW, at most 46.0 mW
+   * - SRAM clocks in ``func``
+     - Every cycle
+     - Only in the cycles in which the SRAM is accessed, and stopped from
+       ``rst_n`` until its first access
+   * - SRAM clocks in ``shift``
+     - Every cycle
+     - Every cycle, because ``scan_en`` holds the gates open

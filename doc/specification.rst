@@ -1962,3 +1962,164 @@ qualified snapshot, held until the acknowledge returns. It is bounded with
 every other path from ``ring_clk`` to ``clk`` by the maximum delay of one
 ``clk`` period, so the constraints are unchanged. The sign-off crossing check
 covers both spare flops.
+
+
+Low-power build of the 1.125 GHz part
+=====================================
+
+The low-power build (release 1.5) is revision 2 with the clock of every SRAM
+gated by that SRAM's chip enable, so that a macro clock pin toggles only in
+the cycles in which its macro is accessed. Function, ports, registers and the
+ID register are exactly those of release 1.1. The build has its own synthesis
+and is laid out anew at the 1.125 GHz part's period of 889 ps, on the 1.0
+floorplan, grid, pins and slice list and through the same flow stages. The
+top cell stays ``alofi_tie``, and the LEF equals 1.1's in outline and in
+every pin, so you can put the build in 1.1's place in the chip. Its sign-off
+configuration is ``signoff/alofi_tie_lp.toml``, and the interface
+specification gives what the chip sees of it (section Low-power build). The
+sources are a copy of revision 2 to which make applies
+``lowpower/rtl.patch``, and the layout settings stand in
+``flow/alofi_tie_lp.tcl``.
+
+SRAM clock gates
+----------------
+
+The wrapper ``sram_256x64`` gains a ``scan_en`` input and a clock gate,
+``u_clock_gate`` (``ICGx5_ASAP7_75t_L``). The gate takes ``clk`` on ``CLK``,
+the chip enable ``ce`` on ``ENA`` and ``scan_en`` on ``SE``, and its ``GCLK``
+drives the macro's clock pin alone. The macro's ``ce_in`` still takes ``ce``,
+so the gate saves power and can never cause an access.
+
+The gate takes the place of the ``BUFx8`` leaf buffer that clocks each SRAM
+in 1.1, so its delay must match that buffer's. At SS, with a 40 ps input slew
+into 23 fF, ``BUFx8`` takes 48 ps and ``ICGx4DC`` or ``ICGx5`` in LVT take 48
+to 53 ps, while the ``ICGx2`` of the block's other gates takes 79 ps.
+``ICGx5`` is the smaller of the two (0.321 um² against 0.700 um²). Every ICG
+master is on the layout's dont-use list, so the resizer never changes a gate,
+and the master is fixed in the wrapper. The simulation models in
+``tests/models/icg_asap7.v`` gain ``ICGx5_ASAP7_75t_L`` with the function of
+the other gate.
+
+A bank's chip enable is the register ``u_replay.enable_q[b]``, so its gate
+has a register-to-gate path. A histogram SRAM's enable (``enable_a`` or
+``enable_b`` in ``u_stats``) is the write of the update pipeline, formed from
+``write_valid_q``, ``write_all_q`` and ``write_sram_q``, ORed with the read
+start (``update_valid_q`` or a readback issue ``rb_issue``) for the SRAM that
+``read_sram`` selects. Every enable must meet the gate's setup at its ``CLK``
+pin, which takes the clock one gate delay before the macro pin does. The
+worst gating slack is 117 ps of setup at SS (``u_hist_b``, whose enable
+comes through the read selection) and 92 ps of hold at FF (bank 4), on the
+flow's extracted wires under the ``func`` constraints
+(``make lp-gate-slack``). The update pipeline keeps its cycle
+count, its same-bin bypass and the slot cadence.
+
+In ``shift`` mode ``scan_en`` holds every SRAM gate open, so the SRAM clocks
+run as in revision 2 and the shift constraints are unchanged. The gates have
+no reset. ``enable_q`` is reset and the histogram enables are formed from
+reset registers, so after ``rst_n`` each SRAM clock stands still until the
+first access to that SRAM.
+
+Clock tree of the low-power build
+---------------------------------
+
+In the detailed placement stage, before legalization, ``flow/sram_gates.tcl``
+places each gate at the free row site nearest to its macro's clock pin
+outside the halo, and fixes it there. Facing banks have their clock pins
+across an 8 um pin channel that holds no rows, so the nearest sites of the
+banks' gates are 19 to 45 um away, while the histogram pair's gates stand
+within 3 um of their pins.
+
+The tree builder takes each gate's ``CLK`` pin as a sink of the register tree
+and builds a tree of its own for the net behind the gate. It puts a buffer
+between a gate and its SRAM pin, and a gate that it clusters alone gets a leaf
+buffer of its own. The clock tree stage takes both out, so that each gate
+drives its pin alone and stands where an SRAM's leaf buffer stands in 1.1, and
+a gate that hangs on a leaf net is fed from the net above, which feeds the
+leaf buffers. The stage's walk from an SRAM pin up to its branch passes a
+gate's ``CLK`` pin as it passes a buffer's ``A`` pin (review row L2).
+
+The aim is the clock timing of 1.1, with the SRAM pins about one level
+(38 ps) ahead of the registers, within an insertion delay of at most 350 ps
+and a skew of at most 80 ps with the SRAM pins counted, measured through the
+gates by the clock-tree check at SS and FF. The early arrival keeps the hold
+repair at the SRAM inputs small. The window is held in part (table below).
+Six pins arrive within 1.1's range, while the west banks 0, 1, 4 and 5, whose
+gates hang on one net with leaf buffers of the register tree, arrive at 223
+to 228 ps, at the start of the register spread. The hold repair puts 221
+buffers at the SRAM inputs, against 109 in 1.1 and 218 in the 1.2 GHz grade,
+whose SRAM pins are balanced into the register spread. Moving those four
+gates one level further up would bring them into the window, and is not
+done in this release.
+
+.. list-table:: ``clk`` arrivals
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.1, SS
+     - Low-power build, SS
+     - Low-power build, FF
+   * - SRAM clock pins
+     - 188 to 219 ps
+     - 198 to 228 ps
+     - 115 to 137 ps
+   * - Registers
+     - 226 to 257 ps
+     - 223 to 252 ps
+     - 130 to 147 ps
+
+Power
+-----
+
+The kit's SRAM view charges 1.345 pJ on every rising and every falling clock
+edge, whether ``ce`` is set or not. An SRAM whose clock runs every cycle
+therefore draws 2 x 1.345 pJ / 889 ps = 3.03 mW at its clock pin, and the ten
+draw 30.26 mW. Release 1.1 draws 64.6 mW at the workload (TT), and 46.6 mW of
+that is the ten SRAMs, made up of 30.3 mW at the clock pins, 1.29 mW of
+leakage and the 1.5 mW that the limits add for each instance.
+
+Gated, an SRAM's clock pin draws 3.03 mW for each access per cycle. The plan
+took about 1.5 accesses per cycle for the eight banks together (one read for
+every edge of each pass, one write for every record) and about 0.5 for each
+histogram SRAM (a read and a write for every forward edge of its two
+channels), which gives 4.5 mW and 3.0 mW, about 7.6 mW against 30.3 mW, and
+about 42 mW for the block against the goal of 46.0 mW (``power_mw`` in the
+locked limits). The workload of the bench enables each bank in 11.9% of its
+cycles and each histogram SRAM in 31.7%, so the ten clock pins draw 4.8 mW,
+and the sign-off power run gives 38.9 mW for the block. The SRAM figures come
+from the kit's abstract SRAM view, so every power figure here is an
+estimate.
+
+Checks of the build
+-------------------
+
+The locked revision 2 bench passes unchanged on the RTL, the synthesized
+netlist and the routed netlist under the sign-off command. A gate held open
+changes nothing at the ports, because ``ce_in`` still gates every access, so
+a mutant that only holds a gate open could survive the bench. None did in
+the sign-off draw, whose two survivors are those of revision 2.
+
+The power check (``make lp-power-check``) reads the per-instance figures of
+the sign-off power run. An RTL run of the workload, with a counter bound into
+every SRAM wrapper, counts the cycles in which each SRAM is enabled (A). Each
+SRAM's figure must then equal its Liberty leakage, plus 2 x 1.345 pJ x A over
+the run's workload time, plus the switching that the run gives for its own
+outputs, and the block's SRAM figure must equal the ten plus 1.5 mW each. The
+tolerance is 0.1 mW, plus the clock energy of the cycles by which the two
+runs may differ (one at the end of the run, and one for each clock period
+between their end times). The 0.1 mW covers the internal energy of the
+macro's 74 other input pins, which the expected figure leaves out. They add
+4.7 uW to each macro in the power runs of 1.1 and of this build, and at most
+81 uW if every transition at a bank's inputs were charged at the Liberty's
+full 0.013 pJ. A gate held open adds 2.67 mW to a bank and 2.07 mW to a
+histogram SRAM at this workload. The check fails on a copy of the routed
+layout with the gate of bank 0 held open (``make lp-power-fault``), on that
+bank alone.
+
+The floorplan check finds the ten gates, checks that each drives its SRAM's
+clock pin alone, and holds each gate's distance to that pin (centre to
+centre, in x plus y) to the distance of the nearest row site plus 2.59 um,
+the width of two taps and two gates that may stand between. It fails on a
+copy with the gate of bank 0 moved 20 um (``make lp-gate-fault``). The
+clock-tree check measures insertion delay and skew through the gates at SS
+and FF.
