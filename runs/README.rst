@@ -42,6 +42,10 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 025   Revision 3 of the derivative, a        sign-off            +39.8      0         +11.1      n/a (d)    0      10,525       c2abaf7
       metal-only change
 026   Release 1.4                            sign-off, release   +39.8 (h)  0         +11.1 (h)  n/a (d)    0      10,525       0215be2
+027   Low-power build: SRAM clock gates and  sign-off (i)        +31.8      0         +10.1      105 (a)    0      15,642       e1dabc4
+      the clock tree
+028   Low-power build signed off, and its    sign-off            +31.8      0         +10.1      105 (a)    0      15,642       e1dabc4
+      power
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -71,6 +75,9 @@ commit.
 
 (h) Figures of the derivative in run 024 and of revision 3 in run 026, which
 are equal. Those of 1.0, 1.1 and 1.2 equal runs 017 and 018.
+
+(i) Every check of the sign-off command but the record, on the layout that
+run 028 then recorded.
 
 The synthesis cell counts by unit are in the record of the first synthesis,
 and those of the derivative in run 019.

@@ -70,3 +70,17 @@ alofi_tie_eco,setup_slack_ns,0.026251
 alofi_tie_eco,synth_cells,42120
 alofi_tie_eco,timed_endpoints,47648
 alofi_tie_eco,wire_length_um,446133
+alofi_tie_lp,bench_edges_per_kcycle_per_channel,250
+alofi_tie_lp,cell_area_um2,8553.78
+alofi_tie_lp,core_area_um2,25964.6
+alofi_tie_lp,die_area_um2,26707.6
+alofi_tie_lp,excepted_endpoints,1112
+alofi_tie_lp,exceptions,18
+alofi_tie_lp,hold_slack_ns,0.010079
+alofi_tie_lp,max_delays_ns,10.889
+alofi_tie_lp,period_ns,0.889
+alofi_tie_lp,power_mw,38.944
+alofi_tie_lp,setup_slack_ns,0.031825
+alofi_tie_lp,synth_cells,41880
+alofi_tie_lp,timed_endpoints,47668
+alofi_tie_lp,wire_length_um,445228
