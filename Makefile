@@ -840,13 +840,16 @@ lp-gate-slack: lp
 	done
 
 # The own checks on the build's database, with its copy's RTL and bench
-LP_OWN_CHECKS = $(OWN_CHECKS) lp-equivalence lp-footprint-check lp-gate-fault
+# The footprint check runs without the build's variables, because it also
+# makes the views of 1.1, whose targets would take them from the command line.
+LP_OWN_CHECKS = $(OWN_CHECKS) lp-equivalence lp-gate-fault
 .PHONY: lp-own-checks lp-footprint-check lp-gate-fault lp-clock-tree-check
 lp-own-checks: lp
 	@status=0; \
 	for check in $(LP_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(LP_VARS) $(LP_CHECK_VARS) || { echo "own check $$check on the low-power build FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory lp-footprint-check || { echo "own check lp-footprint-check FAILED"; status=1; }; \
 	exit $$status
 
 lp-clock-tree-check: lp
