@@ -160,10 +160,25 @@ Gating slack of the ten gates on the flow's extracted wires under the
 
 .. code-block:: text
 
+   gate u_replay.u_bank0.u_clock_gate    corner slow setup   502.3 ps hold   262.7 ps
+   gate u_replay.u_bank1.u_clock_gate    corner slow setup   591.1 ps hold   192.4 ps
+   gate u_replay.u_bank2.u_clock_gate    corner slow setup   517.0 ps hold   242.5 ps
+   gate u_replay.u_bank3.u_clock_gate    corner slow setup   542.6 ps hold   213.4 ps
    gate u_replay.u_bank4.u_clock_gate    corner slow setup   613.0 ps hold   177.0 ps
+   gate u_replay.u_bank5.u_clock_gate    corner slow setup   593.6 ps hold   193.7 ps
+   gate u_replay.u_bank6.u_clock_gate    corner slow setup   583.7 ps hold   190.8 ps
+   gate u_replay.u_bank7.u_clock_gate    corner slow setup   533.1 ps hold   225.3 ps
    gate u_stats.u_hist_a.u_clock_gate    corner slow setup   128.0 ps hold   250.8 ps
    gate u_stats.u_hist_b.u_clock_gate    corner slow setup   117.2 ps hold   272.9 ps
+   gate u_replay.u_bank0.u_clock_gate    corner fast setup   676.7 ps hold   139.0 ps
+   gate u_replay.u_bank1.u_clock_gate    corner fast setup   717.9 ps hold   100.6 ps
+   gate u_replay.u_bank2.u_clock_gate    corner fast setup   679.2 ps hold   130.2 ps
+   gate u_replay.u_bank3.u_clock_gate    corner fast setup   688.9 ps hold   114.3 ps
    gate u_replay.u_bank4.u_clock_gate    corner fast setup   729.3 ps hold    91.9 ps
+   gate u_replay.u_bank5.u_clock_gate    corner fast setup   719.0 ps hold   101.4 ps
+   gate u_replay.u_bank6.u_clock_gate    corner fast setup   709.9 ps hold   103.3 ps
+   gate u_replay.u_bank7.u_clock_gate    corner fast setup   685.9 ps hold   120.0 ps
+   gate u_stats.u_hist_a.u_clock_gate    corner fast setup   472.8 ps hold   122.5 ps
    gate u_stats.u_hist_b.u_clock_gate    corner fast setup   467.4 ps hold   135.4 ps
 
 The banks' enables come from ``enable_q`` and keep over 500 ps of setup at SS.
