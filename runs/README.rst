@@ -46,7 +46,7 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
       the clock tree
 028   Low-power build signed off, and its    sign-off            +31.8      0         +10.1      105 (a)    0      15,642       e1dabc4
       power
-029   Release 1.5 attempt: the low-power    sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       bd2aa8c
+029   Release 1.5 attempt: the low-power     sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       bd2aa8c
       build's own checks changed 1.1
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
