@@ -58,4 +58,4 @@ Its synthesized netlist and final DEF and netlist equal run 018's digests
 A whole ``make release`` of the fixed commit was not run, since it takes
 about three hours and would not end in the time left. Release 1.5 is
 therefore not made: the clean run that it needs, one checkout giving SIGNOFF
-PASS for all six configurations, is the next step.
+PASS for all six configurations, is the next step; run 030 is that run.

@@ -48,6 +48,7 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
       power
 029   Release 1.5 attempt: the low-power     sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       bd2aa8c
       build's own checks changed 1.1
+030   Release 1.5                            sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       4cd2fdf
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
