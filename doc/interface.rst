@@ -278,7 +278,9 @@ Each forward-pass edge gives one result. Results of one channel leave
 in the order of their records. Results of different channels interleave in the
 order in which the block processed them. When the result FIFO is empty and
 ``res_tready`` is high, a result reaches the pins 15 cycles after its bank
-read, within the limit of 16. A low ``res_tready`` stops forward replay once
+read, within the limit of 16. A record with ``rec_tlast`` taken while the
+block is idle gives its result 23 to 26 cycles after its transfer, depending
+on its channel's slot. A low ``res_tready`` stops forward replay once
 the 18 FIFO entries are committed, and no result is lost or repeated.
 
 
@@ -530,6 +532,7 @@ cycles when every bank is full, and longer while ``res_tready`` is low.
 The DDJ pattern holds the three bit levels before the edge, the newest in bit
 0. The time origin *t0* is the channel's first forward timestamp since its
 state was last cleared, and until that edge both *t0* and *has_t0* read 0.
+DDJ index bits [6:3] are ignored, so indices 8 to 127 read patterns 0 to 7.
 Least-squares indices 6 to 127 and status indices 3 to 127 read 0. For a
 channel at or above ``NUM_CHANNELS`` the DDJ and least-squares kinds read 0,
 and the histogram kind reads SRAM words that no channel updates. The status
@@ -577,10 +580,14 @@ unused status indices. A saturated TIE also lands in an end bin of the
 histogram and in the DDJ sum of its pattern, so a set flag tells you that
 those figures hold clipped values.
 
-A histogram readback uses a read cycle of its SRAM that carries no update, so
-its answer can wait for up to one forward pass of the two channels that share
-that SRAM (about 1,000 cycles). Other kinds are answered within a few cycles
-of the request being taken.
+With the ``clk`` domain configured, no START pending and no histogram update
+in the way, RB_READY reads 1 from the seventh ``ring_clk`` edge after the one
+that takes the RB_SEL write, or the ninth when a synchronizer goes
+metastable. A histogram readback uses a read cycle of its SRAM that carries no
+update, so its answer can wait for up to one forward pass of the two channels
+that share that SRAM (256 reads at one in four cycles, 1,024 ``clk``
+cycles). A histogram clear in progress adds its own length, as in section
+Requests that meet.
 
 
 Scan
@@ -642,7 +649,9 @@ After ``ring_rst_n`` the ring registers read 0 while the ``clk`` domain
 keeps running with the configuration it holds. RUN reads 0 even if the ``clk``
 domain is running, and the state word gives its real state. The next write to
 a configuration register, or the next command, sends the ring registers as
-they then stand, RUN = 0 included. After a ring reset, treat the acquisition
+they then stand, RUN = 0 included. Like STOP, that snapshot closes the partly
+filled segments, which are replayed with the configuration it carries. After a
+ring reset, treat the acquisition
 in progress as ended, write all configuration registers, and then issue
 START.
 
@@ -719,7 +728,8 @@ testbench must accept either outcome.
      - Accepted, dropped and counted. It does not hold the stream.
    * - Channel disabled while its segment is filling
      - Its later records are dropped, and the segment stays in its bank until
-       the next START or STOP closes it. Change CTRL between acquisitions.
+       the next START or STOP closes it. If the channel is enabled again
+       first, its records join that segment. Change CTRL between acquisitions.
    * - Saturation flag readback while a saturated result is produced
      - The flags are one cycle's value, like the other status words. A flag
        is set in the ``clk`` cycle in which its result enters the result
@@ -736,7 +746,10 @@ testbench must accept either outcome.
    * - RB_SEL written while RB_BUSY is 1
      - Acknowledged and ignored. RB_SEL keeps the selector in use.
    * - RB_SEL written while the ``clk`` domain is in reset
-     - The selector is stored but no readback starts. RB_BUSY and RB_READY
+     - The selector is stored but no readback starts once CLK_RESET is set.
+       Written before that, in the two or three ring cycles that the node
+       takes to see the reset, it starts a readback that is then abandoned,
+       so RB_BUSY can read 1 for a cycle or two. RB_BUSY and RB_READY then
        both read 0, and you must write RB_SEL again.
    * - Readback in flight when ``rst_n`` falls
      - Abandoned. RB_BUSY and RB_READY both read 0.
@@ -803,7 +816,7 @@ as described above with ``NUM_CHANNELS`` = 2.
      - Writes 128 words of both SRAMs
    * - Wait of a histogram readback under traffic
      - Up to one forward pass of the two channels that share the SRAM
-     - A few cycles
+     - None. RB_READY reads 1 as for the other kinds (section Readback)
 
 Once its banks are busy, each channel still takes one record per eight
 cycles on average, and the workload run must reach at least 245 edges per
@@ -846,8 +859,9 @@ channels 0 and 1 are undefined after ``rst_n`` until a CLEAR, while channels 2
 and 3 read 0 at all times.
 
 A histogram readback still uses a read cycle of its SRAM that carries no
-update. The read cycles of channels 2 and 3 never carry one, so an answer
-comes within a few cycles of the request being taken, also while channels 0
+update. The read cycles of channels 2 and 3 never carry one, so RB_READY
+reads 1 from the seventh ``ring_clk`` edge after the one that takes the RB_SEL
+write (the ninth when a synchronizer goes metastable), also while channels 0
 and 1 stream at full rate. A histogram readback of any channel that arrives
 during a clear is answered after the clear ends, as in section Requests that
 meet.

@@ -896,12 +896,15 @@ Reset of the ``clk`` domain alone
 * ``rec_tready`` and ``res_tvalid`` are low from the edge before the first edge
   of reset. ``rec_tready`` stays low until the ``clk`` domain has received its
   configuration again and cleared the channel state.
-* The ring node keeps its registers and serves ring beats as before. When it
-  sees ``clk_alive`` low it abandons a configuration transfer or readback in
-  flight, and the commands in an abandoned transfer are lost. It sets STATUS
-  bit 5 (CLK_RESET) in every ring cycle in which it sees the ``clk`` domain
-  in reset, and the bit stays set until you write 1 to it. The ring node
-  starts no transfer while the ``clk`` domain is in reset.
+* The ring node keeps its registers and serves ring beats as before. It sees
+  the reset through its synchronizer of ``clk_alive``, two ``ring_clk`` edges
+  after that flag falls (three when the first stage goes metastable), and
+  until then it can still launch a configuration transfer or a readback. When
+  it sees ``clk_alive`` low it abandons a transfer in flight, and the commands
+  in an abandoned transfer are lost. It sets STATUS bit 5 (CLK_RESET) in every
+  ring cycle in which it sees the ``clk`` domain in reset, and the bit stays
+  set until you write 1 to it. Once it has seen the reset, it starts no
+  transfer until the ``clk`` domain is out of reset.
 * When the ``clk`` domain leaves reset it reports that it is unconfigured. The
   ring node then sends the whole configuration as one snapshot, with any
   commands written since the abandoned transfer. The ``clk`` domain applies it
