@@ -60,9 +60,10 @@ SCRIPT_final := flow/final.tcl
 # The steps of the speed grade and of the two-channel derivative run beside the
 # others, and their logs follow.
 .PHONY: ci ci-main grade-ci model-test bench-signoff
-ci: eco-src 2ch-eco-src lp-src $(PNR_DIR)/1_floorplan.odb
+ci: eco-src 2ch-eco-src lp-src hs-src hs-lp-src hs-2ch-src $(PNR_DIR)/1_floorplan.odb
 	@mkdir -p build
 	@$(MAKE) --no-print-directory grade-ci > build/ci_grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory hs-ci > build/ci_hs.log 2>&1 & repair=$$!; \
 	$(MAKE) --no-print-directory lp-ci > build/ci_lp.log 2>&1 & lowpower=$$!; \
 	$(MAKE) --no-print-directory 2ch-ci > build/ci_2ch.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory 2ch-eco-ci > build/ci_2ch_eco.log 2>&1 & revision3=$$!; \
@@ -80,6 +81,9 @@ ci: eco-src 2ch-eco-src lp-src $(PNR_DIR)/1_floorplan.odb
 	wait $$lowpower || { echo "ci: low-power build steps FAILED"; status=1; }; \
 	echo "ci: low-power build, from build/ci_lp.log"; \
 	cat build/ci_lp.log; \
+	wait $$repair || { echo "ci: command-handshake repair steps FAILED"; status=1; }; \
+	echo "ci: command-handshake repair, from build/ci_hs.log"; \
+	cat build/ci_hs.log; \
 	exit $$status
 
 ci-main: model-test bench-signoff four-state channel-bench ci-flow
@@ -979,6 +983,298 @@ lp-ci:
 	$(MAKE) --no-print-directory lp-placed-equivalence
 	$(MAKE) --no-print-directory lp-early
 
+# Release 1.6: the command-handshake repair
+# The patches of handshake/ give the commands of a configuration transfer that
+# a clk reset cuts short back to the pending set, and restate the answer
+# side's check of a request still high from before the reset. Each part takes
+# them as a copy of its sources with the patches applied: revision 2 for the
+# 1.125 GHz part and the 1.2 GHz grade, the low-power build, and revision 3 of
+# the derivative. handshake/bench.patch adds the cases of the repair to the
+# four-channel bench and handshake/bench_2ch.patch to the derivative's.
+HS_RTL_PATCH := handshake/rtl.patch
+HS_PATCHES := $(HS_RTL_PATCH) $(wildcard handshake/bench.patch)
+HS_2CH_PATCHES := $(HS_RTL_PATCH) $(wildcard handshake/bench_2ch.patch)
+HS_DIR := build/eco2
+HS_SRC := $(HS_DIR)/src
+HS_PNR := $(HS_DIR)/pnr
+HS_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HS_SRC)/design.json"))["files"]))' 2>/dev/null)
+HS_GRADE_DIR := build/grade_1200_eco
+HS_GRADE_PNR := $(HS_GRADE_DIR)/pnr
+HS_LP_DIR := build/lp_eco
+HS_LP_SRC := $(HS_LP_DIR)/src
+HS_LP_PNR := $(HS_LP_DIR)/pnr
+HS_LP_SIGNOFF_OUT ?= build/signoff/alofi_tie_lp_eco
+HS_LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HS_LP_SRC)/design.json"))["files"]))' 2>/dev/null)
+HS_2CH_DIR := build/2ch_eco2
+HS_2CH_SRC := $(HS_2CH_DIR)/src
+HS_2CH_PNR := $(HS_2CH_DIR)/pnr
+HS_SIGNOFF_OUT ?= build/signoff/alofi_tie_eco2
+HS_GRADE_SIGNOFF_OUT ?= build/signoff/alofi_tie_1200mhz_eco
+HS_2CH_SIGNOFF_OUT ?= build/signoff/alofi_tie_2ch_eco2
+HS_2CH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HS_2CH_SRC)/design.json"))["files"]))' 2>/dev/null)
+.PHONY: hs-src hs-lp-src hs-2ch-src
+
+# Copy a part's sources, apply the repair and generate the copy's cases
+# $(call hs-copy,FROM,TO,PATCHES,LABEL)
+define hs-copy
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r $(1)/rtl $(1)/model $(1)/tb $(1)/tests $(2)/
+	@rm -rf $(2)/tests/cases/*.hex $$(find $(2) -name __pycache__)
+	@for patch in $(3); do \
+	  echo "$(4): applying $$patch"; \
+	  patch -s -d $(2) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 $(2)/tests/gen_cases.py --seed 1 > $(dir $(2))cases.log 2>&1 || { cat $(dir $(2))cases.log; exit 1; }
+	@echo "$(4): $$(grep -c '^generating' $(dir $(2))cases.log) cases generated in $(2)/tests/cases"
+	@sed 's|$(1)/|$(2)/|g' $(1)/design.json > $(2)/design.json.new
+	@mv $(2)/design.json.new $(2)/design.json
+	@echo "$(4): $(2)/design.json names $$(grep -c '$(2)/rtl/' $(2)/design.json) RTL files under $(2)"
+endef
+
+# Revision 2 with the repair, for the 1.125 GHz part and the grade
+hs-src: $(HS_SRC)/design.json
+
+$(HS_DIR)/src.sum: $(ECO_SRC)/design.json FORCE
+	@mkdir -p $(HS_DIR)
+	@sha256sum $(ECO_DIR)/src.sum $(HS_PATCHES) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "hs: sources or patches changed"; fi
+
+$(HS_SRC)/design.json: $(HS_DIR)/src.sum $(ECO_SRC)/design.json
+	$(call hs-copy,$(ECO_SRC),$(HS_SRC),$(HS_PATCHES),hs)
+
+# The low-power build with the repair
+hs-lp-src: $(HS_LP_SRC)/design.json
+
+$(HS_LP_DIR)/src.sum: $(LP_SRC)/design.json FORCE
+	@mkdir -p $(HS_LP_DIR)
+	@sha256sum $(LP_DIR)/src.sum $(HS_PATCHES) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "hs-lp: sources or patches changed"; fi
+
+$(HS_LP_SRC)/design.json: $(HS_LP_DIR)/src.sum $(LP_SRC)/design.json
+	$(call hs-copy,$(LP_SRC),$(HS_LP_SRC),$(HS_PATCHES),hs-lp)
+
+# Revision 3 of the derivative with the repair
+hs-2ch-src: $(HS_2CH_SRC)/design.json
+
+$(HS_2CH_DIR)/src.sum: $(REV3_SRC)/design.json FORCE
+	@mkdir -p $(HS_2CH_DIR)
+	@sha256sum $(REV3_DIR)/src.sum $(HS_2CH_PATCHES) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "hs-2ch: sources or patches changed"; fi
+
+$(HS_2CH_SRC)/design.json: $(HS_2CH_DIR)/src.sum $(REV3_SRC)/design.json
+	$(call hs-copy,$(REV3_SRC),$(HS_2CH_SRC),$(HS_2CH_PATCHES),hs-2ch)
+
+# Synthesis of each repaired copy, like the synthesis of the database that it changes
+HS_SYNTH_VARS = SYNTH_DIR=$(HS_DIR)/synth RTL_FILES="$(HS_RTL_FILES)" SYNTH_LIKE=$(ECO_SYNTH_DIR)/choices.txt
+HS_GRADE_SYNTH_VARS = $(GRADE_VARS) SYNTH_DIR=$(HS_GRADE_DIR)/synth RTL_FILES="$(HS_RTL_FILES)" \
+  SYNTH_LIKE=$(GRADE_DIR)/synth/choices.txt
+HS_LP_SYNTH_VARS = $(LP_VARS) SYNTH_DIR=$(HS_LP_DIR)/synth RTL_FILES="$(HS_LP_RTL_FILES)" SYNTH_LIKE=$(LP_DIR)/synth/choices.txt
+HS_2CH_SYNTH_VARS = $(DERIV_VARS) SYNTH_DIR=$(HS_2CH_DIR)/synth RTL_FILES="$(HS_2CH_RTL_FILES)" \
+  SYNTH_LIKE=$(REV3_DIR)/synth/choices.txt
+.PHONY: hs-synth hs-grade-synth hs-lp-synth hs-2ch-synth
+hs-synth: eco-synth hs-src
+	@$(MAKE) --no-print-directory synth $(HS_SYNTH_VARS)
+
+hs-grade-synth: grade-synth hs-src
+	@$(MAKE) --no-print-directory synth $(HS_GRADE_SYNTH_VARS)
+
+hs-lp-synth: lp-synth hs-lp-src
+	@$(MAKE) --no-print-directory synth $(HS_LP_SYNTH_VARS)
+
+hs-2ch-synth: 2ch-eco-synth hs-2ch-src
+	@$(MAKE) --no-print-directory synth $(HS_2CH_SYNTH_VARS)
+
+# Functional ECO of a routed database with the scripts of release 1.1
+# $(call hs-functional-eco,LABEL,FOLDER,START_FOLDER,START_NETLIST,NETLIST,SDC,SETTINGS,SYNTH_TARGET)
+# Every start cell keeps its place, new cells go on free sites near their
+# loads, and the touched nets are routed again.
+define hs-functional-eco
+$(2)/pnr/stamps/eco_netlist.sum: $(3)/final.odb $(8) FORCE
+	@mkdir -p $(2)/pnr/stamps
+	@sha256sum $(3)/final.odb $(3)/scan_chains_cts.txt $(4) $(5) $(6) $(7) flow/settings.tcl flow/load.tcl \
+	  flow/hooks.tcl flow/eco_registers.tcl flow/eco_netlist.tcl $(PNR_HOOKS)/eco_netlist.tcl > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "$(1): inputs of the netlist change changed"; fi
+
+$(2)/pnr/eco_target.v: $(2)/pnr/stamps/eco_netlist.sum
+	@mkdir -p $(2)/pnr/logs
+	@for script in eco_registers eco_netlist; do \
+	  echo "$(1): $$$$script, log in $(2)/pnr/logs/$$$$script.log"; \
+	  PNR_DIR=$(2)/pnr ECO_START_DIR=$(3) SDC=$(6) GRADE_SETTINGS=$(7) ECO_BASE_NETLIST=$(4) ECO_NETLIST=$(5) \
+	    $$(PNR) flow/$$$$script.tcl > $(2)/pnr/logs/$$$$script.log 2>&1 \
+	    || { tail -n 30 $(2)/pnr/logs/$$$$script.log; rm -f $$@; exit 1; }; \
+	done
+	@grep -E '^(start registers|netlist difference:|scan flops|new register|scan chains|clock gates)' \
+	  $(2)/pnr/logs/eco_registers.log $(2)/pnr/logs/eco_netlist.log | cut -d: -f2-
+
+$(2)/pnr/stamps/eco_layout.sum: $(2)/pnr/eco_target.v FORCE
+	@sha256sum $(2)/pnr/eco_target.v $(3)/final.odb $(6) $(7) flow/settings.tcl flow/load.tcl flow/corners.tcl \
+	  flow/hooks.tcl flow/eco.tcl $(PNR_HOOKS)/eco_netlist.tcl $(wildcard $(PNR_HOOKS)/post_route*.tcl) > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; echo "$(1): inputs of the layout change changed"; fi
+
+$(2)/pnr/final.odb: $(2)/pnr/stamps/eco_layout.sum
+	@echo "$(1): layout change, log in $(2)/pnr/logs/eco.log"
+	@PNR_DIR=$(2)/pnr ECO_START_DIR=$(3) SDC=$(6) GRADE_SETTINGS=$(7) $$(PNR) flow/eco.tcl > $(2)/pnr/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(2)/pnr/logs/eco.log; rm -f $$@; exit 1; }
+	@grep -E '^(start cells|eco |worst slack|tns|saved checkpoint)' $(2)/pnr/logs/eco.log
+endef
+
+$(eval $(call hs-functional-eco,hs,$(HS_DIR),$(ECO_PNR),$(ECO_NETLIST),$(HS_DIR)/synth/$(DESIGN_TOP).v,$(LAYOUT_SDC),,hs-synth))
+$(eval $(call hs-functional-eco,hs-grade,$(HS_GRADE_DIR),$(GRADE_PNR),$(GRADE_DIR)/synth/$(DESIGN_TOP).v,$(HS_GRADE_DIR)/synth/$(DESIGN_TOP).v,constraints/layout_1200.sdc,flow/grade_1200.tcl,hs-grade-synth))
+$(eval $(call hs-functional-eco,hs-lp,$(HS_LP_DIR),$(LP_PNR),$(LP_DIR)/synth/$(DESIGN_TOP).v,$(HS_LP_DIR)/synth/$(DESIGN_TOP).v,$(LAYOUT_SDC),flow/alofi_tie_lp.tcl,hs-lp-synth))
+
+# The repaired parts, each with its GDS
+.PHONY: hs hs-grade hs-lp
+hs: eco
+	@$(MAKE) --no-print-directory $(HS_PNR)/final.gds
+
+hs-grade: grade
+	@$(MAKE) --no-print-directory $(HS_GRADE_PNR)/final.gds
+
+hs-lp: lp
+	@$(MAKE) --no-print-directory $(HS_LP_PNR)/final.gds
+
+# Equivalence of each routed netlist with its repaired RTL
+.PHONY: hs-equivalence hs-grade-equivalence hs-lp-equivalence
+hs-equivalence: hs
+	@$(MAKE) --no-print-directory equivalence $(HS_SYNTH_VARS) EQ_NETLIST=$(HS_PNR)/final.v EQ_DIR=$(HS_DIR)/proof
+
+hs-grade-equivalence: hs-grade
+	@$(MAKE) --no-print-directory equivalence $(HS_GRADE_SYNTH_VARS) EQ_NETLIST=$(HS_GRADE_PNR)/final.v \
+	  EQ_DIR=$(HS_GRADE_DIR)/proof
+
+hs-lp-equivalence: hs-lp
+	@$(MAKE) --no-print-directory equivalence $(HS_LP_SYNTH_VARS) EQ_NETLIST=$(HS_LP_PNR)/final.v EQ_DIR=$(HS_LP_DIR)/proof
+
+# Hand-off views and layout reports
+.PHONY: hs-views hs-grade-views hs-lp-views hs-layout-reports hs-grade-layout-reports hs-lp-layout-reports \
+  hs-lp-gate-slack
+hs-views: hs
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(HS_PNR)
+
+hs-grade-views: hs-grade
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(HS_GRADE_PNR) $(GRADE_VARS)
+
+hs-lp-views: hs-lp
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(HS_LP_PNR) $(LP_VARS)
+
+hs-layout-reports: hs
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(HS_PNR)
+
+hs-grade-layout-reports: hs-grade
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(HS_GRADE_PNR) $(GRADE_VARS)
+
+hs-lp-layout-reports: hs-lp
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(HS_LP_PNR) $(LP_VARS)
+	@$(MAKE) --no-print-directory hs-lp-gate-slack
+
+hs-lp-gate-slack: hs-lp
+	@for corner in slow fast; do \
+	  GRADE_SETTINGS=flow/alofi_tie_lp.tcl GATE_CORNER=$$corner GATE_DEF=$(HS_LP_PNR)/final.def \
+	    GATE_SPEF=$(HS_LP_PNR)/final.spef GATE_SDC=constraints/func.sdc $(OPENROAD) scripts/gate_slack.tcl \
+	    > $(HS_LP_PNR)/logs/gate_slack_$$corner.log 2>&1 || { tail -n 5 $(HS_LP_PNR)/logs/gate_slack_$$corner.log; exit 1; }; \
+	  grep '^gate ' $(HS_LP_PNR)/logs/gate_slack_$$corner.log; \
+	done
+
+# The own checks on each repaired database, with the copy's RTL and bench
+# Each footprint check compares the part's LEF abstract with that of 1.1, and
+# runs after the loop without the part's variables, because it also makes the
+# views of 1.1.
+HS_CHECK_VARS = FINAL_DIR=$(HS_PNR) BENCH_RTL="$(HS_RTL_FILES)" BENCH_ROOT=$(HS_SRC) \
+  CHANNEL_DIR=$(HS_DIR)/channels FOUR_STATE_DIR=$(HS_DIR)/four_state SCAN_CHECK_DIR=$(HS_DIR)/scan_check
+HS_GRADE_CHECK_VARS = FINAL_DIR=$(HS_GRADE_PNR) BENCH_RTL="$(HS_RTL_FILES)" BENCH_ROOT=$(HS_SRC) \
+  FOUR_STATE_DIR=$(HS_GRADE_DIR)/four_state SCAN_CHECK_DIR=$(HS_GRADE_DIR)/scan_check
+HS_LP_CHECK_VARS = FINAL_DIR=$(HS_LP_PNR) BENCH_RTL="$(HS_LP_RTL_FILES)" BENCH_ROOT=$(HS_LP_SRC) \
+  CHANNEL_DIR=$(HS_LP_DIR)/channels FOUR_STATE_DIR=$(HS_LP_DIR)/four_state SCAN_CHECK_DIR=$(HS_LP_DIR)/scan_check \
+  FOUR_STATE_ICG=$(HS_LP_SRC)/tests/models/icg_asap7.v
+.PHONY: hs-own-checks hs-grade-own-checks hs-lp-own-checks hs-footprint-check hs-grade-footprint-check \
+  hs-lp-footprint-check
+hs-own-checks: hs
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(HS_CHECK_VARS) || { echo "own check $$check on the repaired 1.125 GHz part FAILED"; status=1; }; \
+	done; \
+	for check in hs-equivalence hs-footprint-check handshake-bench; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+hs-grade-own-checks: hs-grade
+	@status=0; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_VARS) $(HS_GRADE_CHECK_VARS) || { echo "own check $$check on the repaired grade FAILED"; status=1; }; \
+	done; \
+	for check in hs-grade-equivalence hs-grade-footprint-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+hs-lp-own-checks: hs-lp
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(LP_VARS) $(HS_LP_CHECK_VARS) || { echo "own check $$check on the repaired low-power build FAILED"; status=1; }; \
+	done; \
+	for check in hs-lp-equivalence hs-lp-footprint-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+hs-footprint-check: hs-views
+	@$(MAKE) --no-print-directory views
+	@echo "footprint check of $(HS_PNR)/views/$(DESIGN_TOP).lef against $(ECO_PNR)/views/$(DESIGN_TOP).lef"
+	@scripts/compare_lef_pins.py $(ECO_PNR)/views/$(DESIGN_TOP).lef $(HS_PNR)/views/$(DESIGN_TOP).lef
+
+hs-grade-footprint-check: hs-grade-views
+	@$(MAKE) --no-print-directory views
+	@echo "footprint check of $(HS_GRADE_PNR)/views/$(DESIGN_TOP).lef against $(ECO_PNR)/views/$(DESIGN_TOP).lef"
+	@scripts/compare_lef_pins.py $(ECO_PNR)/views/$(DESIGN_TOP).lef $(HS_GRADE_PNR)/views/$(DESIGN_TOP).lef
+
+hs-lp-footprint-check: hs-lp-views
+	@$(MAKE) --no-print-directory views
+	@echo "footprint check of $(HS_LP_PNR)/views/$(DESIGN_TOP).lef against $(ECO_PNR)/views/$(DESIGN_TOP).lef"
+	@scripts/compare_lef_pins.py $(ECO_PNR)/views/$(DESIGN_TOP).lef $(HS_LP_PNR)/views/$(DESIGN_TOP).lef
+
+# SRAM clock power of the repaired low-power build, on its own sign-off power
+# run, with the accesses that the workload makes on the low-power RTL. The
+# workload resets no domain, so the repair leaves its accesses as they are.
+HS_LP_POWER_RUN ?= $(HS_LP_SIGNOFF_OUT)
+.PHONY: hs-lp-power-check
+hs-lp-power-check: lp-access-count
+	@python3 scripts/check_sram_power.py --counts $(LP_ACCESS) --liberty $(SRAM_LIBERTY) \
+	  --limits signoff/alofi_tie_lp_eco.limits.toml --run $(HS_LP_POWER_RUN)
+
+# Picture of the repaired 1.125 GHz part with the ECO's cells marked
+HS_PICTURE := runs/hs-layout.png
+.PHONY: hs-picture
+hs-picture: $(HS_PICTURE)
+
+$(HS_PICTURE): $(HS_PNR)/final.odb scripts/layout_picture.tcl
+	@mkdir -p $(HS_PNR)/logs
+	@echo "picture of $(HS_PNR)/final.def with the cells of $(HS_PNR)/eco_cells.tsv"
+	@PICTURE_DEF=$(HS_PNR)/final.def PICTURE_PNG=$(HS_PNR)/layout.png PICTURE_WIDTH=1800 \
+	  PICTURE_MARK=$(HS_PNR)/eco_cells.tsv \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash scripts/layout_picture.tcl \
+	  > $(HS_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(HS_PNR)/logs/layout_picture.log; exit 1; }
+	convert $(HS_PNR)/layout.png -resize 720x -colors 64 $@
+
+# Bench, coverage and mutants of each repaired copy under its own configuration
+.PHONY: hs-bench hs-lp-bench hs-2ch-bench hs-ci
+hs-bench: hs-src
+	signoff run signoff/alofi_tie_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
+
+hs-lp-bench: hs-lp-src
+	signoff run signoff/alofi_tie_lp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lp_eco
+
+hs-2ch-bench: hs-2ch-src
+	signoff run signoff/alofi_tie_2ch_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2ch_eco2
+
+# Continuous integration of the repair, beside the other steps
+hs-ci:
+	$(MAKE) --no-print-directory handshake-bench
+	$(MAKE) --no-print-directory hs-bench
+	$(MAKE) --no-print-directory hs-lp-bench
+	$(MAKE) --no-print-directory hs-2ch-bench
+
 # Routed layout, GDS and picture
 # Views, pictures and the own checks of the routed layout read the database in
 # FINAL_DIR, which is the 1.0 layout unless a target below names the ECO's.
@@ -1122,8 +1418,9 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 # the targets that it does not measure. Every script runs even when one before
 # it fails, and the target fails at the end if any did. The command judges
 # release 1.0 beside the ECO that makes release 1.1 from it, then the 1.2 GHz
-# grade beside the two-channel derivative, and then revision 3 of the
-# derivative beside the low-power build, and each log follows its group.
+# grade beside the two-channel derivative, revision 3 of the derivative beside
+# the low-power build, and then the four repaired parts two at a time. Each log
+# follows its group.
 SIGNOFF_OUT := build/signoff/alofi_tie
 ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
 OWN_CHECKS := clock-tree-check layer-check vt-check slice-check-final scan-check-final four-state channel-bench floorplan-check-final \
@@ -1139,7 +1436,14 @@ SIGNOFF_LOGS := build/signoff/logs
 CLOCK_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: signoff release own-checks eco-own-checks layout-reports hold-report congestion-report leakage-report $(OWN_CHECKS)
-signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco lp
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
+	$(MAKE) --no-print-directory signoff-repair || status=1; \
+	exit $$status
+
+# Releases 1.0 to 1.5
+signoff-1.5: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco lp
 	@$(MAKE) --no-print-directory layout-reports
 	@$(MAKE) --no-print-directory grade-layout-reports
 	@$(MAKE) --no-print-directory 2ch-layout-reports
@@ -1170,12 +1474,49 @@ signoff: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco lp
 	$(MAKE) --no-print-directory lp-power-check LP_POWER_RUN=$(LP_SIGNOFF_OUT) || { echo "own check lp-power-check FAILED"; status=1; }; \
 	exit $$status
 
-# A release runs the same steps, and the sign-off command then allows nothing open
-release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
+# Release 1.6: the four parts with the command-handshake repair
+signoff-repair: hs hs-grade hs-lp hs-2ch
+	@$(MAKE) --no-print-directory hs-layout-reports
+	@$(MAKE) --no-print-directory hs-grade-layout-reports
+	@$(MAKE) --no-print-directory hs-lp-layout-reports
+	@$(MAKE) --no-print-directory hs-2ch-layout-reports
+	@status=0; \
+	$(MAKE) --no-print-directory hs-own-checks || status=1; \
+	$(MAKE) --no-print-directory hs-grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory hs-lp-own-checks || status=1; \
+	$(MAKE) --no-print-directory hs-2ch-own-checks || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	for group in "alofi_tie_eco2:$(HS_SIGNOFF_OUT) alofi_tie_1200mhz_eco:$(HS_GRADE_SIGNOFF_OUT)" \
+	    "alofi_tie_2ch_eco2:$(HS_2CH_SIGNOFF_OUT) alofi_tie_lp_eco:$(HS_LP_SIGNOFF_OUT)"; do \
+	  jobs=""; \
+	  cores=$$(( 2 * $(SIGNOFF_CORES) / $$(echo $$group | wc -w) )); \
+	  for run in $$group; do \
+	    config=$${run%%:*}; out=$${run#*:}; \
+	    echo "signoff: $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $$cores --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for run in $$group; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
+	done; \
+	$(MAKE) --no-print-directory hs-lp-power-check HS_LP_POWER_RUN=$(HS_LP_SIGNOFF_OUT) \
+	  || { echo "own check hs-lp-power-check FAILED"; status=1; }; \
+	exit $$status
+
+# A release runs the same steps, and the sign-off command then allows nothing
+# open. make release-repair runs those of release 1.6 alone.
+RELEASE_VARS := SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
 	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200 \
 	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch REV3_SIGNOFF_OUT=build/signoff/release_2ch_eco \
-	  LP_SIGNOFF_OUT=build/signoff/release_lp
+	  LP_SIGNOFF_OUT=build/signoff/release_lp HS_SIGNOFF_OUT=build/signoff/release_eco2 \
+	  HS_GRADE_SIGNOFF_OUT=build/signoff/release_1200_eco HS_2CH_SIGNOFF_OUT=build/signoff/release_2ch_eco2 \
+	  HS_LP_SIGNOFF_OUT=build/signoff/release_lp_eco
+.PHONY: signoff-1.5 signoff-repair release-repair
+release:
+	@$(MAKE) --no-print-directory signoff $(RELEASE_VARS)
+
+release-repair:
+	@$(MAKE) --no-print-directory signoff-repair $(RELEASE_VARS)
 
 # Reports for the run record: hold buffers by class, global-route overflow by
 # place, and leakage at TT and SS

@@ -143,9 +143,9 @@ Pending means that nothing covers the row yet.
      - serious
      - A ``clk`` reset is invisible to firmware. ``rst_n`` pulses for 100 ns
        in mid-acquisition, and the ring node reloads the configuration within
-       a few hundred nanoseconds, so CONFIGURED reads 1 at every poll. A CLEAR
-       in the abandoned transfer is lost, the least-squares and DDJ sums
-       restart from zero, and the histograms hold undefined counts.
+       a few hundred nanoseconds, so CONFIGURED reads 1 at every poll. The
+       least-squares and DDJ sums restart from zero, and the histograms hold
+       undefined counts.
      - STATUS bit 5 (CLK_RESET) is set whenever the ring node sees the
        ``clk`` domain in reset, and stays set until written with 1.
      - ``test=reset_clk``

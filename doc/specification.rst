@@ -901,13 +901,15 @@ Reset of the ``clk`` domain alone
   after that flag falls (three when the first stage goes metastable), and
   until then it can still launch a configuration transfer or a readback. When
   it sees ``clk_alive`` low it abandons a transfer in flight, and the commands
-  in an abandoned transfer are lost. It sets STATUS bit 5 (CLK_RESET) in every
-  ring cycle in which it sees the ``clk`` domain in reset, and the bit stays
-  set until you write 1 to it. Once it has seen the reset, it starts no
-  transfer until the ``clk`` domain is out of reset.
+  of an abandoned configuration transfer return to the pending set. It sets
+  STATUS bit 5 (CLK_RESET) in every ring cycle in which it sees the ``clk``
+  domain in reset, and the bit stays set until you write 1 to it. Once it has
+  seen the reset, it starts no transfer until the ``clk`` domain is out of
+  reset.
 * When the ``clk`` domain leaves reset it reports that it is unconfigured. The
-  ring node then sends the whole configuration as one snapshot, with any
-  commands written since the abandoned transfer. The ``clk`` domain applies it
+  ring node then sends the whole configuration as one snapshot, with the
+  commands of an abandoned transfer and any written since. The ``clk`` domain
+  applies it
   and clears the channel state as START does. It answers no readback until
   that clear has taken effect. RUN comes back from the snapshot, so a running
   acquisition resumes intake without a START.
@@ -985,12 +987,19 @@ both sides.
   or acknowledge) when it sees that flag fall.
 * After its reset, the ``clk`` side takes a request only after it has seen the
   request low once, so a request raised before its reset is not served twice.
+  The ring node can drop such a request after a reset of minimum length has
+  ended, because it sees the reset two or three ``ring_clk`` edges after
+  ``clk_alive`` falls.
 * The ring node sends the whole snapshot when it sees ``clk_configured`` low
   while ``clk_alive`` is high, after each write to a configuration register,
   and after each COMMAND write that issues a command. Writes that arrive
   during a transfer are sent in one further transfer after it.
-* Pending commands move into a snapshot when its transfer starts, and are
-  lost with it if the transfer is abandoned. Commands are never replayed.
+* Pending commands move into a snapshot when its transfer starts. If the
+  transfer is abandoned, they return to the pending set in the ring cycle in
+  which the request drops, and the next snapshot carries them. A command that
+  the ``clk`` domain applied just before its reset is then applied again,
+  which does no harm, because the reload clears the channel state and the
+  histograms are undefined after ``rst_n`` until a CLEAR.
 
 
 Floorplan
