@@ -27,6 +27,20 @@ alofi_tie_1200mhz,setup_slack_ns,0.048124
 alofi_tie_1200mhz,synth_cells,44956
 alofi_tie_1200mhz,timed_endpoints,47648
 alofi_tie_1200mhz,wire_length_um,454105
+alofi_tie_1200mhz_eco,bench_edges_per_kcycle_per_channel,250
+alofi_tie_1200mhz_eco,cell_area_um2,8561.51
+alofi_tie_1200mhz_eco,core_area_um2,25964.6
+alofi_tie_1200mhz_eco,die_area_um2,26707.6
+alofi_tie_1200mhz_eco,excepted_endpoints,1112
+alofi_tie_1200mhz_eco,exceptions,18
+alofi_tie_1200mhz_eco,hold_slack_ns,0.010419
+alofi_tie_1200mhz_eco,max_delays_ns,10.833
+alofi_tie_1200mhz_eco,period_ns,0.833
+alofi_tie_1200mhz_eco,power_mw,68.4194
+alofi_tie_1200mhz_eco,setup_slack_ns,0.048124
+alofi_tie_1200mhz_eco,synth_cells,44553
+alofi_tie_1200mhz_eco,timed_endpoints,47648
+alofi_tie_1200mhz_eco,wire_length_um,454158
 alofi_tie_2ch,bench_edges_per_kcycle_per_channel,250
 alofi_tie_2ch,cell_area_um2,6945.71
 alofi_tie_2ch,core_area_um2,17053.4
@@ -70,6 +84,20 @@ alofi_tie_eco,setup_slack_ns,0.026251
 alofi_tie_eco,synth_cells,42120
 alofi_tie_eco,timed_endpoints,47648
 alofi_tie_eco,wire_length_um,446133
+alofi_tie_eco2,bench_edges_per_kcycle_per_channel,250
+alofi_tie_eco2,cell_area_um2,8552.35
+alofi_tie_eco2,core_area_um2,25964.6
+alofi_tie_eco2,die_area_um2,26707.6
+alofi_tie_eco2,excepted_endpoints,1112
+alofi_tie_eco2,exceptions,18
+alofi_tie_eco2,hold_slack_ns,0.008802
+alofi_tie_eco2,max_delays_ns,10.889
+alofi_tie_eco2,period_ns,0.889
+alofi_tie_eco2,power_mw,64.6198
+alofi_tie_eco2,setup_slack_ns,0.026251
+alofi_tie_eco2,synth_cells,41862
+alofi_tie_eco2,timed_endpoints,47648
+alofi_tie_eco2,wire_length_um,446188
 alofi_tie_lp,bench_edges_per_kcycle_per_channel,250
 alofi_tie_lp,cell_area_um2,8553.78
 alofi_tie_lp,core_area_um2,25964.6
@@ -84,3 +112,17 @@ alofi_tie_lp,setup_slack_ns,0.031825
 alofi_tie_lp,synth_cells,41880
 alofi_tie_lp,timed_endpoints,47668
 alofi_tie_lp,wire_length_um,445228
+alofi_tie_lp_eco,bench_edges_per_kcycle_per_channel,250
+alofi_tie_lp_eco,cell_area_um2,8554.16
+alofi_tie_lp_eco,core_area_um2,25964.6
+alofi_tie_lp_eco,die_area_um2,26707.6
+alofi_tie_lp_eco,excepted_endpoints,1112
+alofi_tie_lp_eco,exceptions,18
+alofi_tie_lp_eco,hold_slack_ns,0.010081
+alofi_tie_lp_eco,max_delays_ns,10.889
+alofi_tie_lp_eco,period_ns,0.889
+alofi_tie_lp_eco,power_mw,38.944
+alofi_tie_lp_eco,setup_slack_ns,0.031825
+alofi_tie_lp_eco,synth_cells,43015
+alofi_tie_lp_eco,timed_endpoints,47668
+alofi_tie_lp_eco,wire_length_um,445282
