@@ -92,3 +92,31 @@ set eco_gates {
 set eco_anchors {
   rise_copy {in_valid_n polarity}
 }
+
+# Paths timed before and after the change
+# Each probe is a label and its path options, whose objects are one of
+#   net NAME              a net of eco_nets, or intake after the drain split
+#   register NAME PIN     a pin of a register
+#   role ROLE             the output net of a role's spare
+#   cell ROLE PIN         a pin of a role's spare
+#   gate ROLE PIN         a pin of the clock gate that comes with a flop role
+# Only nets and registers exist before the change.
+set eco_probes_before {
+  "intake keep and ready" {-through {net in_valid_n}}
+  "drain into the banks"  {-through {net intake}}
+  "ring read mux, bit 5"  {-to {register u_ring_node.ring_data_q[5] D}}
+  "ring read mux, bit 8"  {-to {register u_ring_node.ring_data_q[8] D}}
+}
+set eco_probes_after {
+  "intake keep and ready"       {-through {role keep}}
+  "drain into channel 0"        {-through {role drain0}}
+  "drain into channel 1"        {-through {role drain1}}
+  "RISE into the intake"        {-through {role discard}}
+  "ring read mux, bit 5"        {-to {register u_ring_node.ring_data_q[5] D}}
+  "ring read mux, bit 8"        {-to {register u_ring_node.ring_data_q[8] D}}
+  "crossing leg"                {-from {cell rise_snap CLK} -to {cell rise_copy D}}
+  "load enable of the clk copy" {-to {gate rise_copy ENA}}
+}
+
+# Title line of the list of spares taken
+set eco_spare_title "Spare cells taken by the metal-only change of revision 3, written by flow/metal_eco.tcl"

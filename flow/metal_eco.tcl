@@ -172,12 +172,16 @@ foreach {name query guard} $eco_nets {
 }
 
 # Follow the drain through its repeaters, with each net's polarity
+# Only a change whose settings sort registers by channel splits the drain.
 proc is_repeater {inst} {
   return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
 }
 
-set tree [dict create [dict get $nets drain] 1]
-set queue [list [dict get $nets drain]]
+set tree [dict create]
+if {[info exists eco_channel_registers]} {
+  dict set tree [dict get $nets drain] 1
+}
+set queue [dict keys $tree]
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
@@ -279,34 +283,62 @@ dict for {net sense} $tree {
     set intake_loads $count
   }
 }
-if {$shared_gate eq "" || $intake_net eq ""} {
-  error "metal eco: the drain tree has no shared gate or no inverted net with channel loads"
-}
-dict set nets intake $intake_net
-puts "eco net intake: [$intake_net getName]"
+if {[dict size $tree] > 0} {
+  if {$shared_gate eq "" || $intake_net eq ""} {
+    error "metal eco: the drain tree has no shared gate or no inverted net with channel loads"
+  }
+  dict set nets intake $intake_net
+  puts "eco net intake: [$intake_net getName]"
 
-# Sort the shared gate's loads by channel
-set shared_out [net_of [output_iterm [$shared_gate getInst]]]
-foreach iterm [$shared_out getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+  # Sort the shared gate's loads by channel
+  set shared_out [net_of [output_iterm [$shared_gate getInst]]]
+  foreach iterm [$shared_out getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      set area [list [channel_of $inst]]
+    } else {
+      set area [reach [net_of [output_iterm $inst]]]
+    }
+    if {[llength $area] != 1 || [lindex $area 0] eq "other"} {
+      error "metal eco: load [$inst getName] of the shared gate reaches $area"
+    }
+    dict lappend split "shared [lindex $area 0]" $iterm
   }
-  set inst [$iterm getInst]
-  if {[is_register $inst]} {
-    set area [list [channel_of $inst]]
-  } else {
-    set area [reach [net_of [output_iterm $inst]]]
-  }
-  if {[llength $area] != 1 || [lindex $area 0] eq "other"} {
-    error "metal eco: load [$inst getName] of the shared gate reaches $area"
-  }
-  dict lappend split "shared [lindex $area 0]" $iterm
 }
 
 # Time the paths that the change touches, before it
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+proc probe_object {reference} {
+  lassign $reference kind name pin
+  switch -- $kind {
+    net {
+      return [get_nets [[dict get $::nets $name] getName]]
+    }
+    role {
+      return [get_nets [[role_output $name] getName]]
+    }
+    register {
+      return [get_pins [[find_inst $name] getName]/$pin]
+    }
+    cell {
+      return [get_pins [[lindex [dict get $::chosen $name] 0] getName]/$pin]
+    }
+    gate {
+      return [get_pins [[lindex [dict get $::chosen $name] 1] getName]/$pin]
+    }
+  }
+  error "metal eco: unknown probe $reference"
+}
+
 proc report_touched {when probes} {
-  foreach {label options} $probes {
+  foreach {label spec} $probes {
+    set options {}
+    foreach {option reference} $spec {
+      lappend options $option [probe_object $reference]
+    }
     foreach {corner delay} {slow max fast min} {
       set path [lindex [find_timing_paths -path_delay $delay -corner $corner {*}$options] 0]
       if {$path eq ""} {
@@ -319,19 +351,7 @@ proc report_touched {when probes} {
   }
 }
 
-proc through {net} {
-  return [list -through [get_nets [$net getName]]]
-}
-
-proc to_register {name pin} {
-  return [list -to [get_pins [[find_inst $name] getName]/$pin]]
-}
-
-set read_probes [list \
-  "ring read mux, bit 5" [to_register {u_ring_node.ring_data_q[5]} D] \
-  "ring read mux, bit 8" [to_register {u_ring_node.ring_data_q[8]} D]]
-report_touched before [list "intake keep and ready" [through [dict get $nets in_valid_n]] \
-  "drain into the banks" [through [dict get $nets intake]] {*}$read_probes]
+report_touched before $eco_probes_before
 
 # Spare clusters and their free cells
 set clusters [dict create]
@@ -344,6 +364,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spare clusters: [dict size $clusters]"
+
+# Leave out the spares that the start database already uses
+# A free spare has every input but its clock and scan pins on its own
+# cluster's tie cells. A flop and its clock gate are taken together.
+set ties [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_tie(lo|hi)$} [$inst getName] -> cluster]} {
+    dict lappend ties $cluster [net_of [output_iterm $inst]]
+  }
+}
+set in_use [dict create]
+dict for {cluster entries} $clusters {
+  set used {}
+  foreach entry $entries {
+    lassign $entry kind inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}
+          && [$iterm getNet] ni [dict get $ties $cluster]} {
+        dict set in_use [$inst getName] $cluster
+        lappend used $kind
+      }
+    }
+  }
+  foreach entry $entries {
+    lassign $entry kind inst
+    if {$kind in {flop gate} && ("flop" in $used || "gate" in $used)} {
+      dict set in_use [$inst getName] $cluster
+    }
+  }
+}
+puts "spare cells in use in the start database: [dict size $in_use]"
 
 proc cluster_clock {cluster} {
   foreach entry [dict get $::clusters $cluster] {
@@ -429,7 +480,7 @@ foreach {role kind inputs takeover clock} $eco_gates {
     }
     foreach entry $entries {
       lassign $entry entry_kind inst
-      if {$entry_kind ne $kind || [dict exists $taken [$inst getName]]} {
+      if {$entry_kind ne $kind || [dict exists $taken [$inst getName]] || [dict exists $in_use [$inst getName]]} {
         continue
       }
       lassign [cluster_centre $cluster] cx cy
@@ -605,19 +656,14 @@ if {$added + $removed + $moved > 0} {
 
 # Time the extracted layout at both corners
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-report_touched after [list "intake keep and ready" [through [role_output keep]] \
-  "drain into channel 0" [through [role_output drain0]] "drain into channel 1" [through [role_output drain1]] \
-  "RISE into the intake" [through [role_output discard]] {*}$read_probes \
-  "crossing leg" [list -from [get_pins [[lindex [dict get $chosen rise_snap] 0] getName]/CLK] \
-    -to [get_pins [[lindex [dict get $chosen rise_copy] 0] getName]/D]] \
-  "load enable of the clk copy" [list -to [get_pins [[lindex [dict get $chosen rise_copy] 1] getName]/ENA]]]
+report_touched after $eco_probes_after
 report_corner_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas
 
 # Record the spares taken and the pins that they join
 set record [open $pnr_dir/spares_taken.tsv w]
-puts $record "# Spare cells taken by the metal-only change of revision 3, written by flow/metal_eco.tcl"
+puts $record "# $eco_spare_title"
 puts $record "role\tcell\tmaster\tpin\tnet"
 foreach entry $changed {
   lassign $entry role cell pin net

@@ -98,3 +98,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Nets routed again, recorded beside the estimate from the change list: the
+# 18 nets that the change script rewires (its line "eco route: 18 nets changed")
+[[goal]]
+figure = "nets_rerouted_estimate"
+value = "18"
