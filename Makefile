@@ -1027,6 +1027,7 @@ define hs-copy
 	done
 	@python3 $(2)/tests/gen_cases.py --seed 1 > $(dir $(2))cases.log 2>&1 || { cat $(dir $(2))cases.log; exit 1; }
 	@echo "$(4): $$(grep -c '^generating' $(dir $(2))cases.log) cases generated in $(2)/tests/cases"
+	@sed -i 's|^`define ALOFI_CASE_DIR ".*"$$|`define ALOFI_CASE_DIR "$(2)/tests/cases/"|' $(2)/tb/alofi_tie_tb.sv
 	@sed 's|$(1)/|$(2)/|g' $(1)/design.json > $(2)/design.json.new
 	@mv $(2)/design.json.new $(2)/design.json
 	@echo "$(4): $(2)/design.json names $$(grep -c '$(2)/rtl/' $(2)/design.json) RTL files under $(2)"
@@ -1133,6 +1134,100 @@ hs-grade: grade
 
 hs-lp: lp
 	@$(MAKE) --no-print-directory $(HS_LP_PNR)/final.gds
+
+# The repair of revision 3 in metal alone, on the routed revision 3 database,
+# from the spare cells that revision 3 left free, with its GDS
+HS_2CH_ENV := PNR_DIR=$(HS_2CH_PNR) ECO_START_DIR=$(REV3_PNR) ECO_SETTINGS=flow/alofi_tie_2ch_eco2.tcl \
+  GRADE_SETTINGS=flow/alofi_tie_2ch.tcl SDC=constraints/layout_2ch.sdc FLOW_STAGE=metal_eco
+HS_2CH_METAL_INPUTS := $(REV3_PNR)/final.odb flow/settings.tcl flow/load.tcl flow/corners.tcl flow/hooks.tcl \
+  flow/alofi_tie_2ch.tcl flow/alofi_tie_2ch_eco2.tcl flow/metal_eco.tcl $(DERIV_SDC_FILES) constraints/shift.sdc \
+  $(wildcard $(PNR_HOOKS)/*route*.tcl)
+.PHONY: hs-2ch
+
+hs-2ch: 2ch-eco hs-2ch-synth
+	@$(MAKE) --no-print-directory $(HS_2CH_PNR)/final.gds DESIGN_TOP=$(DERIV_TOP) SRAM_MASTERS="$(DERIV_SRAMS)"
+
+$(HS_2CH_PNR)/stamps/metal_eco.sum: FORCE
+	@mkdir -p $(HS_2CH_PNR)/stamps
+	@sha256sum $(HS_2CH_METAL_INPUTS) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "hs-2ch: inputs of the metal change changed"; fi
+
+$(HS_2CH_PNR)/final.odb: $(HS_2CH_PNR)/stamps/metal_eco.sum
+	@mkdir -p $(HS_2CH_PNR)/logs
+	@echo "hs-2ch: metal change, log in $(HS_2CH_PNR)/logs/metal_eco.log"
+	@$(HS_2CH_ENV) $(PNR) flow/metal_eco.tcl > $(HS_2CH_PNR)/logs/metal_eco.log 2>&1 \
+	  || { tail -n 30 $(HS_2CH_PNR)/logs/metal_eco.log; rm -f $@; exit 1; }
+	@grep -E '^(start cells|spare cells in use|eco (spare|route|rewire:.*pins|base)|touched path|worst slack|saved checkpoint)' \
+	  $(HS_2CH_PNR)/logs/metal_eco.log
+
+# Prove the changed layout's netlist equal to the repaired RTL
+.PHONY: hs-2ch-equivalence
+hs-2ch-equivalence: hs-2ch
+	@$(MAKE) --no-print-directory equivalence $(HS_2CH_SYNTH_VARS) EQ_NETLIST=$(HS_2CH_PNR)/final.v EQ_DIR=$(HS_2CH_DIR)/proof
+
+# The committed list of spare cells taken must equal the one that the change
+# script writes. The floorplan check reads it after the list of revision 3.
+.PHONY: hs-2ch-spare-list hs-2ch-layers hs-2ch-views hs-2ch-footprint-check hs-2ch-layout-reports
+HS_2CH_SPARES := flow/alofi_tie_2ch_eco2_spares.tsv
+HS_2CH_SPARES_ALL := $(HS_2CH_DIR)/spares_taken_all.tsv
+hs-2ch-spare-list: $(HS_2CH_PNR)/final.odb
+	@if cmp -s $(HS_2CH_SPARES) $(HS_2CH_PNR)/spares_taken.tsv; then \
+	  echo "spare list: $(HS_2CH_SPARES) equals the list that the change wrote"; \
+	else \
+	  diff $(HS_2CH_SPARES) $(HS_2CH_PNR)/spares_taken.tsv; \
+	  echo "spare list: $(HS_2CH_SPARES) differs from the list that the change wrote, FAILED"; exit 1; \
+	fi
+
+$(HS_2CH_SPARES_ALL): $(REV3_SPARES) $(HS_2CH_SPARES)
+	@mkdir -p $(HS_2CH_DIR)
+	@{ echo "# Spare cells taken by revision 3 and by its command-handshake repair"; \
+	  grep -v '^#' $(REV3_SPARES); \
+	  grep -v -e '^#' -e '^role	' $(HS_2CH_SPARES); } > $@.new
+	@mv $@.new $@
+	@echo "spare list: $$(grep -vc -e '^#' -e '^role	' $@) pins of spare cells taken in $@"
+
+# Layers whose shapes differ from the revision 3 GDS, for the mask order
+hs-2ch-layers: hs-2ch
+	@python3 scripts/gds_layer_diff.py $(REV3_PNR)/final.gds $(HS_2CH_PNR)/final.gds --top $(DERIV_TOP) \
+	  --lyp $(ASAP7_DIR)/KLayout/asap7.lyp > $(HS_2CH_PNR)/logs/gds_layers.log 2>&1 \
+	  || { tail -n 5 $(HS_2CH_PNR)/logs/gds_layers.log; exit 1; }
+	@grep 'layers differ' $(HS_2CH_PNR)/logs/gds_layers.log
+
+hs-2ch-views: hs-2ch
+	@$(MAKE) --no-print-directory view-set FINAL_DIR=$(HS_2CH_PNR) $(DERIV_VARS)
+
+# The abstract of the repaired revision 3 must equal the derivative's in pins
+# and outline
+hs-2ch-footprint-check: hs-2ch-views 2ch-views
+	@echo "footprint check of $(HS_2CH_PNR)/views/$(DERIV_TOP).lef against $(DERIV_PNR)/views/$(DERIV_TOP).lef"
+	@scripts/compare_lef_pins.py $(DERIV_PNR)/views/$(DERIV_TOP).lef $(HS_2CH_PNR)/views/$(DERIV_TOP).lef
+
+hs-2ch-layout-reports: hs-2ch
+	@$(MAKE) --no-print-directory hs-2ch-layers
+	@$(MAKE) --no-print-directory hold-report leakage-report FINAL_DIR=$(HS_2CH_PNR) $(DERIV_VARS)
+
+# The own checks of revision 3 on the repaired database, with the copy's RTL
+# and bench and the spare cells of both changes. The spare list and the
+# footprint check run after the loop without the derivative's variables,
+# because they name their own. The own equivalence proof of the changed
+# netlist (hs-2ch-equivalence) gives no answer, as that of revision 3 does, so
+# it stands outside the list.
+HS_2CH_CHECK_VARS = FINAL_DIR=$(HS_2CH_PNR) BENCH_RTL="$(HS_2CH_RTL_FILES)" BENCH_ROOT=$(HS_2CH_SRC) \
+  FOUR_STATE_DIR=$(HS_2CH_DIR)/four_state SCAN_CHECK_DIR=$(HS_2CH_DIR)/scan_check \
+  FOUR_STATE_TOP=$(DERIV_TOP) FOUR_STATE_CHANNELS=2 SCAN_TOP=$(DERIV_TOP) \
+  FOUR_STATE_MODELS="$(foreach master,$(DERIV_SRAMS),tests/models/$(master).v)" \
+  FOUR_STATE_TB=$(HS_2CH_SRC)/tests/four_state_tb.sv SPARE_TAKEN=$(HS_2CH_SPARES_ALL)
+.PHONY: hs-2ch-own-checks
+hs-2ch-own-checks: hs-2ch $(HS_2CH_SPARES_ALL)
+	@status=0; \
+	for check in $(DERIV_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(DERIV_VARS) $(HS_2CH_CHECK_VARS) \
+	    || { echo "own check $$check on the repaired revision 3 FAILED"; status=1; }; \
+	done; \
+	for check in hs-2ch-spare-list hs-2ch-footprint-check; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Equivalence of each routed netlist with its repaired RTL
 .PHONY: hs-equivalence hs-grade-equivalence hs-lp-equivalence
@@ -1257,6 +1352,37 @@ $(HS_PICTURE): $(HS_PNR)/final.odb scripts/layout_picture.tcl
 	  > $(HS_PNR)/logs/layout_picture.log 2>&1 || { tail -n 20 $(HS_PNR)/logs/layout_picture.log; exit 1; }
 	convert $(HS_PNR)/layout.png -resize 720x -colors 64 $@
 
+# Unit bench of the handshake across a clk reset of minimum length
+# It sweeps the rst_n fall over a ring_clk period, holds the first stage of the
+# ring node's clk_alive synchronizer at its old level where asked, and must
+# print HANDSHAKE PASS on each repaired copy. handshake-fault runs it on the
+# copies without the repair, where it must print HANDSHAKE FAIL.
+HANDSHAKE_FILES := rtl/alofi_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/cdc_send.sv \
+  rtl/cdc_answer.sv rtl/ring_node.sv rtl/clk_ctrl.sv tests/models/icg_asap7.v
+HANDSHAKE_COPIES ?= $(HS_SRC) $(HS_LP_SRC) $(HS_2CH_SRC)
+HANDSHAKE_EXPECT ?= PASS
+.PHONY: handshake-bench handshake-fault
+handshake-bench: hs-src hs-lp-src hs-2ch-src
+	@status=0; \
+	for copy in $(HANDSHAKE_COPIES); do \
+	  log=$$(dirname $$copy)/handshake.log; \
+	  echo "handshake bench on $$copy, log in $$log"; \
+	  { timeout 600 $(SIM) $(addprefix $$copy/,$(HANDSHAKE_FILES)) handshake/handshake_tb.sv --top handshake_tb; \
+	    echo "simulation exit $$?"; } > $$log 2>&1; \
+	  result=$$(grep -E '^HANDSHAKE (PASS|FAIL)$$' $$log | tail -n 1); \
+	  grep -E 'rounds, |^HANDSHAKE' $$log | tail -n 2; \
+	  case "$(HANDSHAKE_EXPECT):$$result:$$(tail -n 1 $$log)" in \
+	    "PASS:HANDSHAKE PASS:simulation exit 0"|"FAIL:HANDSHAKE FAIL:simulation exit 1") ;; \
+	    *) echo "handshake bench on $$copy: expected HANDSHAKE $(HANDSHAKE_EXPECT), FAILED"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
+
+handshake-fault: eco-src lp-src 2ch-eco-src
+	@$(MAKE) --no-print-directory handshake-bench HANDSHAKE_EXPECT=FAIL \
+	  HANDSHAKE_COPIES="$(ECO_SRC) $(LP_SRC) $(REV3_SRC)"
+	@echo "handshake fault: the bench fails on each copy without the repair, as it must"
+
 # Bench, coverage and mutants of each repaired copy under its own configuration
 .PHONY: hs-bench hs-lp-bench hs-2ch-bench hs-ci
 hs-bench: hs-src
@@ -1271,6 +1397,7 @@ hs-2ch-bench: hs-2ch-src
 # Continuous integration of the repair, beside the other steps
 hs-ci:
 	$(MAKE) --no-print-directory handshake-bench
+	$(MAKE) --no-print-directory handshake-fault
 	$(MAKE) --no-print-directory hs-bench
 	$(MAKE) --no-print-directory hs-lp-bench
 	$(MAKE) --no-print-directory hs-2ch-bench
@@ -1419,7 +1546,7 @@ $(ECO_PICTURE): $(ECO_PNR)/final.odb scripts/layout_picture.tcl
 # it fails, and the target fails at the end if any did. The command judges
 # release 1.0 beside the ECO that makes release 1.1 from it, then the 1.2 GHz
 # grade beside the two-channel derivative, revision 3 of the derivative beside
-# the low-power build, and then the four repaired parts two at a time. Each log
+# the low-power build, and then the four repaired parts together. Each log
 # follows its group.
 SIGNOFF_OUT := build/signoff/alofi_tie
 ECO_SIGNOFF_OUT := build/signoff/alofi_tie_eco
@@ -1475,37 +1602,38 @@ signoff-1.5: $(GDS) $(ECO_PNR)/final.gds grade 2ch 2ch-eco lp
 	exit $$status
 
 # Release 1.6: the four parts with the command-handshake repair
+# The four configurations are judged at once, each on a quarter of the cores,
+# while the own checks run beside them.
 signoff-repair: hs hs-grade hs-lp hs-2ch
 	@$(MAKE) --no-print-directory hs-layout-reports
 	@$(MAKE) --no-print-directory hs-grade-layout-reports
 	@$(MAKE) --no-print-directory hs-lp-layout-reports
 	@$(MAKE) --no-print-directory hs-2ch-layout-reports
-	@status=0; \
+	@status=0; jobs=""; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	runs="alofi_tie_eco2:$(HS_SIGNOFF_OUT) alofi_tie_1200mhz_eco:$(HS_GRADE_SIGNOFF_OUT) \
+	  alofi_tie_2ch_eco2:$(HS_2CH_SIGNOFF_OUT) alofi_tie_lp_eco:$(HS_LP_SIGNOFF_OUT)"; \
+	cores=$$(( 2 * $(SIGNOFF_CORES) / 4 )); \
+	for run in $$runs; do \
+	  config=$${run%%:*}; out=$${run#*:}; \
+	  echo "signoff: $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $$cores --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
 	$(MAKE) --no-print-directory hs-own-checks || status=1; \
 	$(MAKE) --no-print-directory hs-grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory hs-lp-own-checks || status=1; \
 	$(MAKE) --no-print-directory hs-2ch-own-checks || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
-	for group in "alofi_tie_eco2:$(HS_SIGNOFF_OUT) alofi_tie_1200mhz_eco:$(HS_GRADE_SIGNOFF_OUT)" \
-	    "alofi_tie_2ch_eco2:$(HS_2CH_SIGNOFF_OUT) alofi_tie_lp_eco:$(HS_LP_SIGNOFF_OUT)"; do \
-	  jobs=""; \
-	  cores=$$(( 2 * $(SIGNOFF_CORES) / $$(echo $$group | wc -w) )); \
-	  for run in $$group; do \
-	    config=$${run%%:*}; out=$${run#*:}; \
-	    echo "signoff: $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j $$cores --out $$out > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	    jobs="$$jobs $$!"; \
-	  done; \
-	  for job in $$jobs; do wait $$job || status=1; done; \
-	  for run in $$group; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
-	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for run in $$runs; do cat $(SIGNOFF_LOGS)/$${run%%:*}.log; done; \
 	$(MAKE) --no-print-directory hs-lp-power-check HS_LP_POWER_RUN=$(HS_LP_SIGNOFF_OUT) \
 	  || { echo "own check hs-lp-power-check FAILED"; status=1; }; \
 	exit $$status
 
 # A release runs the same steps, and the sign-off command then allows nothing
 # open. make release-repair runs those of release 1.6 alone.
-RELEASE_VARS := SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release \
+RELEASE_FLAGS ?= --release
+RELEASE_VARS := SIGNOFF_FLAGS="$(RELEASE_FLAGS)" SIGNOFF_OUT=build/signoff/release \
 	  ECO_SIGNOFF_OUT=build/signoff/release_eco GRADE_SIGNOFF_OUT=build/signoff/release_1200 \
 	  DERIV_SIGNOFF_OUT=build/signoff/release_2ch REV3_SIGNOFF_OUT=build/signoff/release_2ch_eco \
 	  LP_SIGNOFF_OUT=build/signoff/release_lp HS_SIGNOFF_OUT=build/signoff/release_eco2 \
