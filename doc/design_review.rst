@@ -203,12 +203,18 @@ Pending means that nothing covers the row yet.
      - You write CLEAR while ``rst_n`` is low. If the ring node starts the
        transfer, it sees ``clk_alive`` low, abandons it at once, and the CLEAR
        is lost although it never reached the ``clk`` domain.
-     - No transfer starts while the other domain is seen in reset. Commands
-       written meanwhile ride in the first snapshot after it.
+     - No transfer starts once the other domain is seen in reset, and a
+       configuration transfer that the reset abandons gives its commands
+       back to the pending set (release 1.6). Commands written meanwhile ride
+       in the first snapshot after it.
      - ``test=reset_clk``, which writes CLEAR once the ring node has seen
        the reset, reads every bin as 0 after the first snapshot, and reads
        exact counts after a later snapshot. Seen to fail on a copy of the
-       RTL that starts the transfer in reset.
+       RTL that starts the transfer in reset. In the repaired parts it also
+       writes CLEAR at the first ``ring_clk`` edge after the ``clk`` domain's
+       first edge of a reset of minimum length, which fails on each part
+       without the repair, and ``make handshake-bench`` sweeps the reset's
+       phase with the synchronizer's first stage settling late.
    * - 18
      - minor
      - With ``NUM_CHANNELS`` = 2, RB_SEL selects the least-squares sums of

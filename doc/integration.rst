@@ -345,6 +345,58 @@ What changes for the chip:
   146.9 ps at FF, skew 54.2 ps and 32.1 ps with the SRAM pins counted through
   their gates (1.1: 256.8 and 148.8 ps, 69.1 and 40.1 ps).
 
+Release 1.6
+===========
+
+Release 1.6 repairs the command handshake between the ring node and the
+``clk`` domain in the 1.125 GHz part, the 1.2 GHz grade, the low-power build
+and revision 3 of the derivative (specification, section Command-handshake
+repair). A CLEAR or START written while a ``clk`` reset begins is now applied
+after the reset, whenever the ring node sampled it. Ports, budgets, register
+map, the ID register and scan are those of each part's earlier release, and
+firmware can tell the two apart only by that behaviour.
+
+Each part keeps its signed-off layout, and its LEF abstract equals the earlier
+one in outline and in every pin:
+
+.. list-table:: Change to each part's database (run 031)
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Part
+     - Start
+     - Change
+   * - 1.125 GHz part
+     - release 1.1
+     - Functional ECO: 7 cells added and 3 removed in the ring node, 25 nets
+       routed again
+   * - 1.2 GHz grade
+     - release 1.2
+     - Functional ECO: 7 cells added and 2 removed, 24 nets routed again
+   * - Low-power build
+     - release 1.5
+     - Functional ECO: 7 cells added and 3 removed, 27 nets routed again
+   * - Revision 3
+     - release 1.4
+     - Metal only: 7 spare gates taken, 18 nets routed again, only M2 to
+       M7 and V1 to V6 differ from the 1.4 GDS
+
+What changes for the chip:
+
+* No other cell moves, and the clock trees, scan chains and supply straps are
+  untouched. The new cells stand beside the ring node's pending-command
+  flags, in the ``ring_clk`` domain.
+* The netlist, SPEF, GDS and timing models are new. Setup and hold slack at
+  FF, port skew and power equal those of the earlier release in the sign-off
+  runs of release 1.6 (runs 031 and 032), so the figures in these notes
+  stand. Time
+  the chip with the new models all the same.
+* The views are written into ``build/eco2/pnr/views/``,
+  ``build/grade_1200_eco/pnr/views/``, ``build/lp_eco/pnr/views/`` and
+  ``build/2ch_eco2/pnr/views/`` (``make hs-views``, ``hs-grade-views``,
+  ``hs-lp-views`` and ``hs-2ch-views``).
+
+
 Ports and pins
 ==============
 

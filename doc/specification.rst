@@ -2135,3 +2135,88 @@ the width of two taps and two gates that may stand between. It fails on a
 copy with the gate of bank 0 moved 20 um (``make lp-gate-fault``). The
 clock-tree check measures insertion delay and skew through the gates at SS
 and FF.
+
+
+Command-handshake repair
+========================
+
+The 1.125 GHz part, the 1.2 GHz grade, the low-power build and revision 3 of
+the derivative carry one repair of the handshake between the ring node and
+the ``clk`` domain (release 1.6). Section Clock domain crossings gives the
+behaviour. Ports, register map and the ID register are unchanged.
+
+* A configuration transfer that a ``clk`` reset abandons gives its START and
+  CLEAR back to the pending set in the ring cycle in which its request drops,
+  which is the cycle in which ``cfg_req`` is high and the ring node sees
+  ``clk_alive`` low. The next-state logic of ``start_pending_q`` and
+  ``clear_pending_q`` gains the terms ``cfg_abandon & snap_start`` and
+  ``cfg_abandon & snap_clear``. No register is added, and the terms lie in
+  the ``ring_clk`` domain.
+* The assertion in ``cdc_answer`` states that a request still high when the
+  reset ends is not taken before it has been seen low. A flag that only the
+  assertion reads marks such a request from the reset until the edge after
+  it is first seen low, and synthesis removes it.
+
+The sources are the patches of ``handshake/``, which make applies to a copy
+of each part's sources. Each part takes the change into its signed-off
+database, so that placement, clock tree, scan chains and timing stay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Part
+     - Start database
+     - Change
+   * - 1.125 GHz part
+     - release 1.1
+     - Functional ECO, made as that of revision 2 (section Revision 2)
+   * - 1.2 GHz grade
+     - release 1.2
+     - Functional ECO
+   * - Low-power build
+     - release 1.5
+     - Functional ECO
+   * - Revision 3
+     - release 1.4
+     - Metal-only change from spare cells, under the rules of section Rules
+       of the metal-only change
+
+For a functional ECO the copy is synthesized like the database that it
+changes, and the layout tool's netlist change finds 7 cells to add (8 for the
+grade) and 2 or 3 to remove, all in the ring node but for two inverters. The
+removed cells are the old next-state gates of the two flags and, in two of
+the parts, an inverter, and each sign-off configuration names them. Every
+other cell keeps its place while detailed placement puts the new cells on
+free sites beside the flags, and only the nets with changed pins are routed
+again.
+
+Revision 3 takes the change in metal alone from seven spare gates that its
+first change left free. A NAND2 and a NOR2 form the abandon term (request
+high, ``clk_alive`` seen low, ring reset low), an inverter gives its
+complement, and for each flag an inverter of the old next state and an OAI22
+take over the flag's D pin. The ring reset enters the term because the flags
+reset through their D input. The change rewires 18 nets, and every cell keeps
+its master and place, so only M2 to M7 and V1 to V6 differ from the 1.4 GDS.
+``flow/metal_eco.tcl`` serves both changes of revision 3, each with its nets,
+gates and timing probes in its own settings file, and takes only spares whose
+inputs still sit on their cluster's ties.
+
+The testbench of each part writes a CLEAR in the first ring cycle after the
+``clk`` domain's first edge of a reset of minimum length, with counts in the
+histograms, and expects them to read 0 after the reload. The same case leaves a
+readback waiting across the reset, and it fails on every part without the
+repair. The sign-off bench cannot hold a synchronizer stage, so a unit bench
+(``make handshake-bench``) covers the late case. It sweeps the ``rst_n`` fall
+over a ``ring_clk`` period in 0.25 ns steps at the minimum reset length, with
+a readback waiting behind a START or taken and unanswered, and with and
+without the first stage of the ring node's ``clk_alive`` synchronizer held at
+its old level for one edge. It holds that stage at every phase, which covers
+more than metastability can. On each repaired copy no stale request is taken
+and each CLEAR is applied once. On the copies without the repair the earlier
+assertion fires and the CLEAR is lost (``make handshake-fault``).
+
+Setting the reset value of ``u_rb_answer.armed_q`` still survives the mutant
+draw. A readback request can outlast a reset of minimum length, but the
+``clk`` side serves no readback until the reload has configured it, and the
+ring node drops the stale request before it sends the reload.
