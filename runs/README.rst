@@ -49,6 +49,10 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
 029   Release 1.5 attempt: the low-power     sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       bd2aa8c
       build's own checks changed 1.1
 030   Release 1.5                            sign-off, release   +31.8      0         +10.1      105 (a)    0      15,642       4cd2fdf
+031   Command-handshake repair of the four   sign-off (j)        +26.3      0         +8.8       n/a (d)    0      15,640       525129e
+      parts
+032   Release 1.6 run: three repaired parts  sign-off, release   +26.3      0         +8.8       n/a (d)    0      15,640       0c047f2
+      under the release bars (j)
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
@@ -81,6 +85,9 @@ are equal. Those of 1.0, 1.1 and 1.2 equal runs 017 and 018.
 
 (i) Every check of the sign-off command but the record, on the layout that
 run 028 then recorded.
+
+(j) Figures of the 1.125 GHz part. The grade, the low-power build and
+revision 3 give those of runs 018, 028 and 026.
 
 The synthesis cell counts by unit are in the record of the first synthesis,
 and those of the derivative in run 019.
