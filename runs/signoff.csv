@@ -70,6 +70,21 @@ alofi_tie_2ch_eco,setup_slack_ns,0.039848
 alofi_tie_2ch_eco,synth_cells,36626
 alofi_tie_2ch_eco,timed_endpoints,35492
 alofi_tie_2ch_eco,wire_length_um,334137
+alofi_tie_2ch_eco2,bench_edges_per_kcycle_per_channel,250
+alofi_tie_2ch_eco2,cell_area_um2,6945.71
+alofi_tie_2ch_eco2,core_area_um2,17053.4
+alofi_tie_2ch_eco2,die_area_um2,17656.4
+alofi_tie_2ch_eco2,excepted_endpoints,1108
+alofi_tie_2ch_eco2,exceptions,18
+alofi_tie_2ch_eco2,hold_slack_ns,0.011124
+alofi_tie_2ch_eco2,max_delays_ns,10.889
+alofi_tie_2ch_eco2,nets_rerouted_estimate,18
+alofi_tie_2ch_eco2,period_ns,0.889
+alofi_tie_2ch_eco2,power_mw,45.8173
+alofi_tie_2ch_eco2,setup_slack_ns,0.039848
+alofi_tie_2ch_eco2,synth_cells,36673
+alofi_tie_2ch_eco2,timed_endpoints,35492
+alofi_tie_2ch_eco2,wire_length_um,334260
 alofi_tie_eco,bench_edges_per_kcycle_per_channel,250
 alofi_tie_eco,cell_area_um2,8551.97
 alofi_tie_eco,core_area_um2,25964.6
