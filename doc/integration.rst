@@ -388,7 +388,7 @@ What changes for the chip:
   flags, in the ``ring_clk`` domain.
 * The netlist, SPEF, GDS and timing models are new. Setup and hold slack at
   FF, port skew and power equal those of the earlier release in the sign-off
-  runs of release 1.6 (runs 031 and 032), so the figures in these notes
+  runs of release 1.6 (runs 031 to 033), so the figures in these notes
   stand. Time
   the chip with the new models all the same.
 * The views are written into ``build/eco2/pnr/views/``,

@@ -53,6 +53,8 @@ Run   Record                                 Stage reached       WNS (ps)   TNS 
       parts
 032   Release 1.6 run: three repaired parts  sign-off, release   +26.3      0         +8.8       n/a (d)    0      15,640       0c047f2
       under the release bars (j)
+033   Release 1.6: record of revision 3's    sign-off, release   +26.3      0         +8.8       n/a (d)    0      15,640       11c4dea
+      repair, four repaired parts (j)
 ====  =====================================  ==================  =========  ========  =========  =========  =====  ===========  =========
 
 Area is the placed design area (cells and macros) that the placer reports.
